@@ -1,0 +1,639 @@
+Interface of the read response generator slice
+===============================================
+
+The slice ``rrg`` turns host-memory read completions into RDMA read
+responses for one 400G port. This note gives what is seen at its ports and
+registers, in enough detail to verify the block from it. Sizes that follow a
+parameter are given for ``LR_ENTRIES`` loss-recovery entries.
+
+All buses are valid/ready links. A transfer happens at a rising edge of the
+link's clock where both ``valid`` and ``ready`` are high. A source keeps
+``valid`` and its data stable until the transfer. Bit fields are given as
+``[msb:lsb]`` of the port. Reserved input bits are ignored. Reserved output
+bits are driven 0.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Kind
+     - Notes
+   * - ``clk_core``
+     - clock, 850 MHz
+     - completions, read requests, records, egress
+   * - ``clk_rx``
+     - clock, 900 MHz
+     - receive pass-through
+   * - ``clk_reg``
+     - clock, 100 MHz
+     - register port
+   * - ``rst_core_n``
+     - asynchronous, low
+     - synchronized to ``clk_core``; released two ``clk_core`` edges later
+   * - ``rst_reg_n``
+     - asynchronous, low
+     - synchronized to ``clk_reg``; also clears the tag generation
+   * - ``rst_rx_n``
+     - synchronous to ``clk_rx``, low
+     - timed like the receive bus
+
+The three clocks are asynchronous to each other.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``cmp_valid``, ``cmp_ready``
+     - in, out
+     - 1
+     - core
+     - completion beat handshake
+   * - ``cmp_data``
+     - in
+     - 512
+     - core
+     - 64 bytes of read data, byte 0 in bits [7:0]
+   * - ``cmp_side``
+     - in
+     - 64
+     - core
+     - completion sideband, below
+   * - ``rdreq_valid``, ``rdreq_ready``
+     - out, in
+     - 1
+     - core
+     - host read request handshake
+   * - ``rdreq_data``
+     - out
+     - 96
+     - core
+     - host read request, below
+   * - ``ack_valid``, ``ack_ready``
+     - in, out
+     - 1
+     - core
+     - record handshake
+   * - ``ack_data``
+     - in
+     - 128
+     - core
+     - READ, ACK, SACK or NAK record, below
+   * - ``egr_valid``, ``egr_ready``
+     - out, in
+     - 1
+     - core
+     - response beat handshake
+   * - ``egr_sop``, ``egr_eop``
+     - out
+     - 1
+     - core
+     - first and last beat of a response
+   * - ``egr_data``
+     - out
+     - 512
+     - core
+     - 64 bytes of response payload
+   * - ``egr_hdr``
+     - out
+     - 128
+     - core
+     - response header, valid on every beat of the response
+   * - ``rx_in_valid``, ``rx_in_data``
+     - in
+     - 1, 576
+     - rx
+     - receive bus from the MAC
+   * - ``rx_out_valid``, ``rx_out_data``
+     - out
+     - 1, 576
+     - rx
+     - receive bus to the packet buffer
+   * - ``reg_psel``, ``reg_penable``, ``reg_pwrite``
+     - in
+     - 1
+     - reg
+     - APB control
+   * - ``reg_paddr``
+     - in
+     - 12
+     - reg
+     - byte address, bits [1:0] ignored
+   * - ``reg_pwdata``, ``reg_prdata``
+     - in, out
+     - 32
+     - reg
+     - APB data
+   * - ``reg_pready``, ``reg_pslverr``
+     - out
+     - 1
+     - reg
+     - APB response
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 19
+     - each chain's
+     - chains 0 to 15 on ``clk_core``, 16 and 17 on ``clk_rx``, 18 on
+       ``clk_reg``
+
+Completion sideband
+~~~~~~~~~~~~~~~~~~~
+
+The host returns each read as exactly one completion, whose beats follow
+each other with no other completion between them. Idle cycles between beats
+are allowed. The fields below are read on the first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - sop
+     - first beat of a completion
+   * - [1]
+     - eop
+     - last beat of a completion (both set for a single beat)
+   * - [9:2]
+     - tag
+     - tag index of the read request
+   * - [12:10]
+     - generation
+     - tag generation of the read request
+   * - [19:13]
+     - beats
+     - length in 64-byte beats, 1 to 64
+   * - [20]
+     - error
+     - the host could not read the data
+   * - [63:21]
+     - reserved
+     -
+
+The slice frames completions by ``sop`` and ``eop``. The beat count field must
+equal the number of beats between them.
+
+Read request
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [47:0]
+     - address
+     - host byte address
+   * - [54:48]
+     - beats
+     - length in 64-byte beats, 1 to 64
+   * - [62:55]
+     - tag
+     - tag index, echoed in the completion
+   * - [65:63]
+     - generation
+     - tag generation, echoed in the completion
+   * - [73:66]
+     - QP
+     - queue pair, for the host's own use
+   * - [74]
+     - resend
+     - set when the PSN is read again
+   * - [95:75]
+     - reserved
+     -
+
+Records
+~~~~~~~
+
+Every record carries a kind in [1:0], a QP in [9:2] and a PSN in [33:10].
+PSNs are 24-bit numbers and compare modulo 2^24.
+
+.. list-table:: READ record (kind 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [33:10]
+     - PSN
+     - first PSN of the READ
+   * - [41:34]
+     - count
+     - number of PSNs minus 1 (a READ covers 1 to 256 PSNs)
+   * - [47:42]
+     - last beats
+     - length of the last PSN's packet in 64-byte beats, minus 1
+   * - [95:48]
+     - address
+     - remote address, the host byte address of the first PSN's data
+   * - [127:96]
+     - key
+     - key, returned in every response header
+
+.. list-table:: ACK (kind 1), SACK (kind 2) and NAK (kind 3) records
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [33:10]
+     - PSN
+     - ACK and SACK: cumulative PSN, the newest PSN up to which every PSN
+       was received. NAK: the PSN that is missing; every PSN before it was
+       received.
+   * - [57:34]
+     - block
+     - SACK only: block PSN, aligned to 32 (bits [4:0] ignored)
+   * - [89:58]
+     - mask
+     - SACK only: bit i set when block PSN + i was received
+   * - [93:90]
+     - path
+     - path of the response that caused the record
+   * - [109:94]
+     - sequence
+     - newest path sequence number received on that path
+   * - [110]
+     - echo
+     - path and sequence are valid
+   * - [127:111]
+     - reserved
+     -
+
+The highest SACKed PSN of a SACK is the block PSN plus the index of the
+highest set mask bit. ACK and NAK records do not read the block and mask.
+
+Response header
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - QP
+     - queue pair
+   * - [31:8]
+     - PSN
+     - the response's own PSN
+   * - [63:32]
+     - key
+     - key of the READ
+   * - [83:64]
+     - offset
+     - remote offset in bytes, (PSN minus base PSN) times the MTU
+   * - [90:84]
+     - beats
+     - payload length in 64-byte beats, 1 to 64
+   * - [94:91]
+     - path
+     - network path chosen by the sprayer
+   * - [110:95]
+     - sequence
+     - per-path sequence number of the response
+   * - [111]
+     - resend
+     - set when the PSN was read again
+   * - [127:112]
+     - reserved
+     -
+
+Normal operation
+----------------
+
+READ records
+~~~~~~~~~~~~
+
+A READ allocates a loss-recovery entry for its QP when all of these hold:
+an entry is free, no live entry has the same QP, and the read issuer has a
+free place for the READ. Otherwise the READ is dropped and counted in
+``READ_DROPS``, and nothing else changes. On allocation the slice:
+
+- clears the QP's word in all eight bitmap banks, so every slot of the QP
+  reads {acked 0, sent 0};
+- writes the base PSN, remote address and key into the QP's context, and
+  keeps the MTU code and path-set index that the register port set;
+- issues one host read for each PSN of the READ, in PSN order. Each read is
+  one MTU long, except the last, whose length the record gives;
+- arms the entry's retransmit deadline.
+
+The MTU code is 0 to 4 for 256 to 4096 bytes. The host address of a PSN is
+the remote address plus the remote offset.
+
+Completions and responses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each completion looks up its tag and then its QP's context. It leaves as one
+response, with ``egr_sop`` on its first beat and ``egr_eop`` on its last, and
+a header that gives its own PSN and remote offset. The header's first beat is
+valid at ``egr_valid`` at most 9 cycles after the completion's first beat is
+accepted, when egress is ready and a path has credit.
+
+A completion is dropped, with all its beats, and counted in ``CMP_DROPS``
+when any of these holds: its tag is not outstanding, its generation differs
+from the read's, the entry that issued the read is no longer live or has
+another QP, its beat count differs from the read's, its error bit is set,
+or the tag map or context word has an uncorrectable error. A dropped
+completion still ends its read, so the entry no longer counts it as
+outstanding. A PSN whose completion was dropped is recovered by the
+retransmit timer.
+
+A first send sets the sent bit of its PSN's slot and keeps the acked bit.
+A resent PSN's slot is left as it is. The sent update waits in a queue of
+eight for a bank cycle that records leave free. When that queue is full the
+update is dropped and counted in ``SENT_DROPS``, and the PSN is then never a
+SACK candidate, only a timer one.
+
+Acknowledgements and resends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Records on a QP with no live entry, and records whose PSN lies outside the
+live entry, are ignored and counted in ``RECORD_DROPS``. The PSN is inside
+the entry when it lies from the first PSN minus 1 to the last PSN (NAK: from
+the first to the last). A SACK mask bit whose PSN lies outside the entry is
+ignored alone.
+
+- ACK, SACK and NAK set the acked bit of every PSN up to the cumulative PSN
+  (NAK: up to the PSN before it), and move the entry's cumulative cursor
+  forward. An older cumulative PSN than the cursor changes nothing.
+- SACK also sets the acked bit of every PSN that its mask gives, and moves
+  the entry's highest SACKed PSN forward.
+- After each ACK, SACK or NAK, a slot is a resend candidate when it reads
+  {acked 0, sent 1}, lies above the cumulative cursor, and lies more than the
+  reorder distance (``REORDER``) below the highest SACKed PSN.
+- A NAK also makes its own PSN a candidate when its slot reads {0, 1}.
+- A record picks at most one candidate in each bank. A pick writes the slot
+  {0, 0} and queues the PSN to be read again. A record picks only when the
+  resend queue has a free place. Candidates that are not picked stay in
+  their slots, and the entry is scanned again in a later cycle that no
+  record uses, until it has no candidate.
+- Each pick is counted on its entry as outstanding from the moment it is
+  made until its completion returns or its read is cancelled.
+
+The retransmit deadline is re-armed at ``RTO`` ticks whenever a record moves
+the cursor, and at each expiry. A tick is ``TICK + 1`` core cycles. On expiry
+the PSN after the cursor is read again, whether or not it was sent, and its
+slot is written {0, 0}. An entry that expires more than ``RETRY`` times in a
+row without the cursor moving is aborted.
+
+With no contention, a NAK or a SACK that picks a PSN leads to
+``rdreq_valid`` for that PSN at most 8 cycles after the record is accepted.
+Records are accepted in every cycle on one QP. A record on a QP other than
+the previous record's may find ``ack_ready`` low for one cycle, because the
+bank words are read and written through one port.
+
+Entry release and abort
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry is freed when its cursor has reached its last PSN and no read of
+it is outstanding or queued. An abort, from the ``ABORT`` register or the
+retry limit, stops the entry's picks and timer, cancels its queued reads,
+waits for its outstanding completions, frees the entry, and reports its QP
+in ``ABORT_STATUS``. Completions of an aborting entry are dropped.
+
+Path credits
+~~~~~~~~~~~~
+
+Each response goes out on one of the 16 paths of its QP's path set, chosen
+round robin among the paths of the set that have credit. Every path numbers
+its responses with a 16-bit sequence number, which the header carries.
+A path has ``outstanding = sent - (echo + 1)`` credits in use, modulo 2^16,
+where ``sent`` counts the responses sent on it and ``echo`` is the newest
+echoed sequence number. A path has credit while its outstanding count is
+below its ``PATH_LIMIT``. A record with the echo valid bit moves its path's
+echo forward when the echoed number lies within the path's outstanding
+responses, so the credits of lost responses return with later ones. A path
+with responses outstanding and no echo for ``RTO`` ticks is refilled. When no
+path of the set has credit, the completion waits and ``cmp_ready`` falls.
+
+Receive pass-through
+~~~~~~~~~~~~~~~~~~~~
+
+``rx_out_valid`` and ``rx_out_data`` repeat ``rx_in_valid`` and
+``rx_in_data`` two ``clk_rx`` cycles later. The bus has no ready.
+
+Registers
+---------
+
+The register port is an APB slave on ``clk_reg``. Every access goes through
+a handshake into the core domain, so it takes at least six ``clk_reg``
+cycles. Unmapped addresses read 0 and ignore writes. All registers below
+live in the core domain and are reset by the core reset, except where noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``VERSION``
+     - RO
+     - 0x0052_0100
+     - block identifier and version
+   * - 0x008
+     - ``RTO``
+     - RW
+     - 0x0100
+     - [15:0] retransmit timeout in ticks
+   * - 0x00C
+     - ``TICK``
+     - RW
+     - 0x003F
+     - [15:0] a tick is TICK + 1 core cycles
+   * - 0x010
+     - ``REORDER``
+     - RW
+     - 0x08
+     - [7:0] reorder distance in PSNs
+   * - 0x014
+     - ``RETRY``
+     - RW
+     - 0x7
+     - [3:0] expiries allowed before an abort
+   * - 0x018
+     - ``ABORT``
+     - WO
+     -
+     - [7:0] QP; writing aborts its live entry, if any
+   * - 0x01C
+     - ``ABORT_STATUS``
+     - RO, read clears [8]
+     - 0
+     - [7:0] QP of the newest aborted entry, [8] an abort ended since the
+       last read, [23:16] aborts, saturating
+   * - 0x020
+     - ``ECC_INJECT``
+     - RW, self-clearing
+     - 0
+     - [0] flip context bit 0, [1] flip context bits 0 and 1, [2] flip tag
+       map bit 0, [3] flip tag map bits 0 and 1, in the next write of that
+       memory
+   * - 0x024
+     - ``ECC_COUNTS``
+     - RO, write clears
+     - 0
+     - [7:0] context corrected, [15:8] context uncorrectable, [23:16] tag
+       map corrected, [31:24] tag map uncorrectable, each saturating
+   * - 0x028
+     - ``ECC_ADDRESS``
+     - RO
+     - 0
+     - [7:0] context word, [15:8] tag map word, of the newest error
+   * - 0x040 + 4p
+     - ``PATH_LIMIT[p]``
+     - RW
+     - 0x20
+     - [5:0] credit limit of path p
+   * - 0x080 + 4s
+     - ``PATH_SET[s]``
+     - RW
+     - 0xFFFF
+     - [15:0] paths of path set s
+   * - 0x100
+     - ``CTX_QP``
+     - RW
+     - 0
+     - [7:0] context word for CTX_CMD
+   * - 0x104 to 0x110
+     - ``CTX_DATA0`` to ``CTX_DATA3``
+     - RW
+     - 0
+     - the context word's 120 data bits, bit 0 in CTX_DATA0[0]
+   * - 0x114
+     - ``CTX_CMD``
+     - WO
+     -
+     - 1 reads the word into CTX_DATA, 2 writes CTX_DATA into the word
+   * - 0x200
+     - ``CMP_DROPS``
+     - RO, saturating
+     - 0
+     - completions dropped
+   * - 0x204
+     - ``READ_DROPS``
+     - RO, saturating
+     - 0
+     - READ records dropped
+   * - 0x208
+     - ``RECORD_DROPS``
+     - RO, saturating
+     - 0
+     - ACK, SACK and NAK records ignored
+   * - 0x20C
+     - ``SENT_DROPS``
+     - RO, saturating
+     - 0
+     - sent updates dropped
+   * - 0x210
+     - ``RESENDS``
+     - RO, saturating
+     - 0
+     - host reads issued again
+   * - 0x214
+     - ``TIMEOUTS``
+     - RO, saturating
+     - 0
+     - retransmit deadlines expired
+   * - 0x218
+     - ``RESPONSES``
+     - RO, wrapping
+     - 0
+     - responses sent
+
+The context word holds base PSN [23:0], remote address [71:24], key
+[103:72], MTU code [106:104] and path-set index [110:107]; bits [119:111]
+are reserved and read back as written. Eight SEC-DED check bits are stored
+beside them. The tag map word holds QP [7:0], PSN [31:8], entry [38:32],
+generation [41:39], resend [42], valid [43] and beats [50:44], with seven
+check bits.
+
+Resets of one domain alone
+--------------------------
+
+Core reset
+~~~~~~~~~~
+
+From the first ``clk_core`` edge at which ``rst_core_n`` is low until two
+edges after it rises, ``cmp_ready``, ``ack_ready``, ``rdreq_valid`` and
+``egr_valid`` are low, and no transfer takes place on those links. Every
+register of the slice but the reset synchronizers has a synchronous reset,
+so the outputs fall at that first edge and not before it. Every
+entry, queue, credit, counter and register of the core is cleared to its
+reset value. The SRAM contents are kept. The tag generation advances by one
+in the first cycle after the reset ends, so completions of reads issued
+before the reset are dropped. A completion or a record can be accepted in
+the first cycle in which ``cmp_ready`` or ``ack_ready`` is high.
+
+A register access that starts while the core is in reset, or meets a core
+reset before it ends, ends with ``reg_pslverr`` set, and a write then has no
+effect or its whole effect. The register side sees the core leave reset two
+``clk_reg`` edges after the core does.
+
+Register-port reset
+~~~~~~~~~~~~~~~~~~~
+
+``rst_reg_n`` resets the APB side and clears the tag generation to 0. An
+access in progress is abandoned, and a write that had reached the core takes
+effect. The core's traffic goes on, except that completions of reads issued
+before the generation was cleared are dropped. The read-data hold register
+has no reset.
+
+Receive reset
+~~~~~~~~~~~~~
+
+``rst_rx_n`` clears the valid flops of both stages at the edge where it is
+sampled low. Beats presented while it is low are dropped, and the first beat
+presented after it rises comes out two cycles later. The data flops have no
+reset.
+
+Conflicts and their outcomes
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two records on one QP in consecutive cycles
+     - Applied in order. The second sees every effect of the first.
+   * - A sent update and a record on one bank word
+     - Applied one after the other in an order that is free. Both effects
+       are kept. The record sees the sent bit only if the update came first.
+   * - A READ for a QP that already has an entry
+     - Dropped and counted. The live entry is not changed.
+   * - A completion and a register access on the context
+     - The completion goes first. The register access waits for a cycle that
+       completions and resends leave free.
+   * - A resend and a first read of one PSN
+     - Both reads are issued, in a free order. Each completion leaves as a
+       response, so the requester can see the PSN twice.
+   * - A completion after its entry ended
+     - Dropped and counted.
+   * - A SACK or NAK from an earlier READ on the QP
+     - Ignored and counted when its PSN lies outside the live entry.
+   * - A record and a timer expiry on one entry
+     - The record goes first. The expiry uses a later cycle with no record.
+   * - An access in the first cycle after a reset ends
+     - Accepted, as in any other cycle.

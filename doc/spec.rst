@@ -1,0 +1,376 @@
+Read response generator slice
+=============================
+
+The slice turns host-memory read completions into RDMA read responses for
+one 400G port of an 800G SmartNIC. Completions come back from host DMA in any
+order, and each leaves at once as a response whose header carries its own PSN
+and remote offset, so no reorder buffer is needed. The slice keeps a sent and
+an acknowledged bit for every PSN of a 256-PSN window on each of 256 QPs,
+applies the requester's SACK and NAK records, and reads lost packets again
+from the host. Responses are sprayed over 16 network paths by credit.
+
+The block is closed flat as one level, ``rrg``, in ASAP7 at 850 MHz at the
+slow corner (0.63 V, 100 C) with ten-year aging derates. What is seen at the
+ports and registers is given in the interface note (doc/interface.rst). This
+note gives the units, their pipelines and boundaries, the clocks, and the
+floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Holds
+   * - Completion ingress
+     - ``rrg_cmp_ingress``
+     - input stage, tag map with SEC-DED, data pipeline beside the header
+   * - Header builder
+     - ``rrg_hdr_build``
+     - context with SEC-DED, offset and address arithmetic, header format
+   * - PSN bitmaps
+     - ``rrg_psn_bitmap``
+     - eight bank slices, each with read-modify-write, bypass and find-first
+   * - Selective repeat
+     - ``rrg_sel_repeat``
+     - record decode, loss-recovery table, timers, resend pick
+   * - Read issuer
+     - ``rrg_read_issue``
+     - READ jobs, resend queue, context read and write, tag free list and
+       generation, tag map writes, read request output
+   * - Sprayer
+     - ``rrg_sprayer``
+     - 16 path credit counters and sequence numbers, path-set masks
+   * - Egress
+     - ``rrg_egress``
+     - output stage and skid buffer
+   * - Register port
+     - ``rrg_reg_port``
+     - APB slave, handshake into the core, registers, counters, ECC status
+   * - Pass-through
+     - ``rrg_rx_pass``
+     - two register stages of the receive bus on ``clk_rx``
+
+SRAMs, clock gates and synchronizers sit behind ``rrg_sram_256x64``,
+``rrg_sram_256x128``, ``rrg_clock_gate``, ``rrg_sync`` and ``rrg_reset_sync``.
+SEC-DED encode and decode are ``rrg_secded_enc`` and ``rrg_secded_dec``,
+parameterized by data width. Widths, queue sizes and word layouts are in
+``rrg_pkg``.
+
+Design rules for the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Only ``rrg_reset_sync`` has flops with an asynchronous reset. Every other
+  flop resets synchronously from a synchronized reset, because no scan flop
+  of the library has an asynchronous reset.
+- Wide registers that load on an enable are clocked through
+  ``rrg_clock_gate``, whose test enable is ``scan_en``.
+- Every port is registered next to its pins, in and out.
+- A register that drives more than about 32 loads is duplicated or followed
+  by a tree, so that the 80 ps transition limit holds.
+
+Memories
+--------
+
+All ten memories are the platform's single-port ``fakeram_256x64`` (16.72 x
+42 um) and ``fakeram_256x128`` (16.72 x 84 um). They have no write mask, and a
+typical view only, so their timing figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Count
+     - Address
+     - Word
+   * - Bitmap bank
+     - 8
+     - QP
+     - 32 slots of {acked, sent}, slot s in bits [2s+1:2s]; bank is
+       PSN[2:0], slot is PSN[7:3]
+   * - QP context
+     - 1
+     - QP
+     - 120 data bits as the interface note gives, 8 check bits in [127:120]
+   * - Tag map
+     - 1
+     - tag index
+     - 57 data bits as the interface note gives, 7 check bits in [63:57]
+
+Unit boundaries
+---------------
+
+Every unit runs on ``clk_core`` with the synchronized core reset, except the
+register port (both clocks) and the pass-through (``clk_rx``). The boundaries
+between the selective repeat, the read issuer and the register port are
+fixed below. A pulse is high for one cycle. All outputs at a boundary come
+from registers.
+
+Selective repeat
+~~~~~~~~~~~~~~~~
+
+``rrg_sel_repeat #(LR_ENTRIES)`` holds the record input stage, the
+loss-recovery table, the tick prescaler and ``rrg_psn_bitmap``.
+
+.. code-block:: systemverilog
+
+   input  logic                         clk,
+   input  logic                         rst_n,
+   input  logic                         scan_en,
+   // RECORD LINK
+   input  logic                         ack_valid,
+   output logic                         ack_ready,
+   input  logic [127:0]                 ack_data,
+   // CONFIGURATION
+   input  logic [15:0]                  cfg_rto,
+   input  logic [15:0]                  cfg_tick,
+   input  logic [7:0]                   cfg_reorder,
+   input  logic [3:0]                   cfg_retry,
+   input  logic                         abort_valid,       // pulse
+   input  logic [7:0]                   abort_qp,
+   output logic                         abort_done,        // pulse, entry freed after an abort
+   output logic [7:0]                   abort_done_qp,
+   // READ JOBS
+   output logic                         job_valid,         // pulse, a job place was reserved
+   output logic [ENTRY_BITS-1:0]        job_entry,
+   output logic [7:0]                   job_qp,
+   output logic [23:0]                  job_psn,
+   output logic [7:0]                   job_count,         // PSNs minus 1
+   output logic [5:0]                   job_last_beats,    // minus 1
+   output logic [47:0]                  job_address,
+   output logic [31:0]                  job_key,
+   input  logic                         job_release,       // pulse, the issuer freed a job place
+   // RESEND PICKS
+   output logic                         pick_valid,        // pulse, a pick place was reserved
+   output logic [ENTRY_BITS-1:0]        pick_entry,
+   output logic [7:0]                   pick_qp,
+   output logic [23:0]                  pick_first_psn,    // entry's first PSN
+   output logic [7:0]                   pick_last_offset,  // entry's last PSN minus first PSN
+   output logic [5:0]                   pick_last_beats,   // minus 1
+   output logic [7:0]                   pick_banks,        // bank b picked a slot
+   output logic [39:0]                  pick_slots,        // slot of bank b in [5b+4:5b]
+   input  logic                         pick_release,      // pulse, the issuer freed a pick place
+   // ENTRY STATE
+   output logic [LR_ENTRIES-1:0]        entry_live,
+   output logic [LR_ENTRIES-1:0]        entry_aborting,
+   output logic [8*LR_ENTRIES-1:0]      entry_qp,          // entry e in [8e+7:8e]
+   // READS ENDED
+   input  logic                         done_cmp_valid,    // pulse, a completion of the entry ended
+   input  logic [ENTRY_BITS-1:0]        done_cmp_entry,
+   input  logic                         done_cancel_valid, // pulse, a queued read was cancelled
+   input  logic [ENTRY_BITS-1:0]        done_cancel_entry,
+   // SENT UPDATES
+   input  logic                         sent_valid,        // pulse, first send of a PSN
+   input  logic [ENTRY_BITS-1:0]        sent_entry,
+   input  logic [7:0]                   sent_qp,
+   input  logic [23:0]                  sent_psn,
+   // PATH ECHOES AND TICKS
+   output logic                         echo_valid,        // pulse
+   output logic [3:0]                   echo_path,
+   output logic [15:0]                  echo_seq,
+   output logic                         tick,              // pulse every cfg_tick + 1 cycles
+   // EVENTS
+   output logic                         event_read_drop,
+   output logic                         event_record_drop,
+   output logic                         event_sent_drop,
+   output logic                         event_timeout
+
+The selective repeat reserves a place before it sends a job or a pick group.
+It starts with ``JOB_PLACES`` and ``PICK_PLACES`` places and gets one back
+with each release pulse. A READ allocates only with a job place in hand, and
+a record picks only with a pick place in hand. An entry counts as
+outstanding every read of its READ from allocation (count + 1 reads), and
+every pick from the cycle it is made, and counts one down at each done pulse.
+
+The read issuer walks a job's PSNs in order and issues one first read for
+each. It serializes a pick group into one read per set bank bit. The PSN of
+bank b's pick is the one PSN of the entry whose low eight bits are
+{slot, b}. Reads of an entry that is aborting are not issued. The issuer
+still walks them and gives a ``done_cancel`` pulse for each.
+
+Register port
+~~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   // REGISTER CLOCK SIDE
+   input  logic                         clk_reg,
+   input  logic                         reg_rst_n,         // synchronized register-port reset
+   input  logic                         core_up,           // core out of reset, seen in clk_reg
+   input  logic                         reg_psel,
+   input  logic                         reg_penable,
+   input  logic                         reg_pwrite,
+   input  logic [11:0]                  reg_paddr,
+   input  logic [31:0]                  reg_pwdata,
+   output logic [31:0]                  reg_prdata,
+   output logic                         reg_pready,
+   output logic                         reg_pslverr,
+   // CORE CLOCK SIDE
+   input  logic                         clk_core,
+   input  logic                         core_rst_n,        // synchronized core reset
+   input  logic                         scan_en,
+   output logic [15:0]                  cfg_rto,
+   output logic [15:0]                  cfg_tick,
+   output logic [7:0]                   cfg_reorder,
+   output logic [3:0]                   cfg_retry,
+   output logic [6*PATHS-1:0]           cfg_path_limit,    // path p in [6p+5:6p]
+   output logic [16*PATH_SETS-1:0]      cfg_path_set,      // set s in [16s+15:16s]
+   output logic                         abort_valid,       // pulse
+   output logic [7:0]                   abort_qp,
+   input  logic                         abort_done,        // pulse
+   input  logic [7:0]                   abort_done_qp,
+   output logic [3:0]                   ecc_inject,        // ECC_INJECT[3:0]
+   input  logic                         ecc_inject_ctx_taken, // pulse, clears bits [1:0]
+   input  logic                         ecc_inject_tag_taken, // pulse, clears bits [3:2]
+   input  logic                         ctx_corrected,     // pulses
+   input  logic                         ctx_uncorrectable,
+   input  logic [7:0]                   ctx_error_word,
+   input  logic                         tag_corrected,
+   input  logic                         tag_uncorrectable,
+   input  logic [7:0]                   tag_error_word,
+   output logic                         ctx_request,       // held until ctx_grant
+   output logic                         ctx_write,
+   output logic [7:0]                   ctx_qp,
+   output logic [119:0]                 ctx_wdata,
+   input  logic                         ctx_grant,         // pulse, access done
+   input  logic [119:0]                 ctx_rdata,         // valid with ctx_grant on a read
+   input  logic                         event_cmp_drop,
+   input  logic                         event_read_drop,
+   input  logic                         event_record_drop,
+   input  logic                         event_sent_drop,
+   input  logic                         event_resend,
+   input  logic                         event_timeout,
+   input  logic                         event_response
+
+The APB side and the core side exchange a four-phase handshake. The APB side
+holds address, write data and direction in registers and raises a request
+level. The core side sees it through ``rrg_sync``, performs the access, holds
+read data in a register and raises an acknowledge level, which returns the
+same way. Both levels then fall in turn. The held data are stable while the
+other side samples them, so they cross without synchronizers. A register
+reset alone drops the request, and the APB side starts no new access until
+it sees the acknowledge low.
+
+Wrappers
+~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module rrg_sram_256x64 (input logic clk, enable, write, input logic [7:0] address,
+                           input logic [63:0] write_data, output logic [63:0] read_data);
+   module rrg_sram_256x128 (input logic clk, enable, write, input logic [7:0] address,
+                            input logic [127:0] write_data, output logic [127:0] read_data);
+   module rrg_clock_gate (input logic clk, enable, test_enable, output logic gated_clk);
+   module rrg_sync #(WIDTH = 1) (input logic clk, rst_n, input logic [WIDTH-1:0] data_in,
+                                 output logic [WIDTH-1:0] data_out);
+   module rrg_reset_sync (input logic clk, async_rst_n, output logic rst_n);
+   module rrg_secded_enc #(DATA_BITS = 120, CHECK_BITS = 8) (input logic [DATA_BITS-1:0] data,
+                                 output logic [CHECK_BITS-1:0] check);
+   module rrg_secded_dec #(DATA_BITS = 120, CHECK_BITS = 8) (input logic [DATA_BITS-1:0] data,
+                                 input logic [CHECK_BITS-1:0] check,
+                                 output logic [DATA_BITS-1:0] corrected,
+                                 output logic single_error, double_error);
+
+The read data of a bank appears after the clock edge that follows the read,
+from the macro's own output register. It is undefined after a cycle without
+``enable``.
+
+Pipelines and latencies
+-----------------------
+
+Edge 0 is the rising edge at which the input transfer takes place. The
+figures are the edges at which each stage's registers load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Completion to header (9 at most)
+     - Record to resend read (8 at most)
+   * - 0
+     - first beat and tag registered at the west edge
+     - record registered at the east edge
+   * - 1
+     - tag map read
+     - entry lookup by QP, bank reads
+   * - 2
+     - SEC-DED decode of QP, PSN and entry
+     - bank update and find-first, bank write
+   * - 3
+     - entry checks, context read
+     - candidates merged, entry updated, pick group sent west
+   * - 4
+     - SEC-DED decode of the context
+     - context read
+   * - 5
+     - offset, path pick, length check
+     - SEC-DED decode
+   * - 6
+     - header assembled, sent update issued
+     - offset, host address, tag allocated
+   * - 7
+     - header and first beat in the egress stage
+     - tag map write, ``rdreq_valid`` register loaded
+   * - 8
+     - ``egr_valid`` with ``egr_sop`` register loaded
+     -
+   * - 9
+     - first transfer on egress
+     -
+
+The record pipeline's resend read thus transfers at edge 8 at the earliest.
+
+Bitmap loop
+~~~~~~~~~~~
+
+A bank slice sees three kinds of operation: record operations (ACK, SACK,
+NAK, scan and timer, on all eight banks of one QP at once), READ clears (a
+write of 0 to all eight banks) and sent updates (one bank). Every update is a
+read-modify-write. An operation on the same QP as the one in the loop stage
+skips the read and takes the word from the bypass register, so records on
+one QP run one per cycle. An operation on another QP needs the bank's read
+cycle while the previous one writes, so it waits one cycle. Sent updates wait
+in a queue of ``SENT_PLACES`` and take bank cycles that record operations
+leave free.
+
+The loop stage runs from the macro's output register through the bypass
+mux, the update and the find-first into the write data and the candidate
+register. The window masks of the record (acknowledged range, SACK bits,
+candidate range, NAK slot) are computed in the same stage from registered
+entry fields, in parallel with the macro's access time. SACK blocks are
+aligned to 32 PSNs, so the SACK bits of a bank are a four-bit field placed by
+the block PSN's bits [7:5], with no barrel shifter.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Pin edge
+   * - ``clk_core``
+     - 1.176 ns
+     - 10 ns
+     - south, centre
+   * - ``clk_rx``
+     - 1.111 ns
+     - 10 ns
+     - north, centre
+   * - ``clk_reg``
+     - 10 ns
+     - 10 ns
+     - south
+
+The three clocks are asynchronous to each other. The crossings are the
+register port's request and acknowledge levels, each through ``rrg_sync``,
+with held data beside them; the core's reset state into ``clk_reg``
+through ``rrg_reset_sync``; and ``rst_reg_n`` into ``clk_core`` through
+``rrg_reset_sync``, which resets only the tag generation.
+
+The timing modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
+and every clock runs at 10 ns.
