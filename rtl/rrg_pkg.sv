@@ -75,4 +75,43 @@ package rrg_pkg;
   localparam int TAG_VALID_BIT    = 43;
   localparam int TAG_BEATS_LSB    = 44;
 
+  // SEC-DED CODE
+  // Hsiao code: data bit i takes the i-th check vector of odd weight 3 or more, ordered by weight and then by
+  // value, and the check bits take the unit vectors. With 8 check bits the 120 data bits use every such
+  // vector, and with 7 check bits the 57 data bits do.
+  function automatic int secded_binomial(int n, int k);
+    int result;
+    result = (k < 0 || k > n) ? 0 : 1;
+    for (int step = 0; step < k && step < n; step++)
+      result = result * (n - step) / (step + 1);
+    return result;
+  endfunction
+
+  function automatic int secded_column(int check_bits, int index);
+    int rank;
+    int weight;
+    int column;
+    rank   = index;
+    weight = 0;
+    for (int candidate = 3; candidate <= check_bits; candidate += 2) begin
+      if (weight == 0) begin
+        if (rank < secded_binomial(check_bits, candidate))
+          weight = candidate;
+        else
+          rank -= secded_binomial(check_bits, candidate);
+      end
+    end
+
+    // Unrank within the weight, from the top bit down.
+    column = 0;
+    for (int position = check_bits - 1; position >= 0; position--) begin
+      if (weight > 0 && rank >= secded_binomial(position, weight)) begin
+        column |= 1 << position;
+        rank   -= secded_binomial(position, weight);
+        weight -= 1;
+      end
+    end
+    return column;
+  endfunction
+
 endpackage
