@@ -1,0 +1,1030 @@
+// COMMON STEPS
+
+task automatic configure(int rto, int tick, int reorder);
+  if (model.rto != rto) reg_write(REG_RTO, rto);
+  if (model.tick != tick) reg_write(REG_TICK, tick);
+  if (model.reorder != reorder) reg_write(REG_REORDER, reorder);
+endtask
+
+task automatic wait_delivered(bit [7:0] qp, bit [23:0] psn, int times, int limit, string what);
+  longint start;
+  start = cycle;
+  while (requester.deliveries(qp, psn) < times) begin
+    cycles(1);
+    if (cycle - start > limit) begin
+      fail($sformatf("%s: QP %0d PSN %0d arrived %0d times in %0d cycles, expected %0d", what, qp, psn,
+                     requester.deliveries(qp, psn), limit, times));
+      return;
+    end
+  end
+endtask
+
+task automatic wait_finished(bit [7:0] qp, int limit, string what);
+  longint start;
+  start = cycle;
+  while (!requester.finished(qp)) begin
+    cycles(1);
+    if (cycle - start > limit) begin
+      fail($sformatf("%s: QP %0d not finished in %0d cycles", what, qp, limit));
+      return;
+    end
+  end
+endtask
+
+task automatic abort_qp(bit [7:0] qp);
+  model.abort_start(qp, cycle);
+  reg_write(REG_ABORT, {24'h0, qp});
+  model.abort_done(qp, cycle);
+endtask
+
+// polls ABORT_STATUS until an abort has ended, returns the value read
+task automatic wait_abort_status(int limit, output bit [31:0] status);
+  for (int attempt = 0; attempt < limit; attempt++) begin
+    reg_read(REG_ABORT_STATUS, status);
+    if (status[8]) return;
+  end
+  fail($sformatf("ABORT_STATUS shows no ended abort after %0d reads (%h)", limit, status));
+endtask
+
+task automatic finish_run(string what, bit no_sent_drops);
+  int sent_drops;
+  check_counters(what, sent_drops);
+  if (no_sent_drops && sent_drops != 0) begin
+    fail($sformatf("%s: SENT_DROPS %0d under light record traffic, so exact resend counts are not valid", what, sent_drops));
+  end
+endtask
+
+function automatic int resends_of(bit [7:0] qp, int index);
+  if (!model.entry_of.exists(qp)) return -1;
+  return model.entry_of[qp].resends[index];
+endfunction
+
+function automatic int resends_total(rrg_entry entry);
+  int total;
+  total = 0;
+  for (int index = 0; index < entry.count; index++) total += entry.resends[index];
+  return total;
+endfunction
+
+// WORKLOAD
+// Back-to-back 256-byte completions with acknowledgements flowing, bursts of records on one QP
+// and context reads on the register port. Measures egress bytes per cycle over the steady part.
+bit workload_done;
+
+task automatic test_workload();
+  int reads_total;
+  int reads_sent;
+  bit [23:0] next_psn [16];
+  real bytes_per_cycle;
+  reads_total = 26;
+  reads_sent = 0;
+  workload_done = 0;
+  model.sent_unsure = 1;
+  reg_write(REG_REORDER, 64);
+  for (int qp = 0; qp < 16; qp++) begin
+    set_context(8'(qp), 0, 0);
+    next_psn[qp] = 24'(random.next());
+  end
+  host.delay_min = 30;
+  host.delay_max = 90;
+  for (int path = 0; path < PATHS; path++) requester.path_delay[path] = 16 + 2 * path;
+  requester.jitter = 4;
+  requester.sack_every = 5;
+  requester.burst_every = 6;
+  requester.burst_length = 3;
+  rx_per_mille = 700;
+
+  fork
+    workload_registers();
+  join_none
+
+  while (reads_sent < reads_total) begin
+    bit [7:0] qp;
+    longint start;
+    qp = 8'(reads_sent % 16);
+    start = cycle;
+    while (model.read_of.size() > 150 || !model.read_sure(qp, cycle)) begin
+      cycles(1);
+      if (cycle - start > 20000) begin
+        fail("workload: no READ could be placed for 20000 cycles");
+        return;
+      end
+    end
+    start_read(qp, next_psn[qp], 64, 4, random_address(0), random.next());
+    next_psn[qp] = psn_add(next_psn[qp], 64);
+    reads_sent++;
+    while (requester.records.size() > 0 || ack_valid_next) cycles(1);
+    cycles(1);
+    if (!window_open && egress_beats >= 1600) begin
+      window_open = 1;
+      window_start = cycle;
+      window_beats = 0;
+    end
+  end
+  if (window_open) begin
+    window_open = 0;
+    window_stop = cycle;
+  end
+  drain(30000, "workload");
+  workload_done = 1;
+  while (apb_busy) cycles(1);
+  finish_run("workload", 0);
+  if (window_stop - window_start < 2000) begin
+    fail($sformatf("workload: steady window of %0d cycles is too short", window_stop - window_start));
+  end else begin
+    bytes_per_cycle = 64.0 * real'(window_beats) / real'(window_stop - window_start);
+    $display("workload: %0d beats in %0d cycles from cycle %0d", window_beats, window_stop - window_start, window_start);
+    $display("FIGURE egress_bytes_per_cycle %0.2f", bytes_per_cycle);
+  end
+endtask
+
+// context reads and counter reads beside the traffic
+task automatic workload_registers();
+  int turn;
+  turn = 0;
+  while (!workload_done) begin
+    bit [7:0] qp;
+    bit [31:0] data [4];
+    bit [119:0] word;
+    qp = 8'((turn * 5 + 3) % 16);
+    turn++;
+    reg_write(REG_CTX_QP, {24'h0, qp});
+    reg_write(REG_CTX_CMD, 1);
+    word = model.context_word[qp];
+    for (int index = 0; index < 4; index++) reg_read(REG_CTX_DATA + 12'(4 * index), data[index]);
+    if ({data[3][23:0], data[2], data[1], data[0]} !== word &&
+        model.context_word[qp] == word && model.context_known[qp]) begin
+      fail($sformatf("workload: context of QP %0d reads %h, expected %h", qp,
+                     {data[3][23:0], data[2], data[1], data[0]}, word));
+      if (model.entry_of.exists(qp)) $display("  entry %0d address %h key %h", model.entry_of[qp].serial, model.entry_of[qp].address, model.entry_of[qp].key);
+    end
+    reg_expect(REG_VERSION, VERSION_VALUE, '1, "workload");
+  end
+endtask
+
+// LATENCY
+task automatic test_latency();
+  int ack_worst;
+  int sack_worst;
+  bit [23:0] first;
+  ack_worst = 0;
+  sack_worst = 0;
+  set_context(1, 0, 0);
+  set_context(2, 1, 1);
+  set_context(3, 2, 0);
+  set_context(4, 3, 1);
+  reg_write(REG_PATH_SET + 4, 32'h0000_0f0f);
+  host.delay_min = 12;
+  host.delay_max = 12;
+  model.measure_latency = 1;
+
+  // completions one at a time
+  for (int qp = 1; qp <= 4; qp++) begin
+    first = 24'(qp * 1000);
+    host.hold(8'(qp), 0, 2);
+    read_when_free(8'(qp), first, 4, 1 + qp, random_address(qp - 1), random.next());
+    while (host.count_qp(8'(qp)) < 4) cycles(1);
+    for (int index = 0; index < 4; index++) begin
+      void'(host.let_one(8'(qp)));
+      cycles(60 + (16 << qp));
+    end
+    host.release_qp(8'(qp));
+    wait_finished(8'(qp), 2000, "latency");
+  end
+  drain(4000, "latency completions");
+  model.measure_latency = 0;
+
+  // NAK to resend, one at a time
+  requester.manual[1] = 1;
+  first = 24'h00_2000;
+  read_when_free(1, first, 8, 4, random_address(0), random.next());
+  wait_delivered(1, psn_add(first, 7), 1, 2000, "latency");
+  cycles(40);
+  for (int turn = 0; turn < 3; turn++) begin
+    int index;
+    longint sent_at;
+    index = 2 + 2 * turn;
+    send_record(ack_record(KIND_NAK, 1, psn_add(first, index), 0, 0, 0, 0, 0, 0));
+    while (ack_valid_next || requester.records.size() > 0) cycles(1);
+    sent_at = last_record_cycle;
+    while (last_resend_cycle < sent_at && cycle - sent_at < 100) cycles(1);
+    if (last_resend_cycle < sent_at) begin
+      fail($sformatf("latency: NAK of PSN %0d at %0d gave no resend", psn_add(first, index), sent_at));
+    end else begin
+      if (last_resend_address != model.entry_of[1].address_of(index)) fail("latency: resend for the wrong PSN");
+      if (last_resend_cycle - sent_at > ack_worst) ack_worst = int'(last_resend_cycle - sent_at);
+    end
+    wait_delivered(1, psn_add(first, index), 2, 2000, "latency");
+    cycles(40);
+  end
+  send_record(ack_record(KIND_ACK, 1, psn_add(first, 7), 0, 0, 0, 0, 0, 0));
+  requester.manual[1] = 0;
+  requester.operation_of.delete(1);
+
+  // SACK to resend
+  configure(model.rto, model.tick, 2);
+  requester.manual[2] = 1;
+  first = 24'h00_4000;
+  read_when_free(2, first, 16, 8, random_address(1), random.next());
+  wait_delivered(2, psn_add(first, 15), 1, 3000, "latency");
+  cycles(40);
+  begin
+    longint sent_at;
+    send_record(ack_record(KIND_SACK, 2, psn_add(first, 3), first, 32'h0000_ffe0, 0, 0, 0, 0));
+    while (ack_valid_next || requester.records.size() > 0) cycles(1);
+    sent_at = last_record_cycle;
+    while (last_resend_cycle < sent_at && cycle - sent_at < 100) cycles(1);
+    if (last_resend_cycle < sent_at) fail("latency: SACK gave no resend");
+    else sack_worst = int'(last_resend_cycle - sent_at);
+  end
+  wait_delivered(2, psn_add(first, 4), 2, 2000, "latency");
+  send_record(ack_record(KIND_ACK, 2, psn_add(first, 15), 0, 0, 0, 0, 0, 0));
+  requester.manual[2] = 0;
+  requester.operation_of.delete(2);
+  drain(4000, "latency resends");
+  finish_run("latency", 1);
+
+  $display("latency: SACK to resend read %0d cycles", sack_worst);
+  $display("FIGURE cmp_to_hdr_cycles %0d", model.worst_latency);
+  $display("FIGURE ack_to_rdreq_cycles %0d", ack_worst);
+  if (model.worst_latency > 9) fail($sformatf("latency: completion to header %0d cycles, limit 9", model.worst_latency));
+  if (ack_worst > 8) fail($sformatf("latency: NAK to resend read %0d cycles, limit 8", ack_worst));
+  if (sack_worst > 8) fail($sformatf("latency: SACK to resend read %0d cycles, limit 8", sack_worst));
+  if (model.worst_latency == 0 || ack_worst == 0) fail("latency: nothing was measured");
+endtask
+
+// SACK RULES
+task automatic test_sack();
+  bit [23:0] first;
+  rrg_entry entry;
+  bit [31:0] status;
+  for (int qp = 10; qp <= 14; qp++) set_context(8'(qp), 0, 0);
+  host.delay_min = 20;
+  host.delay_max = 26;
+  for (int path = 0; path < PATHS; path++) requester.path_delay[path] = 10 + 2 * path;
+  configure(model.rto, model.tick, 16);
+
+  // reordering alone gives no resend
+  first = 24'h00_0100;
+  read_when_free(10, first, 96, 4, random_address(0), random.next());
+  drain(6000, "sack reorder");
+  if (model.resends != 0 || model.candidates_seen != 0) begin
+    fail($sformatf("sack: reordering without loss gave %0d resends and %0d candidates", model.resends, model.candidates_seen));
+  end
+
+  // one loss gives exactly one resend
+  first = psn_add(first, 96);
+  requester.lose(10, psn_add(first, 40), 1, 1);
+  read_when_free(10, first, 96, 4, random_address(0), random.next());
+  drain(6000, "sack one loss");
+  entry = model.entry_of[10];
+  if (entry.resends[40] != 1 || resends_total(entry) != 1 || model.timer_resends != 0) begin
+    fail($sformatf("sack: one loss gave %0d resends of it and %0d in all, %0d by the timer",
+                   entry.resends[40], resends_total(entry), model.timer_resends));
+  end
+
+  // late original overtaken by its resend, resend completion after the ack
+  configure(model.rto, model.tick, 4);
+  host.delay_min = 20;
+  host.delay_max = 20;
+  for (int path = 0; path < PATHS; path++) requester.path_delay[path] = 20;
+  first = 24'h00_5000;
+  requester.lose(11, psn_add(first, 20), 1, 1);
+  requester.delay(11, psn_add(first, 30), 400);
+  read_when_free(11, first, 64, 4, random_address(0), random.next());
+  entry = model.entry_of[11];
+  host.hold(11, entry.address_of(30), 1);
+  host.hold(11, entry.address_of(20), 1);
+  wait_delivered(11, psn_add(first, 30), 1, 3000, "sack late original");
+  cycles(30);
+  if (entry.resends[30] != 1) fail($sformatf("sack: late PSN read again %0d times before its original arrived", entry.resends[30]));
+  host.release_rule(11, entry.address_of(30), 1);
+  wait_delivered(11, psn_add(first, 30), 2, 1000, "sack late resend");
+  cycles(30);
+  begin
+    bit [31:0] mask;
+    mask = 32'hffff_ffff;
+    mask[20] = 0;
+    repeat (2) send_record(ack_record(KIND_SACK, 11, psn_add(first, 19), psn_add(first, 0), mask, 0, 0, 0, 0));
+    send_record(ack_record(KIND_SACK, 11, psn_add(first, 19), psn_add(first, 32), 32'hffff_ffff, 0, 0, 0, 0));
+  end
+  cycles(60);
+  host.release_rule(11, entry.address_of(20), 1);
+  drain(4000, "sack late original");
+  if (entry.resends[30] != 1 || entry.resends[20] != 1 || resends_total(entry) != 2) begin
+    fail($sformatf("sack: late original case read PSN 30 %0d times, PSN 20 %0d times, %0d in all",
+                   entry.resends[30], entry.resends[20], resends_total(entry)));
+  end
+
+  // back-to-back records on one QP pick a lost PSN once
+  first = 24'h00_7000;
+  requester.manual[12] = 1;
+  requester.lose(12, psn_add(first, 5), 1, 1);
+  read_when_free(12, first, 32, 4, random_address(0), random.next());
+  wait_delivered(12, psn_add(first, 31), 1, 3000, "sack back to back");
+  cycles(40);
+  begin
+    bit [31:0] mask;
+    mask = 32'hffff_ffff;
+    mask[5] = 0;
+    repeat (4) send_record(ack_record(KIND_SACK, 12, psn_add(first, 4), first, mask, 0, 0, 0, 0));
+  end
+  wait_delivered(12, psn_add(first, 5), 1, 1000, "sack back to back");
+  cycles(100);
+  send_record(ack_record(KIND_ACK, 12, psn_add(first, 31), 0, 0, 0, 0, 0, 0));
+  requester.manual[12] = 0;
+  drain(3000, "sack back to back");
+  entry = model.entry_of[12];
+  if (entry.resends[5] != 1 || resends_total(entry) != 1) begin
+    fail($sformatf("sack: back-to-back records read the lost PSN %0d times, %0d in all", entry.resends[5], resends_total(entry)));
+  end
+
+  // records of an earlier READ on the QP are ignored
+  configure(model.rto, model.tick, 8);
+  first = 24'h00_9000;
+  read_when_free(13, first, 32, 4, random_address(0), random.next());
+  drain(4000, "sack earlier READ");
+  begin
+    int drops_before;
+    drops_before = model.record_drops;
+    host.hold(13, 0, 2);
+    read_when_free(13, psn_add(first, 32), 32, 4, random_address(0), random.next());
+    send_record(ack_record(KIND_NAK, 13, psn_add(first, 8), 0, 0, 0, 0, 0, 0));
+    send_record(ack_record(KIND_SACK, 13, psn_add(first, 16), first, 32'h0000_ffff, 0, 0, 0, 0));
+    send_record(ack_record(KIND_ACK, 13, psn_add(first, 20), 0, 0, 0, 0, 0, 0));
+    cycles(40);
+    host.release_qp(13);
+    drain(4000, "sack earlier READ");
+    if (model.record_drops - drops_before != 3) fail($sformatf("sack: model ignored %0d of 3 stale records", model.record_drops - drops_before));
+    if (resends_total(model.entry_of[13]) != 0) fail("sack: a stale record caused a resend");
+  end
+
+  // a new READ finds no stale slot of the aborted one before it
+  first = 24'h00_0020;
+  requester.manual[14] = 1;
+  read_when_free(14, first, 32, 4, random_address(0), random.next());
+  wait_delivered(14, psn_add(first, 31), 1, 3000, "sack stale slots");
+  cycles(40);
+  abort_qp(14);
+  wait_abort_status(40, status);
+  if (status[7:0] != 14 || status[23:16] != 1) fail($sformatf("sack: ABORT_STATUS %h after aborting QP 14", status));
+  requester.operation_of.delete(14);
+  first = 24'h00_0120;
+  host.hold(14, 0, 2);
+  read_when_free(14, first, 32, 4, random_address(0), random.next());
+  entry = model.entry_of[14];
+  while (host.count_qp(14) < 32) cycles(1);
+  for (int index = 0; index < 24; index++) host.hold(14, entry.address_of(index), 0);
+  host.release_rule(14, 0, 2);
+  wait_delivered(14, psn_add(first, 31), 1, 3000, "sack stale slots");
+  cycles(40);
+  send_record(ack_record(KIND_SACK, 14, psn_add(first, -1), first, 32'hff00_0000, 0, 0, 0, 0));
+  cycles(60);
+  if (resends_total(entry) != 0) fail($sformatf("sack: a READ over an aborted one read %0d PSNs again", resends_total(entry)));
+  requester.manual[14] = 0;
+  host.release_qp(14);
+  drain(4000, "sack stale slots");
+  finish_run("sack", 1);
+endtask
+
+// NAK, TIMER, ENTRY END AND ABORT
+task automatic test_nak_timer();
+  bit [23:0] first;
+  rrg_entry entry;
+  bit [31:0] status;
+  for (int qp = 20; qp <= 25; qp++) set_context(8'(qp), 0, 0);
+  // in order, so that every resend comes from a loss
+  host.delay_min = 20;
+  host.delay_max = 20;
+  configure(60, 3, 8);
+
+  // NAK reads the missing PSN again once
+  requester.use_nak[20] = 1;
+  first = 24'h10_0000;
+  requester.lose(20, psn_add(first, 7), 1, 1);
+  read_when_free(20, first, 32, 4, random_address(0), random.next());
+  drain(4000, "nak");
+  entry = model.entry_of[20];
+  if (entry.resends[7] != 1 || resends_total(entry) != 1 || entry.timer_resends[7] != 0) begin
+    fail($sformatf("nak: lost PSN read %0d times (%0d by timer), %0d in all", entry.resends[7], entry.timer_resends[7], resends_total(entry)));
+  end
+
+  // wrong byte count and host error are dropped, the timer recovers
+  first = 24'hff_fff8;
+  begin
+    bit [47:0] address;
+    address = random_address(0);
+    host.fault(21, address + 3 * 256, 1);
+    host.fault(21, address + 9 * 256, 2);
+    read_when_free(21, first, 16, 4, address, random.next());
+  end
+  entry = model.entry_of[21];
+  drain(6000, "timer");
+  if (host.faults_applied != 2) fail($sformatf("timer: %0d of 2 host faults applied", host.faults_applied));
+  if (entry.timer_resends[3] < 1 || entry.timer_resends[9] < 1) begin
+    fail($sformatf("timer: dropped completions recovered by %0d and %0d timer reads", entry.timer_resends[3], entry.timer_resends[9]));
+  end
+  if (model.cmp_drops != 2) fail($sformatf("timer: model counted %0d dropped completions, expected 2", model.cmp_drops));
+
+  // slow original overtaken by a timer resend, then a READ on the same QP
+  first = 24'h00_0028;
+  begin
+    bit [47:0] address;
+    address = random_address(0);
+    host.hold(22, address + 7 * 256, 0);
+    read_when_free(22, first, 8, 4, address, random.next());
+  end
+  entry = model.entry_of[22];
+  wait_delivered(22, psn_add(first, 7), 1, 3000, "slow original");
+  wait_finished(22, 500, "slow original");
+  cycles(30);
+  begin
+    int drops_before;
+    drops_before = model.read_drops;
+    send_record(read_record(22, 24'h00_0064, 8, 4, random_address(0), random.next()));
+    cycles(30);
+    if (model.read_drops != drops_before + 1) fail("slow original: the model took a READ while a read was outstanding");
+  end
+  host.release_qp(22);
+  wait_delivered(22, psn_add(first, 7), 2, 1000, "slow original");
+  if (entry.responses[7] != 2 || entry.timer_resends[7] != 1) begin
+    fail($sformatf("slow original: PSN sent %0d times, %0d timer reads", entry.responses[7], entry.timer_resends[7]));
+  end
+  read_when_free(22, 24'h00_0064, 8, 4, random_address(0), random.next());
+  drain(4000, "slow original");
+
+  // no entry ends while one of its resends waits in the queue
+  configure(model.rto, model.tick, 2);
+  first = 24'h00_a000;
+  requester.manual[23] = 1;
+  requester.lose(23, psn_add(first, 4), 1, 1);
+  read_when_free(23, first, 16, 4, random_address(0), random.next());
+  entry = model.entry_of[23];
+  wait_delivered(23, psn_add(first, 15), 1, 3000, "queued resend");
+  cycles(40);
+  rdreq_low_until = cycle + 400;
+  send_record(ack_record(KIND_SACK, 23, psn_add(first, 3), first, 32'h0000_ffe0, 0, 0, 0, 0));
+  cycles(10);
+  send_record(ack_record(KIND_ACK, 23, psn_add(first, 15), 0, 0, 0, 0, 0, 0));
+  cycles(10);
+  send_record(read_record(23, psn_add(first, 16), 8, 4, random_address(0), random.next()));
+  cycles(30);
+  rdreq_low_until = 0;
+  cycles(200);
+  if (entry.resends[4] != 1) fail($sformatf("queued resend: PSN read again %0d times", entry.resends[4]));
+  begin
+    bit pending_read;
+    pending_read = 0;
+    foreach (model.tentative[position]) if (model.tentative[position].qp == 23) pending_read = 1;
+    if (!pending_read) fail("queued resend: a READ was taken while the entry had a resend queued");
+  end
+  model.settle_tentative();
+  requester.manual[23] = 0;
+  requester.operation_of.delete(23);
+  drain(4000, "queued resend");
+  configure(model.rto, model.tick, 8);
+
+  // requester gone: the retry limit ends the entry
+  reg_write(REG_RETRY, 2);
+  requester.gone[24] = 1;
+  first = 24'h00_b000;
+  read_when_free(24, first, 2, 4, random_address(0), random.next());
+  entry = model.entry_of[24];
+  cycles(4 * 61 * 4 + 200);
+  wait_abort_status(60, status);
+  if (status[7:0] != 24 || status[23:16] != 1) fail($sformatf("retry: ABORT_STATUS %h, expected QP 24 and one abort", status));
+  model.retry_abort_seen(24, cycle);
+  if (entry.timer_resends[0] < 2 || entry.timer_resends[0] > 3 || resends_total(entry) != entry.timer_resends[0]) begin
+    fail($sformatf("retry: %0d timer reads before the abort with RETRY 2", entry.timer_resends[0]));
+  end
+  requester.gone[24] = 0;
+  requester.operation_of.delete(24);
+  reg_write(REG_RETRY, 7);
+  reg_read(REG_ABORT_STATUS, status);
+  if (status[8]) fail("retry: ABORT_STATUS bit 8 did not clear on read");
+  cycles(100);
+  read_when_free(24, psn_add(first, 2), 4, 4, random_address(0), random.next());
+  drain(4000, "retry");
+
+  // ABORT register waits for the outstanding completions
+  first = 24'h00_c000;
+  host.hold(25, 0, 2);
+  read_when_free(25, first, 8, 4, random_address(0), random.next());
+  while (host.count_qp(25) < 8) cycles(1);
+  abort_qp(25);
+  reg_read(REG_ABORT_STATUS, status);
+  if (status[8]) fail($sformatf("abort: ABORT_STATUS %h reports an ended abort while completions are outstanding", status));
+  host.release_qp(25);
+  wait_abort_status(40, status);
+  if (status[7:0] != 25 || status[23:16] != 2) fail($sformatf("abort: ABORT_STATUS %h, expected QP 25 and two aborts", status));
+  requester.operation_of.delete(25);
+  cycles(100);
+  read_when_free(25, psn_add(first, 8), 4, 4, random_address(0), random.next());
+  drain(4000, "abort");
+  finish_run("nak_timer", 1);
+endtask
+
+// PATH CREDITS
+task automatic test_credit();
+  bit [23:0] first;
+  longint exhausted;
+  longint resumed;
+  int timer_before;
+  set_context(30, 0, 2);
+  set_context(31, 0, 3);
+  reg_write(REG_PATH_SET + 4 * 2, 32'h0000_0060);
+  reg_write(REG_PATH_SET + 4 * 3, 32'h0000_0200);
+  reg_write(REG_PATH_LIMIT + 4 * 5, 4);
+  reg_write(REG_PATH_LIMIT + 4 * 9, 4);
+  configure(64, 3, 4);
+  host.delay_min = 20;
+  host.delay_max = 20;
+
+  // a path whose packets are all lost is refilled after one timeout
+  requester.path_loss[5] = 4;
+  first = 24'h20_0000;
+  read_when_free(30, first, 128, 4, random_address(0), random.next());
+  exhausted = -1;
+  resumed = -1;
+  for (int turn = 0; turn < 8000 && resumed < 0; turn++) begin
+    cycles(1);
+    if (exhausted < 0 && model.path_count[5] == 4) exhausted = cycle;
+    if (exhausted >= 0 && model.path_count[5] > 4) resumed = cycle;
+    if (exhausted >= 0 && cycle - exhausted > 3 * 64 * 4 + 400) break;
+  end
+  if (resumed < 0) fail($sformatf("credit: path 5 not used again after its credits ran out at %0d", exhausted));
+  else $display("credit: path 5 ran out at %0d and was used again at %0d", exhausted, resumed);
+  drain(8000, "credit refill");
+
+  // credits of lost responses come back with later echoes
+  configure(4000, 3, 4);
+  timer_before = model.timer_resends;
+  requester.path_drop_period[9] = 3;
+  requester.path_drop_left[9] = 10;
+  first = 24'h21_0000;
+  read_when_free(31, first, 64, 4, random_address(0), random.next());
+  drain(8000, "credit echo");
+  if (requester.path_drop_left[9] != 0) fail("credit: not every planned loss on path 9 happened");
+  if (model.timer_resends != timer_before) fail($sformatf("credit: %0d timer reads where echoes should recover", model.timer_resends - timer_before));
+  finish_run("credit", 1);
+endtask
+
+// BURST LOSS AND READ DROPS
+task automatic test_burst();
+  bit [23:0] first;
+  rrg_entry entry;
+  int taken;
+  int dropped;
+  set_context(40, 0, 0);
+  set_context(41, 0, 0);
+  configure(model.rto, model.tick, 4);
+  host.delay_min = 20;
+  host.delay_max = 20;
+
+  // burst loss while the host holds rdreq_ready low
+  first = 24'h30_0000;
+  for (int index = 10; index < 26; index++) requester.lose(40, psn_add(first, index), 1, 1);
+  read_when_free(40, first, 64, 4, random_address(0), random.next());
+  entry = model.entry_of[40];
+  begin
+    longint start;
+    start = cycle;
+    while ((!requester.operation_of.exists(40) || requester.operation_of[40].highest < 26) && cycle - start < 4000) cycles(1);
+  end
+  rdreq_low_until = cycle + 40;
+  drain(6000, "burst");
+  for (int index = 10; index < 26; index++) begin
+    if (entry.resends[index] != 1) fail($sformatf("burst: lost PSN %0d read again %0d times", entry.psn_of(index), entry.resends[index]));
+  end
+  if (resends_total(entry) != 16 || model.timer_resends != 0) begin
+    fail($sformatf("burst: %0d resends in all, %0d by the timer", resends_total(entry), model.timer_resends));
+  end
+
+  // READs beyond the free places are dropped and counted
+  for (int qp = 100; qp < 200; qp++) set_context(8'(qp), 0, 0);
+  rdreq_low_until = cycle + 1000000;
+  for (int qp = 100; qp < 200; qp++) start_read(8'(qp), 24'h00_0010, 4, 4, random_address(0), random.next());
+  while (requester.records.size() > 0 || ack_valid_next) cycles(1);
+  cycles(50);
+  rdreq_low_until = 0;
+  cycles(3000);
+  dropped = model.tentative.size();
+  foreach (model.tentative[position]) requester.operation_of.delete(model.tentative[position].qp);
+  model.settle_tentative();
+  taken = 100 - dropped;
+  $display("burst: %0d of 100 READs taken while reads were held back", taken);
+  if (taken < 1 || dropped < 1) fail($sformatf("burst: %0d READs taken and %0d dropped, expected some of each", taken, dropped));
+  drain(10000, "read drops");
+  read_when_free(41, 24'h31_0000, 8, 4, random_address(0), random.next());
+  drain(4000, "read drops");
+  finish_run("burst", 1);
+endtask
+
+// SEC-DED
+task automatic test_ecc();
+  bit [31:0] counts;
+  bit [31:0] address;
+  bit [31:0] inject;
+  rrg_entry entry;
+  int tag;
+  for (int qp = 60; qp <= 63; qp++) set_context(8'(qp), 0, 0);
+  host.delay_min = 15;
+  host.delay_max = 30;
+  configure(150, 3, 8);
+
+  // single error in the context
+  reg_write(REG_ECC_INJECT, 32'h1);
+  read_when_free(60, 24'h40_0000, 8, 4, random_address(0), random.next());
+  drain(4000, "ecc context single");
+  reg_read(REG_ECC_INJECT, inject);
+  if (inject[1:0] != 0) fail($sformatf("ecc: ECC_INJECT %h did not clear after the context write", inject));
+  reg_read(REG_ECC_COUNTS, counts);
+  reg_read(REG_ECC_ADDRESS, address);
+  if (counts[7:0] < 8 || counts[7:0] > 18 || counts[15:8] != 0) fail($sformatf("ecc: ECC_COUNTS %h after 8 completions over a single context error", counts));
+  if (address[7:0] != 60) fail($sformatf("ecc: ECC_ADDRESS %h, expected context word 60", address));
+  reg_write(REG_ECC_COUNTS, 0);
+  reg_expect(REG_ECC_COUNTS, 0, '1, "ecc clear");
+
+  // double error in the context: completions dropped, repaired through the register port
+  reg_write(REG_ECC_INJECT, 32'h2);
+  read_when_free(61, 24'h41_0000, 2, 4, random_address(0), random.next());
+  entry = model.entry_of[61];
+  begin
+    longint start;
+    start = cycle;
+    while (host.served < 8 + 2 && cycle - start < 2000) cycles(1);
+  end
+  cycles(40);
+  reg_read(REG_ECC_COUNTS, counts);
+  reg_read(REG_ECC_ADDRESS, address);
+  if (counts[15:8] < 2 || counts[7:0] != 0) fail($sformatf("ecc: ECC_COUNTS %h after 2 completions over a double context error", counts));
+  if (address[7:0] != 61) fail($sformatf("ecc: ECC_ADDRESS %h, expected context word 61", address));
+  begin
+    bit [119:0] word;
+    word = model.context_word[61];
+    reg_write(REG_CTX_DATA + 0, word[31:0]);
+    reg_write(REG_CTX_DATA + 4, word[63:32]);
+    reg_write(REG_CTX_DATA + 8, word[95:64]);
+    reg_write(REG_CTX_DATA + 12, {8'h0, word[119:96]});
+    reg_write(REG_CTX_QP, 61);
+    reg_write(REG_CTX_CMD, 2);
+  end
+  drain(8000, "ecc context double");
+  if (entry.timer_resends[0] < 1) fail("ecc: PSN lost to a context error was not read again by the timer");
+  reg_write(REG_ECC_COUNTS, 0);
+
+  // single error in the tag map
+  reg_write(REG_ECC_INJECT, 32'h4);
+  read_when_free(62, 24'h42_0000, 1, 4, random_address(0), random.next());
+  drain(4000, "ecc tag single");
+  tag = model.last_injected_tag;
+  reg_read(REG_ECC_COUNTS, counts);
+  reg_read(REG_ECC_ADDRESS, address);
+  if (counts[23:16] < 1 || counts[23:16] > 2 || counts[31:24] != 0 || counts[15:0] != 0) fail($sformatf("ecc: ECC_COUNTS %h after a single tag map error", counts));
+  if (tag < 0 || address[15:8] != 8'(tag)) fail($sformatf("ecc: ECC_ADDRESS %h, expected tag map word %0d", address, tag));
+  reg_write(REG_ECC_COUNTS, 0);
+
+  // double error in the tag map: dropped, read ends, timer recovers, entry ends
+  reg_write(REG_ECC_INJECT, 32'h8);
+  read_when_free(63, 24'h43_0000, 2, 4, random_address(0), random.next());
+  entry = model.entry_of[63];
+  drain(8000, "ecc tag double");
+  tag = model.last_injected_tag;
+  reg_read(REG_ECC_COUNTS, counts);
+  reg_read(REG_ECC_ADDRESS, address);
+  if (counts[31:24] < 1 || counts[23:16] != 0) fail($sformatf("ecc: ECC_COUNTS %h after a double tag map error", counts));
+  if (tag < 0 || address[15:8] != 8'(tag)) fail($sformatf("ecc: ECC_ADDRESS %h, expected tag map word %0d", address, tag));
+  if (entry.timer_resends[0] < 1) fail("ecc: PSN lost to a tag map error was not read again by the timer");
+  cycles(200);
+  read_when_free(63, 24'h43_0002, 2, 4, random_address(0), random.next());
+  drain(4000, "ecc after");
+  finish_run("ecc", 1);
+endtask
+
+// CORE RESET ALONE
+bit [31:0] reset_read_data;
+bit        reset_read_error;
+bit        reset_read_abandoned;
+
+task automatic reset_read(bit [11:0] address);
+  apb(0, address, 0, reset_read_data, reset_read_error, reset_read_abandoned);
+endtask
+
+task automatic test_core_reset();
+  bit [31:0] data;
+  bit error_seen;
+  bit abandoned;
+  int stale_tags [$];
+  int overlap;
+  longint released;
+  for (int qp = 50; qp <= 57; qp++) set_context(8'(qp), 0, 0);
+  reg_write(REG_RTO, 200);
+  host.delay_min = 40;
+  host.delay_max = 100;
+  egr_ready_per_mille = 700;
+  for (int qp = 50; qp <= 53; qp++) read_when_free(8'(qp), 24'(qp * 4096), 32, 4, random_address(0), random.next());
+  cycles(150);
+
+  // an access in flight when the core resets ends with pslverr
+  host.hold_stale = 1;
+  fork
+    reset_read(REG_VERSION);
+  join_none
+  #15;
+  @(negedge clk_core);
+  foreach (model.read_of[tag]) stale_tags.push_back(tag);
+  rst_core_n = 0;
+  cycles(2);
+  // a record and a completion wait through the reset
+  send_record(ack_record(KIND_ACK, 50, 24'(50 * 4096 + 3), 0, 0, 0, 0, 0, 0));
+  cycles(38);
+  rst_core_n = 1;
+  released = cycle;
+  while (!core_active) cycles(1);
+  cycles(30);
+  if (ack_first_after_reset < released + 3 || ack_first_after_reset > released + 12) begin
+    fail($sformatf("core reset: record waiting through the reset taken at %0d, reset released after cycle %0d", ack_first_after_reset, released));
+  end
+  if (cmp_presenting && cmp_beat == 0) fail("core reset: completion waiting through the reset not taken");
+  wait (!apb_busy);
+  if (!reset_read_error || reset_read_abandoned) fail($sformatf("core reset: access met by the reset ended with pslverr %b", reset_read_error));
+
+  // a write while the core is held in reset, an access right after it ends
+  @(negedge clk_core);
+  rst_core_n = 0;
+  apb(1, REG_RTO, 32'h55, data, error_seen, abandoned);
+  if (!error_seen) fail("core reset: write during the reset ended without pslverr");
+  @(negedge clk_reg);
+  rst_core_n = 1;
+  apb(0, REG_RTO, 0, data, error_seen, abandoned, 1);
+  if (!error_seen && data != 32'h100) fail($sformatf("core reset: RTO reads %h right after the reset", data));
+  while (!core_active) cycles(1);
+  cycles(20);
+  reg_expect(REG_RTO, 32'h100, '1, "core reset");
+  reg_expect(REG_VERSION, VERSION_VALUE, '1, "core reset");
+
+  // new reads reuse the tags of reads lost in the reset
+  for (int qp = 54; qp <= 57; qp++) read_when_free(8'(qp), 24'(qp * 4096), 32, 4, random_address(0), random.next());
+  begin
+    longint start;
+    start = cycle;
+    overlap = 0;
+    while (overlap == 0 && cycle - start < 2000) begin
+      cycles(1);
+      foreach (stale_tags[position]) if (model.read_of.exists(stale_tags[position])) overlap++;
+    end
+  end
+  $display("core reset: %0d stale completions, %0d of their tags outstanding again", stale_tags.size(), overlap);
+  if (overlap == 0) fail("core reset: no new read reused a tag of a read lost in the reset");
+  host.hold_stale = 0;
+  drain(10000, "core reset");
+  for (int qp = 50; qp <= 53; qp++) read_when_free(8'(qp), 24'(qp * 4096 + 100), 16, 4, random_address(0), random.next());
+  drain(6000, "core reset");
+  finish_run("core_reset", 0);
+endtask
+
+// RECEIVE AND REGISTER-PORT RESETS ALONE
+task automatic test_side_reset();
+  bit [31:0] data;
+  bit error_seen;
+  bit abandoned;
+  int beats_before;
+  for (int qp = 70; qp <= 73; qp++) set_context(8'(qp), 0, 0);
+  rx_per_mille = 800;
+  cycles(200);
+
+  // receive reset in mid-traffic, a beat in the first cycle after it
+  @(negedge clk_rx);
+  rst_rx_n = 0;
+  repeat (2) @(negedge clk_rx);
+  rx_per_mille = 1000;
+  @(negedge clk_rx);
+  rst_rx_n = 1;
+  repeat (2) @(negedge clk_rx);
+  rx_per_mille = 800;
+  repeat (10) @(negedge clk_rx);
+  if (rx_first_after_reset < 0) fail("receive reset: no beat followed the reset");
+
+  // register-port reset: the tag generation clears and traffic goes on
+  read_when_free(73, 24'h00_0100, 1, 4, random_address(0), random.next());
+  drain(2000, "generation");
+  if (model.generation == 0) begin
+    core_reset(10);
+    while (!core_active) cycles(1);
+    cycles(10);
+  end
+  reg_write(REG_RTO, 32);
+  reg_write(REG_TICK, 3);
+  host.delay_min = 30;
+  host.delay_max = 60;
+  host.hold_all = 1;
+  for (int qp = 70; qp <= 71; qp++) read_when_free(8'(qp), 24'(qp * 4096), 12, 4, random_address(0), random.next());
+  cycles(60);
+  rdreq_low_until = cycle + 1000000;
+  cycles(20);
+  fork
+    apb(1, REG_RTO, 32'h77, data, error_seen, abandoned);
+  join_none
+  @(negedge clk_reg);
+  @(negedge clk_reg);
+  rst_reg_n = 0;
+  model.register_reset(cycle);
+  repeat (4) @(negedge clk_reg);
+  wait (!apb_busy);
+  rst_reg_n = 1;
+  apb(0, REG_VERSION, 0, data, error_seen, abandoned, 1);
+  if (error_seen || abandoned || data != VERSION_VALUE) begin
+    fail($sformatf("register reset: first access after it read %h, pslverr %b abandoned %b", data, error_seen, abandoned));
+  end
+  reg_read(REG_RTO, data);
+  if (data != 32 && data != 32'h77) fail($sformatf("register reset: RTO %h is neither the old nor the interrupted value", data));
+  model.rto = data;
+  reg_expect(REG_TICK, 3, '1, "register reset");
+  cycles(100);
+  rdreq_low_until = 0;
+  host.hold_all = 0;
+  drain(10000, "register reset");
+  if (model.cmp_drops < 20) fail($sformatf("register reset: only %0d completions of the old generation were dropped", model.cmp_drops));
+  finish_run("side_reset", 0);
+endtask
+
+// REGISTERS
+task automatic test_registers();
+  bit [31:0] data;
+  bit [119:0] word;
+  bit [11:0] unmapped [7];
+
+  // reset values
+  reg_expect(REG_VERSION, VERSION_VALUE, '1, "reset value");
+  reg_expect(REG_RTO, 32'h100, '1, "reset value");
+  reg_expect(REG_TICK, 32'h3f, '1, "reset value");
+  reg_expect(REG_REORDER, 32'h08, '1, "reset value");
+  reg_expect(REG_RETRY, 32'h7, '1, "reset value");
+  reg_expect(REG_ABORT_STATUS, 0, '1, "reset value");
+  reg_expect(REG_ECC_INJECT, 0, '1, "reset value");
+  reg_expect(REG_ECC_COUNTS, 0, '1, "reset value");
+  reg_expect(REG_ECC_ADDRESS, 0, '1, "reset value");
+  for (int path = 0; path < 16; path++) reg_expect(REG_PATH_LIMIT + 12'(4 * path), 32'h20, '1, "reset value");
+  for (int set = 0; set < 16; set++) reg_expect(REG_PATH_SET + 12'(4 * set), 32'hffff, '1, "reset value");
+  reg_expect(REG_CTX_QP, 0, '1, "reset value");
+  for (int index = 0; index < 4; index++) reg_expect(REG_CTX_DATA + 12'(4 * index), 0, '1, "reset value");
+  for (int index = 0; index < 7; index++) reg_expect(REG_CMP_DROPS + 12'(4 * index), 0, '1, "reset value");
+
+  // field widths
+  reg_write(REG_RTO, '1);
+  reg_expect(REG_RTO, 32'hffff, '1, "width");
+  reg_write(REG_TICK, '1);
+  reg_expect(REG_TICK, 32'hffff, '1, "width");
+  reg_write(REG_REORDER, '1);
+  reg_expect(REG_REORDER, 32'hff, '1, "width");
+  reg_write(REG_RETRY, '1);
+  reg_expect(REG_RETRY, 32'hf, '1, "width");
+  reg_write(REG_CTX_QP, '1);
+  reg_expect(REG_CTX_QP, 32'hff, '1, "width");
+  for (int path = 0; path < 16; path++) reg_write(REG_PATH_LIMIT + 12'(4 * path), '1);
+  for (int path = 0; path < 16; path++) reg_expect(REG_PATH_LIMIT + 12'(4 * path), 32'h3f, '1, "width");
+
+  // distinct values in every register
+  reg_write(REG_RTO, 32'h1234);
+  reg_write(REG_TICK, 32'h0042);
+  reg_write(REG_REORDER, 32'h5a);
+  reg_write(REG_RETRY, 32'h9);
+  for (int path = 0; path < 16; path++) reg_write(REG_PATH_LIMIT + 12'(4 * path), 32'(path * 3 + 1));
+  for (int set = 0; set < 16; set++) reg_write(REG_PATH_SET + 12'(4 * set), 32'(16'h1 << set) | 32'(16'h8000 >> set));
+  reg_write(REG_CTX_QP, 32'h77);
+  for (int index = 0; index < 4; index++) reg_write(REG_CTX_DATA + 12'(4 * index), 32'h1111_1111 * (index + 1));
+  reg_expect(REG_RTO, 32'h1234, '1, "read back");
+  reg_expect(REG_TICK, 32'h0042, '1, "read back");
+  reg_expect(REG_REORDER, 32'h5a, '1, "read back");
+  reg_expect(REG_RETRY, 32'h9, '1, "read back");
+  for (int path = 0; path < 16; path++) reg_expect(REG_PATH_LIMIT + 12'(4 * path), 32'(path * 3 + 1), '1, "read back");
+  for (int set = 0; set < 16; set++) reg_expect(REG_PATH_SET + 12'(4 * set), 32'(16'h1 << set) | 32'(16'h8000 >> set), '1, "read back");
+  reg_expect(REG_CTX_QP, 32'h77, '1, "read back");
+  for (int index = 0; index < 3; index++) reg_expect(REG_CTX_DATA + 12'(4 * index), 32'h1111_1111 * (index + 1), '1, "read back");
+  reg_expect(REG_CTX_DATA + 12, 32'h0044_4444, 32'h00ff_ffff, "read back");
+
+  // read-only and unmapped words
+  reg_write(REG_VERSION, 0);
+  reg_expect(REG_VERSION, VERSION_VALUE, '1, "read only");
+  for (int index = 0; index < 7; index++) reg_write(REG_CMP_DROPS + 12'(4 * index), '1);
+  for (int index = 0; index < 7; index++) reg_expect(REG_CMP_DROPS + 12'(4 * index), 0, '1, "read only");
+  reg_write(REG_ECC_ADDRESS, '1);
+  reg_expect(REG_ECC_ADDRESS, 0, '1, "read only");
+  unmapped = '{12'h004, 12'h02c, 12'h03c, 12'h0c0, 12'h118, 12'h21c, 12'hffc};
+  foreach (unmapped[index]) begin
+    reg_write(unmapped[index], '1);
+    reg_expect(unmapped[index], 0, '1, "unmapped");
+  end
+  reg_expect(REG_RTO, 32'h1234, '1, "after unmapped writes");
+
+  // context word through CTX_CMD
+  word = {random.next(), random.next(), random.next(), random.next()};
+  reg_write(REG_CTX_DATA + 0, word[31:0]);
+  reg_write(REG_CTX_DATA + 4, word[63:32]);
+  reg_write(REG_CTX_DATA + 8, word[95:64]);
+  reg_write(REG_CTX_DATA + 12, {8'h0, word[119:96]});
+  reg_write(REG_CTX_QP, 32'h77);
+  reg_write(REG_CTX_CMD, 2);
+  reg_write(REG_CTX_DATA + 0, ~word[31:0]);
+  reg_write(REG_CTX_DATA + 4, ~word[63:32]);
+  reg_write(REG_CTX_DATA + 8, ~word[95:64]);
+  reg_write(REG_CTX_DATA + 12, {8'h0, ~word[119:96]});
+  reg_write(REG_CTX_QP, 32'h78);
+  reg_write(REG_CTX_CMD, 2);
+  reg_write(REG_CTX_QP, 32'h77);
+  reg_write(REG_CTX_CMD, 1);
+  reg_expect(REG_CTX_DATA + 0, word[31:0], '1, "context word");
+  reg_expect(REG_CTX_DATA + 4, word[63:32], '1, "context word");
+  reg_expect(REG_CTX_DATA + 8, word[95:64], '1, "context word");
+  reg_expect(REG_CTX_DATA + 12, {8'h0, word[119:96]}, 32'h00ff_ffff, "context word");
+  reg_write(REG_CTX_QP, 32'h78);
+  reg_write(REG_CTX_CMD, 1);
+  reg_expect(REG_CTX_DATA + 0, ~word[31:0], '1, "context word");
+  reg_expect(REG_CTX_DATA + 12, {8'h0, ~word[119:96]}, 32'h00ff_ffff, "context word");
+  reg_expect(REG_ECC_COUNTS, 0, '1, "context word");
+
+  // self-clearing and clearing registers
+  reg_write(REG_ECC_INJECT, 32'h5);
+  reg_expect(REG_ECC_INJECT, 32'h5, 32'hf, "ECC_INJECT");
+  reg_write(REG_ECC_INJECT, 0);
+  reg_expect(REG_ECC_INJECT, 0, '1, "ECC_INJECT");
+  reg_write(REG_ABORT, 32'h33);
+  reg_expect(REG_ABORT_STATUS, 0, '1, "abort of an idle QP");
+
+  // a core reset restores every value
+  core_reset(10);
+  while (!core_active) cycles(1);
+  repeat (4) @(negedge clk_reg);
+  reg_expect(REG_RTO, 32'h100, '1, "after core reset");
+  reg_expect(REG_TICK, 32'h3f, '1, "after core reset");
+  reg_expect(REG_REORDER, 32'h08, '1, "after core reset");
+  reg_expect(REG_RETRY, 32'h7, '1, "after core reset");
+  for (int path = 0; path < 16; path++) reg_expect(REG_PATH_LIMIT + 12'(4 * path), 32'h20, '1, "after core reset");
+  for (int set = 0; set < 16; set++) reg_expect(REG_PATH_SET + 12'(4 * set), 32'hffff, '1, "after core reset");
+  reg_expect(REG_CTX_QP, 0, '1, "after core reset");
+  for (int index = 0; index < 4; index++) reg_expect(REG_CTX_DATA + 12'(4 * index), 0, '1, "after core reset");
+  // the context memory keeps its words
+  reg_write(REG_CTX_QP, 32'h77);
+  reg_write(REG_CTX_CMD, 1);
+  reg_expect(REG_CTX_DATA + 0, word[31:0], '1, "context after core reset");
+  reg_expect(REG_CTX_DATA + 8, word[95:64], '1, "context after core reset");
+
+  // a READ through registers set here, then counters
+  set_context(5, 1, 4);
+  reg_write(REG_PATH_SET + 4 * 4, 32'h0000_8001);
+  read_when_free(5, 24'h00_0fff, 3, 2, random_address(1), random.next());
+  drain(3000, "registers");
+  finish_run("registers", 1);
+endtask
+
+// RANDOM TRAFFIC
+task automatic test_random();
+  int reads_total;
+  int mtu_of [12];
+  bit [23:0] next_psn [12];
+  int reorder;
+  reads_total = 30;
+  reorder = random.range(2, 12);
+  configure(random.range(60, 120), random.range(3, 5), reorder);
+  for (int path = 0; path < PATHS; path++) begin
+    reg_write(REG_PATH_LIMIT + 12'(4 * path), random.range(3, 32));
+    requester.path_delay[path] = random.range(5, 50);
+  end
+  reg_write(REG_PATH_SET + 4, {16'h0, 16'(random.next()) | 16'h0101});
+  for (int qp = 0; qp < 12; qp++) begin
+    mtu_of[qp] = random.chance(150) ? 3 : random.range(0, 2);
+    set_context(8'(80 + qp), mtu_of[qp], random.range(0, 1));
+    next_psn[qp] = random.chance(300) ? 24'hff_fff0 : 24'(random.next());
+    requester.use_nak[80 + qp] = random.chance(500);
+  end
+  host.delay_min = 5;
+  host.delay_max = 120;
+  host.gap_per_mille = 100;
+  rdreq_ready_per_mille = 900;
+  egr_ready_per_mille = 850;
+  requester.loss_per_mille = 20;
+  requester.jitter = 6;
+  requester.sack_every = 7;
+  rx_per_mille = 300;
+  for (int read = 0; read < reads_total; read++) begin
+    int qp;
+    int count;
+    longint start;
+    qp = random.range(0, 11);
+    start = cycle;
+    while (!model.read_sure(8'(80 + qp), cycle) && cycle - start < 200) cycles(1);
+    if (!model.read_sure(8'(80 + qp), cycle)) continue;
+    count = random.chance(100) ? 1 : random.range(2, 40);
+    start_read(8'(80 + qp), next_psn[qp], count, random.range(1, 4 << mtu_of[qp]),
+               random_address(mtu_of[qp]), random.next());
+    next_psn[qp] = psn_add(next_psn[qp], count);
+    while (requester.records.size() > 0 || ack_valid_next) cycles(1);
+    if (random.chance(150)) begin
+      send_record(ack_record(2'(random.range(1, 3)), 8'(80 + random.range(0, 11)), 24'(random.next()),
+                             24'(random.next()), random.next(), 0, 0, 0, 0));
+    end
+    cycles(random.range(0, 150));
+  end
+  drain(40000, "random");
+  finish_run("random", 0);
+endtask
