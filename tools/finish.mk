@@ -1,0 +1,35 @@
+# CLOCK TREE
+# laypnr's tree builder gives every gated net its own subtree and balances it against the
+# free-running branches. It spends skew on timing unless -max_skew is 0, which also keeps
+# the tree out of later timing repair, and it copies clock gates unless told not to.
+CTS_TOOL_ARGS = -no_gate_clones -max_skew 0
+CLOCK_BALANCE_TCL = $(FINISH_ROOT)/tools/balance_clock_tree.tcl
+
+# OWN CHECKS IN THE LAYOUT TOOL
+# Each reads a layout in a fresh session: $(1) is the .odb or .def, $(2) the parasitics.
+CHECK_THREADS = 4
+
+define run-clock-skew
+CHECK_LAYOUT=$(1) CHECK_PARASITICS=$(2) CHECK_LIBS="$(FINISH_SLOW_LIBS)" CHECK_LEFS="$(FINISH_LEFS)" \
+  CHECK_SDC=$(FLOW_SDC) CHECK_RC=$(ASAP7_DIR)/setRC.tcl CHECK_RCX=$(ASAP7_DIR)/rcx_patterns.rules \
+  $(PNR_EXE) -threads $(CHECK_THREADS) -exit $(FINISH_ROOT)/scripts/clock_skew.tcl
+endef
+
+define run-slvt-share
+CHECK_LAYOUT=$(1) CHECK_LIBS="$(FINISH_SLOW_LIBS)" CHECK_LEFS="$(FINISH_LEFS)" \
+  $(PNR_EXE) -threads $(CHECK_THREADS) -exit $(FINISH_ROOT)/scripts/slvt_share.tcl
+endef
+
+# SIMULATIONS OF THE FINAL NETLIST
+# Poppy runs the kit's cell models from X with their timing left out. The scan test
+# generator and the simulator both run, so that a broken chain is reported by both.
+define run-scan-shift
+python3 $(FINISH_ROOT)/scripts/scan_shift_sim.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_REPORT) \
+  --out $(FINISH_CHECKS)/scan; structure=$$?; \
+poppy sim -f $(FINISH_CHECKS)/scan/files.f --top scan_shift_sim -nospecify --threads $(CHECK_THREADS); \
+simulation=$$?; test $$structure -eq 0 -a $$simulation -eq 0
+endef
+
+define run-four-state-reset
+poppy sim -f $(FINISH_CHECKS)/reset/files.f --top four_state_reset -nospecify --threads $(CHECK_THREADS)
+endef

@@ -1,0 +1,11 @@
+#!/bin/bash
+# One bench run in Poppy, four-state: sim_bench.sh TOP FILE_LIST INCLUDE_FLAGS PLUSARGS...
+# The simulator's own closing notes are left out, so that the bench's last line ends the log.
+set -u
+top=$1
+files=$2
+include_flags=$3
+shift 3
+# shellcheck disable=SC2086
+poppy sim -f "$files" $include_flags --top "$top" --threads 1 --build-threads 2 "$@" 2>&1 | grep -v '^poppy: '
+exit "${PIPESTATUS[0]}"
