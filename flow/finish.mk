@@ -1,0 +1,139 @@
+FINISH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+-include $(FINISH_ROOT)/tools/finish.mk
+
+# CLOCK TREE AND ROUTING FLOW
+# These stages start from a copy of the placed database and keep their own work folder.
+FINISH_WORK := $(FINISH_ROOT)/build/flow_cts
+FINISH_RESULTS = $(FINISH_WORK)/results/asap7/rrg/$(FLOW_VARIANT)
+FINISH_LOGS = $(FINISH_WORK)/logs/asap7/rrg/$(FLOW_VARIANT)
+FINISH_CHECKS = $(FINISH_WORK)/checks/$(FLOW_VARIANT)
+
+FINISH_SETTINGS = \
+  PRE_CTS_TCL=$(FINISH_ROOT)/flow/cts.tcl \
+  POST_CTS_TCL=$(FINISH_ROOT)/flow/post_cts.tcl \
+  SKIP_CTS_REPAIR_TIMING=1 \
+  CTS_ARGS="$(CTS_TOOL_ARGS)" \
+  CLOCK_BALANCE_TCL=$(CLOCK_BALANCE_TCL) \
+  FUNC_SDC_FILE=$(FLOW_SDC) \
+  MIN_CLK_ROUTING_LAYER=M6 \
+  PRE_GLOBAL_ROUTE_TCL=$(FINISH_ROOT)/flow/route.tcl \
+  PRE_FINAL_REPORT_TCL=$(FINISH_ROOT)/flow/final.tcl
+
+FINISH_ORFS = $(MAKE) --no-print-directory -C $(FINISH_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FINISH_ROOT)/flow/config.mk WORK_HOME=$(FINISH_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) OPENROAD_EXE=$(PNR_EXE) $(FINISH_SETTINGS)
+
+CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/post_cts.tcl \
+  $(wildcard $(FINISH_ROOT)/tools/finish.mk) $(CLOCK_BALANCE_TCL)
+
+FINAL_DEF = $(FINISH_RESULTS)/6_final.def
+FINAL_GDS = $(FINISH_RESULTS)/6_final.gds
+FINAL_NETLIST = $(FINISH_RESULTS)/6_final.v
+SCAN_CHAIN_REPORT = $(FINISH_RESULTS)/scan_chains.rpt
+
+# KIT FILES FOR THE OWN CHECKS
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+FINISH_SLOW_LIBS = $(wildcard $(foreach vt,LVT RVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
+  $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+FINISH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef
+
+.PHONY: cts grt route final finish-checks
+
+# PLACED DATABASE
+$(FINISH_RESULTS)/3_place.odb: $(PLACED_DEF)
+	mkdir -p $(FINISH_RESULTS)
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FINISH_RESULTS)/
+	cp $(FLOW_WORK)/reports/asap7/rrg/$(FLOW_VARIANT)/scan_chains.rpt $(SCAN_CHAIN_REPORT)
+
+# CLOCK TREE
+# The tree is measured right after it is built, before timing repair, and again once
+# timing is repaired.
+cts: $(FINISH_CHECKS)/clock_skew_tree.txt $(FINISH_CHECKS)/clock_skew_cts.txt
+
+$(FINISH_RESULTS)/4_cts.odb: $(FINISH_RESULTS)/3_place.odb $(CTS_INPUTS)
+	rm -f $(FINISH_RESULTS)/4_1_tree.odb
+	$(FINISH_ORFS) do-4_1_cts do-4_cts
+
+$(FINISH_CHECKS)/clock_skew_tree.txt: $(FINISH_RESULTS)/4_cts.odb
+	mkdir -p $(@D)
+	$(call run-clock-skew,$(FINISH_RESULTS)/4_1_tree.odb,placement) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -E "^(sinks|insertion|skew|slew)" $@.log | tee $@
+
+$(FINISH_CHECKS)/clock_skew_cts.txt: $(FINISH_RESULTS)/4_cts.odb
+	mkdir -p $(@D)
+	$(call run-clock-skew,$<,placement) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -E "^(sinks|insertion|skew|slew)" $@.log | tee $@
+
+# GLOBAL AND DETAILED ROUTING
+# Global routing stops on any overflow. Detailed routing is meant to start only once the
+# global routing report shows timing nearly met.
+grt: $(FINISH_RESULTS)/5_1_grt.odb
+
+$(FINISH_RESULTS)/5_1_grt.odb: $(FINISH_RESULTS)/4_cts.odb $(FINISH_ROOT)/flow/route.tcl
+	$(FINISH_ORFS) do-5_1_grt
+
+route: $(FINISH_RESULTS)/5_route.odb
+
+$(FINISH_RESULTS)/5_route.odb: $(FINISH_RESULTS)/5_1_grt.odb
+	$(FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL VIEWS
+# DEF, GDS, netlist and SDC for sign-off.
+final: $(FINAL_GDS)
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(FINISH_RESULTS)/5_route.odb $(FINISH_ROOT)/flow/final.tcl
+	$(FINISH_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(FINISH_ORFS) do-gds
+
+# OWN CHECKS ON THE ROUTED DESIGN
+finish-checks: $(foreach check,clock_skew_routed trunk_layers slvt_share scan_shift four_state_reset, \
+  $(FINISH_CHECKS)/$(check).txt)
+
+$(FINISH_CHECKS)/clock_skew_routed.txt: $(FINAL_DEF)
+	mkdir -p $(@D)
+	$(call run-clock-skew,$<,extraction) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -E "^(sinks|insertion|skew|slew)" $@.log | tee $@
+
+$(FINISH_CHECKS)/trunk_layers.txt: $(FINAL_DEF)
+	mkdir -p $(@D)
+	python3 $(FINISH_ROOT)/scripts/trunk_layers.py --def $< --clock clk_core --layers M6,M7 --least 0.95 \
+	  $(FINISH_LEFS:%=--lef %) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep "^trunk wire" $@.log | tee $@
+
+$(FINISH_CHECKS)/slvt_share.txt: $(FINAL_DEF)
+	mkdir -p $(@D)
+	$(call run-slvt-share,$<) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep "^slvt share" $@.log | tee $@
+
+# Run-time copies of the kit's cell models, one for each threshold, with the shared
+# primitives kept once.
+CELL_MODELS = $(foreach vt,R L SL,$(FINISH_CHECKS)/models/cells_$(vt).v) $(FINISH_CHECKS)/models/primitives.v
+SRAM_MODELS = $(ASAP7_DIR)/verilog/fakeram_256x64.v $(ASAP7_DIR)/verilog/fakeram_256x128.v
+
+$(FINISH_CHECKS)/models/primitives.v:
+	mkdir -p $(@D)
+	perl -0ne 'print "$$1\n" while /(^primitive\b.*?^endprimitive\b)/gms' \
+	  $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $@
+
+$(FINISH_CHECKS)/models/cells_%.v:
+	mkdir -p $(@D)
+	cat $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v $(ASAP7_DIR)/verilog/stdcell/empty.v \
+	  | perl -0pe 's/^primitive\b.*?^endprimitive\b//gms; s/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+$(FINISH_CHECKS)/scan_shift.txt: $(FINAL_NETLIST) $(SCAN_CHAIN_REPORT) $(CELL_MODELS)
+	mkdir -p $(FINISH_CHECKS)/scan
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) $(FINISH_CHECKS)/scan/scan_shift_tb.sv \
+	  > $(FINISH_CHECKS)/scan/files.f
+	{ $(run-scan-shift); } > $@.log 2>&1 || { grep -v "^warning: ce_in" $@.log | tail -20; exit 1; }
+	grep -E "^chain|passed" $@.log | tee $@
+
+$(FINISH_CHECKS)/four_state_reset.txt: $(FINAL_NETLIST) $(FINISH_ROOT)/scripts/four_state_reset.sv $(CELL_MODELS)
+	mkdir -p $(FINISH_CHECKS)/reset
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(FINAL_NETLIST) $(FINISH_ROOT)/scripts/four_state_reset.sv \
+	  > $(FINISH_CHECKS)/reset/files.f
+	{ $(run-four-state-reset); } > $@.log 2>&1 || { grep -v "^warning: ce_in" $@.log | tail -20; exit 1; }
+	grep -E "^four_state_reset|passed" $@.log | tee $@

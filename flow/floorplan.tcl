@@ -1,0 +1,47 @@
+# CELL AREA WITH SCAN FLOPS
+# The flops are swapped to their scan twins only after the floorplan, so the core is
+# sized with the twins' area to keep utilization at target once they are in.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_(.*)$} [$master getName] -> drive suffix]} {
+    set twin [$db findMaster SDFHx${drive}_$suffix]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# CORE OUTLINE
+# The height is a multiple of 2.16 um, a common multiple of the row height and the M4
+# pitch, so that macros flush with the north edge have their pins on track. The width is
+# a multiple of the M9 strap pitch (10.8 um), so that the rows in the insets at both ends
+# of the SRAM field each hold a VDD and a VSS strap.
+set utilization 0.52
+set aspect_ratio 1.2
+set row_step 2.16
+set strap_pitch 10.8
+set margin 2.16
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {$strap_pitch * round(sqrt($core_area * $aspect_ratio) / $strap_pitch)}]
+set core_height [expr {$row_step * round($core_area / $core_width / $row_step)}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+unset -nocomplain ::env(CORE_UTILIZATION)
+
+utl::report [format "Cells %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
+utl::report [format "Core %.2f x %.2f um at %.1f%% utilization" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,0 +1,166 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+
+# INSTANCES
+set counts [dict create cells 0 flops 0 buffers 0 slvt 0 physical 0 macros 0]
+set cell_area 0.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    dict incr counts macros
+    lappend macro_boxes [$inst getBBox]
+    continue
+  }
+  if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [string match TAPCELL* $name]} {
+    dict incr counts physical
+    continue
+  }
+  dict incr counts cells
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  if {[string match *_SL [$master getName]]} {
+    dict incr counts slvt
+  }
+  if {[$master isSequential]} {
+    dict incr counts flops
+  } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+    dict incr counts buffers
+  }
+}
+puts "PLACED instances [dict get $counts cells] (flops [dict get $counts flops],\
+  buffers and inverters [dict get $counts buffers]), taps and endcaps [dict get $counts physical],\
+  macros [dict get $counts macros]"
+puts [format "PLACED SLVT share %.1f%% of the cells" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+report_design_area
+
+# TIMING AT SS
+# The slow corner binds setup, so the setup figures below are its own.
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_clock_min_period
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+# SCAN ENABLE TREE
+set level 0
+set frontier [list [[$block findBTerm scan_en] getNet]]
+set buffers 0
+while {[llength $frontier] > 0 && $level < 32} {
+  set next {}
+  set widest 0
+  foreach net $frontier {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        incr buffers
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  puts "SCAN_EN level $level: [llength $frontier] nets, largest fanout $widest"
+  set frontier $next
+  incr level
+}
+puts "SCAN_EN tree of $buffers buffers in $level levels"
+
+# DENSITY MAP
+# Cell area over free row area in bins of 10.8 um, north at the top. A hash marks a bin
+# that is mostly macro.
+set bin [expr {round(10.8 * $dbu)}]
+set columns [expr {int(ceil(double([$core dx]) / $bin))}]
+set rows [expr {int(ceil(double([$core dy]) / $bin))}]
+set used [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set key [list [expr {($x - [$core xMin]) / $bin}] [expr {($y - [$core yMin]) / $bin}]]
+  dict incr used $key [expr {[$master getWidth] * [$master getHeight]}]
+}
+set free [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_bin [expr {([$box yMin] - [$core yMin]) / $bin}]
+  set first [expr {([$box xMin] - [$core xMin]) / $bin}]
+  set last [expr {([$box xMax] - 1 - [$core xMin]) / $bin}]
+  for {set column $first} {$column <= $last} {incr column} {
+    set left [expr {max([$box xMin], [$core xMin] + $column * $bin)}]
+    set right [expr {min([$box xMax], [$core xMin] + ($column + 1) * $bin)}]
+    dict incr free [list $column $row_bin] [expr {($right - $left) * [$box dy]}]
+  }
+}
+puts "DENSITY map, percent of free row area, bins of 10.8 um"
+for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
+  set line ""
+  for {set column 0} {$column < $columns} {incr column} {
+    set key [list $column $row]
+    set area [expr {[dict exists $free $key] ? [dict get $free $key] : 0}]
+    set left [expr {[$core xMin] + $column * $bin}]
+    set bottom [expr {[$core yMin] + $row * $bin}]
+    set bin_area [expr {(min($left + $bin, [$core xMax]) - $left) * (min($bottom + $bin, [$core yMax]) - $bottom)}]
+    if {$area < 0.3 * $bin_area} {
+      append line "  #"
+    } else {
+      set share [expr {[dict exists $used $key] ? 100.0 * [dict get $used $key] / $area : 0}]
+      append line [format " %2.0f" [expr {min($share, 99)}]]
+    }
+  }
+  puts "DENSITY $line"
+}
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt -allow_congestion
+
+# RECEIVE BUS OVER THE SRAM FIELD
+# The wire from each rx_in pin runs to the first cell in the band below the field. Its
+# guides over the macros should be vertical, on M5 or M7.
+set straight 0
+set bent 0
+set beside 0
+set layers [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match rx_in_data* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set low inf
+  set high -inf
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set over 0
+    foreach macro $macro_boxes {
+      if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax]
+          && [$box yMax] > [$macro yMin]} {
+        set over 1
+      }
+    }
+    if {!$over} {
+      continue
+    }
+    set layer [[$guide getLayer] getName]
+    dict incr layers $layer
+    set low [expr {min($low, [$box xMin])}]
+    set high [expr {max($high, [$box xMax])}]
+  }
+  if {$high < $low} {
+    incr beside
+  } elseif {$high - $low <= 2 * $dbu} {
+    incr straight
+  } else {
+    incr bent
+  }
+}
+puts "RX_BUS over the macros: $straight nets within a 2 um column, $bent wider, $beside not over a macro;\
+  guides by layer: $layers"

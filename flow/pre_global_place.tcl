@@ -1,0 +1,61 @@
+# RECEIVE STAGE BANDS
+# The first register stage of the receive bus is held to a band just below the SRAM field
+# and the second to a band along the south edge, so that each end keeps its port budget
+# and the stages are a whole cycle apart. The stages are found from the rx ports through
+# buffers and inverters. The bands are inclusive, so other cells may share them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band [expr {round(5.4 * $dbu)}]
+set halo [expr {round(2.0 * $dbu)}]
+
+set field_south [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set field_south [expr {min($field_south, [[$inst getBBox] yMin])}]
+  }
+}
+
+# Flops that a port reaches through buffers and inverters, loads for inputs, drivers for outputs.
+proc port_flops {pattern} {
+  set flops {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set outward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+        if {!$outward} {
+          continue
+        }
+        if {[$master isSequential]} {
+          lappend flops $inst
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          set next [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+          lappend nets [[$inst findITerm $next] getNet]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+foreach {name pattern low high} [list \
+    rx_first rx_in_data* [expr {$field_south - $halo - $band}] [expr {$field_south - $halo}] \
+    rx_second rx_out_data* [$core yMin] [expr {[$core yMin] + $band}]] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] $low [$core xMax] $high
+  set group [odb::dbGroup_create $region $name]
+  set flops [port_flops $pattern]
+  foreach flop $flops {
+    $group addInst $flop
+  }
+  utl::report "Receive band $name holds [llength $flops] flops"
+}

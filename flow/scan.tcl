@@ -1,0 +1,242 @@
+# Chains per clock, in the order of the scan ports: 0 to 15 on clk_core, 16 and 17 on
+# clk_rx, 18 on clk_reg.
+set ::scan_chains {clk_core 16 clk_rx 2 clk_reg 1}
+
+# SCAN TWINS
+# The library's SDFH has no pin order in common with DFFHQN, so each flop is rebuilt under
+# its own name with D, CLK and QN on the same nets. Flops with an asynchronous reset
+# (the reset synchronizers) have no twin and stay as they are.
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx(\d)_(.*)$} [[$inst getMaster] getName] -> drive suffix]} {
+      continue
+    }
+    set twin [$db findMaster SDFHx${drive}_$suffix]
+    set name [$inst getName]
+    set nets [dict create]
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$flop findITerm $pin] connect $net
+      }
+    }
+    incr swapped
+  }
+  utl::report "Swapped $swapped flops to scan flops"
+}
+
+# Port that a clock pin is fed from, through buffers, inverters and clock gates.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Net behind an input port's buffer, where the flow has put one.
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+    return $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        return [$output getNet]
+      }
+    }
+  }
+  return $net
+}
+
+# A flop that receives a clock crossing: its D cone, through a few levels of logic, starts
+# at a flop on another clock. This takes in the first stage of every synchronizer, also
+# behind its synchronous reset gate.
+proc crossing_receiver {flop clock} {
+  set nets [list [[$flop findITerm D] getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        set clock_pin [$driver findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+          if {[clock_port $clock_pin] ne $clock} {
+            return 1
+          }
+          continue
+        }
+        if {[[$driver getMaster] isBlock]} {
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# CHAINS BY LOCATION
+# Each clock's flops are ordered in a serpentine over bands 5.4 um high and cut into
+# chains of equal length, so that every chain covers a compact patch of the core.
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set band [expr {5.4 * $dbu}]
+
+  set flops [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [clock_port [$inst findITerm CLK]]
+    if {![dict exists $::scan_chains $clock]} {
+      utl::error FLW 920 "Scan flop [$inst getName] is clocked from '$clock', which has no chain."
+    }
+    lassign [$inst getLocation] x y
+    dict lappend flops $clock [list $inst [expr {int($y / $band)}] $x]
+  }
+
+  # Each chain takes scan_en from its own buffer at the middle of its flops, so that the
+  # repair that follows builds a subtree for each chain rather than one tree over the core.
+  set scan_enable [port_net scan_en]
+  set enable_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+  set chain 0
+  dict for {clock count} $::scan_chains {
+    set ordered {}
+    foreach entry [dict get $flops $clock] {
+      lassign $entry inst row x
+      lappend ordered [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+    }
+    set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] {lindex $entry 0}]
+    set total [llength $ordered]
+    for {set part 0} {$part < $count} {incr part} {
+      set first [expr {$part * $total / $count}]
+      set last [expr {($part + 1) * $total / $count - 1}]
+      set members [lrange $ordered $first $last]
+
+      # A chain must not end on the first stage of a synchronizer, where the scan output
+      # would load the metastable net.
+      set end [expr {[llength $members] - 1}]
+      while {$end > 0 && [crossing_receiver [lindex $members $end] $clock]} {
+        incr end -1
+      }
+      if {$end < [llength $members] - 1} {
+        set tail [lindex $members $end]
+        set members [linsert [lreplace $members $end $end] end $tail]
+      }
+
+      set chain_enable [odb::dbNet_create $block scan_en_chain$chain]
+      set buffer [odb::dbInst_create $block $enable_buffer scan_en_chain${chain}_buffer]
+      [$buffer findITerm A] connect $scan_enable
+      [$buffer findITerm Y] connect $chain_enable
+      set x_sum 0
+      set y_sum 0
+      foreach flop $members {
+        lassign [$flop getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+      }
+      $buffer setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+
+      set previous [port_net scan_in\[$chain\]]
+      foreach flop $members {
+        [$flop findITerm SE] connect $chain_enable
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+          [$flop findITerm QN] connect $previous
+        }
+      }
+
+      # The scan output leaves its tie-off for the last flop; the tie-off and its port
+      # buffer are removed once they drive nothing.
+      set scan_out [$block findBTerm scan_out\[$chain\]]
+      set old_net [$scan_out getNet]
+      $scan_out disconnect
+      $scan_out connect $previous
+      while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$old_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          } else {
+            incr loads
+          }
+        }
+        if {$loads > 0 || $driver eq ""} {
+          break
+        }
+        set next "NULL"
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal]} {
+            set next [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        set old_net $next
+      }
+
+      puts $report "chain $chain $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
+      utl::report "Scan chain $chain on $clock: [llength $members] flops"
+      incr chain
+    }
+  }
+  close $report
+}
