@@ -2,7 +2,7 @@
 module rrg
   import rrg_pkg::*;
 #(
-  parameter int LR_ENTRIES = 48
+  parameter int LR_ENTRIES = 32
 ) (
   // CLOCKS AND RESETS
   input  logic         clk_core,

@@ -2,7 +2,7 @@
 module rrg_hdr_build
   import rrg_pkg::*;
 #(
-  parameter int LR_ENTRIES = 48
+  parameter int LR_ENTRIES = 32
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
