@@ -32,10 +32,12 @@ Clocks and resets
      - register port
    * - ``rst_core_n``
      - asynchronous, low
-     - synchronized to ``clk_core``; released two ``clk_core`` edges later
+     - core reset, synchronized to ``clk_core`` and, for the register
+       port, to ``clk_reg``
    * - ``rst_reg_n``
      - asynchronous, low
-     - synchronized to ``clk_reg``; also clears the tag generation
+     - register-port reset, synchronized to ``clk_reg``, and to
+       ``clk_core`` for the tag generation
    * - ``rst_rx_n``
      - synchronous to ``clk_rx``, low
      - timed like the receive bus
@@ -117,7 +119,8 @@ Ports
      - out
      - 1, 576
      - rx
-     - receive bus to the packet buffer
+     - receive bus to the packet buffer, data defined only with
+       ``rx_out_valid``
    * - ``reg_psel``, ``reg_penable``, ``reg_pwrite``
      - in
      - 1
@@ -325,8 +328,9 @@ READ records
 
 A READ allocates a loss-recovery entry for its QP when all of these hold:
 an entry is free, no live entry has the same QP, and the read issuer has a
-free place for the READ. Otherwise the READ is dropped and counted in
-``READ_DROPS``, and nothing else changes. On allocation the slice:
+free place for the READ (it holds four). Otherwise the READ is dropped and
+counted in ``READ_DROPS``, and nothing else changes. On allocation the
+slice:
 
 - clears the QP's word in all eight bitmap banks, so every slot of the QP
   reads {acked 0, sent 0};
@@ -336,8 +340,9 @@ free place for the READ. Otherwise the READ is dropped and counted in
   one MTU long, except the last, whose length the record gives;
 - arms the entry's retransmit deadline.
 
-The MTU code is 0 to 4 for 256 to 4096 bytes. The host address of a PSN is
-the remote address plus the remote offset.
+Resends go ahead of first reads at the read issuer. The MTU code is 0 to 4
+for 256 to 4096 bytes, and codes above 4 are taken as 4. The host address of
+a PSN is the remote address plus the remote offset.
 
 Completions and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,7 +360,8 @@ another QP, its beat count differs from the read's, its error bit is set,
 or the tag map or context word has an uncorrectable error. A dropped
 completion still ends its read, so the entry no longer counts it as
 outstanding. A PSN whose completion was dropped is recovered by the
-retransmit timer.
+retransmit timer. A resend whose context word has an uncorrectable error is
+cancelled before its read is issued, and the timer recovers it too.
 
 A first send sets the sent bit of its PSN's slot and keeps the acked bit.
 A resent PSN's slot is left as it is. The sent update waits in a queue of
@@ -366,17 +372,18 @@ SACK candidate, only a timer one.
 Acknowledgements and resends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Records on a QP with no live entry, and records whose PSN lies outside the
-live entry, are ignored and counted in ``RECORD_DROPS``. The PSN is inside
-the entry when it lies from the first PSN minus 1 to the last PSN (NAK: from
-the first to the last). A SACK mask bit whose PSN lies outside the entry is
-ignored alone.
+Records on a QP with no live entry or with an entry that is being aborted,
+and records whose PSN lies outside the live entry, are ignored and counted in
+``RECORD_DROPS``. The PSN is inside the entry when it lies from the first PSN
+minus 1 to the last PSN (NAK: from the first to the last). A SACK mask bit
+whose PSN lies outside the entry is ignored alone.
 
 - ACK, SACK and NAK set the acked bit of every PSN up to the cumulative PSN
   (NAK: up to the PSN before it), and move the entry's cumulative cursor
   forward. An older cumulative PSN than the cursor changes nothing.
-- SACK also sets the acked bit of every PSN that its mask gives, and moves
-  the entry's highest SACKed PSN forward.
+- SACK also sets the acked bit of every PSN that its mask gives. It moves
+  the entry's highest SACKed PSN forward to the PSN of its highest mask bit
+  when that PSN lies inside the entry, and leaves it otherwise.
 - After each ACK, SACK or NAK, a slot is a resend candidate when it reads
   {acked 0, sent 1}, lies above the cumulative cursor, and lies more than the
   reorder distance (``REORDER``) below the highest SACKed PSN.
@@ -391,15 +398,28 @@ ignored alone.
 
 The retransmit deadline is re-armed at ``RTO`` ticks whenever a record moves
 the cursor, and at each expiry. A tick is ``TICK + 1`` core cycles. On expiry
-the PSN after the cursor is read again, whether or not it was sent, and its
-slot is written {0, 0}. An entry that expires more than ``RETRY`` times in a
-row without the cursor moving is aborted.
+the PSN after the cursor is read again, whether or not it was sent. Its sent
+bit is cleared and its acked bit kept. The count of expiries restarts
+whenever the cursor moves. The first ``RETRY`` expiries in a row read again,
+and the next one aborts the entry instead. An entry whose cursor has reached
+its last PSN does not expire.
 
 With no contention, a NAK or a SACK that picks a PSN leads to
 ``rdreq_valid`` for that PSN at most 8 cycles after the record is accepted.
-Records are accepted in every cycle on one QP. A record on a QP other than
-the previous record's may find ``ack_ready`` low for one cycle, because the
-bank words are read and written through one port.
+A record on the same QP as the record before it never waits in the bitmap
+loop, because the loop stage bypasses the bank. A record on another QP waits
+one cycle in the input register, because the bank words are read and written
+through one port. ``ack_ready`` is registered, so that cycle is taken from the
+port later. ``ack_ready`` may be low for one cycle right after a cycle in which
+a record is accepted, when the record accepted before it came in the previous
+cycle with ``ack_ready`` high and has a QP other than that of the record
+accepted before that one. Two records back to back, the first on a new QP,
+thus give one low cycle two cycles after the first. A third record accepted
+right after that low cycle gives another one when the second record was also
+on a new QP. ``ack_ready`` is high in every other cycle from the fourth
+``clk_core`` edge after ``rst_core_n`` rises. A stream of records on one QP
+that follows records on other QPs can thus see at most two such cycles, both
+before its third record is accepted.
 
 Entry release and abort
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,7 +428,10 @@ An entry is freed when its cursor has reached its last PSN and no read of
 it is outstanding or queued. An abort, from the ``ABORT`` register or the
 retry limit, stops the entry's picks and timer, cancels its queued reads,
 waits for its outstanding completions, frees the entry, and reports its QP
-in ``ABORT_STATUS``. Completions of an aborting entry are dropped.
+in ``ABORT_STATUS``. Completions and sent updates of an aborting entry are
+dropped. An ``ABORT`` write waits in the core for a cycle without a record,
+and a second write before then replaces it. An ``ABORT`` of a QP without a
+live entry changes nothing.
 
 Path credits
 ~~~~~~~~~~~~
@@ -419,25 +442,55 @@ its responses with a 16-bit sequence number, which the header carries.
 A path has ``outstanding = sent - (echo + 1)`` credits in use, modulo 2^16,
 where ``sent`` counts the responses sent on it and ``echo`` is the newest
 echoed sequence number. A path has credit while its outstanding count is
-below its ``PATH_LIMIT``. A record with the echo valid bit moves its path's
-echo forward when the echoed number lies within the path's outstanding
-responses, so the credits of lost responses return with later ones. A path
+below its ``PATH_LIMIT``. An ACK, SACK or NAK record with the echo valid bit
+moves its path's echo forward when the echoed number lies within the path's
+outstanding responses, so the credits of lost responses return with later
+ones. The echo is taken even from a record that is ignored for its QP. A path
 with responses outstanding and no echo for ``RTO`` ticks is refilled. When no
 path of the set has credit, the completion waits and ``cmp_ready`` falls.
 
 Receive pass-through
 ~~~~~~~~~~~~~~~~~~~~
 
-``rx_out_valid`` and ``rx_out_data`` repeat ``rx_in_valid`` and
-``rx_in_data`` two ``clk_rx`` cycles later. The bus has no ready.
+``rx_out_valid`` repeats ``rx_in_valid`` two ``clk_rx`` cycles later, and
+``rx_out_data`` carries the data of each valid beat with it. The bus has no
+ready. ``rx_out_data`` is defined only while ``rx_out_valid`` is high. Each
+stage loads data only with a valid beat, so between beats the output holds
+the last beat, and after power-on it is unknown until the first beat.
+
+Memory errors
+~~~~~~~~~~~~~
+
+The context and the tag map correct single-bit errors and detect double-bit
+errors on every read. Each error counts in ``ECC_COUNTS`` and leaves its word
+in ``ECC_ADDRESS``. A tag map error counts only in the word of an outstanding
+read, while a context error counts on every read, register reads included.
+An uncorrectable word drops the completion or cancels the resend that read
+it. A READ whose context read is uncorrectable keeps the MTU code, path-set
+index and reserved bits as they were read, and its write stores them with
+correct check bits.
+
+``ECC_INJECT`` flips stored bits in the next write of a memory. The context is
+written by READ allocations and by ``CTX_CMD``, the tag map by every host
+read that is issued.
 
 Registers
 ---------
 
-The register port is an APB slave on ``clk_reg``. Every access goes through
-a handshake into the core domain, so it takes at least six ``clk_reg``
-cycles. Unmapped addresses read 0 and ignore writes. All registers below
-live in the core domain and are reset by the core reset, except where noted.
+The register port is an APB slave on ``clk_reg``. Every access passes
+through a handshake into the core domain and takes six ``clk_reg`` cycles,
+setup phase included, while ``clk_core`` runs at its functional frequency.
+A ``CTX_CMD`` write that reads or writes the context also waits for that
+access, which the context grants only in cycles that completions and the
+read issuer leave free. Only a core reset sets ``reg_pslverr``, as given
+under the resets below.
+
+``reg_prdata`` holds the data of the last read that ended without
+``reg_pslverr``. A write, or an access that ends with ``reg_pslverr``,
+leaves it as it was, and a register-port reset clears it to 0.
+
+Unmapped addresses read 0 and ignore writes. All registers below live in the
+core domain and are reset by the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -489,10 +542,11 @@ live in the core domain and are reset by the core reset, except where noted.
      - 0
      - [0] flip context bit 0, [1] flip context bits 0 and 1, [2] flip tag
        map bit 0, [3] flip tag map bits 0 and 1, in the next write of that
-       memory
+       memory. [1:0] clear when the context write takes them, [3:2] when
+       the tag map write does.
    * - 0x024
      - ``ECC_COUNTS``
-     - RO, write clears
+     - RO, a write of any value clears
      - 0
      - [7:0] context corrected, [15:8] context uncorrectable, [23:16] tag
        map corrected, [31:24] tag map uncorrectable, each saturating
@@ -516,16 +570,22 @@ live in the core domain and are reset by the core reset, except where noted.
      - RW
      - 0
      - [7:0] context word for CTX_CMD
-   * - 0x104 to 0x110
-     - ``CTX_DATA0`` to ``CTX_DATA3``
+   * - 0x104 to 0x10C
+     - ``CTX_DATA0`` to ``CTX_DATA2``
      - RW
      - 0
-     - the context word's 120 data bits, bit 0 in CTX_DATA0[0]
+     - context data bits [95:0], bit 0 in CTX_DATA0[0]
+   * - 0x110
+     - ``CTX_DATA3``
+     - RW
+     - 0
+     - [23:0] context data bits [119:96], [31:24] read 0
    * - 0x114
      - ``CTX_CMD``
      - WO
      -
-     - 1 reads the word into CTX_DATA, 2 writes CTX_DATA into the word
+     - [1:0] 1 reads the word into CTX_DATA0 to CTX_DATA3, 2 writes them
+       into the word, other values do nothing
    * - 0x200
      - ``CMP_DROPS``
      - RO, saturating
@@ -575,30 +635,47 @@ Resets of one domain alone
 Core reset
 ~~~~~~~~~~
 
-From the first ``clk_core`` edge at which ``rst_core_n`` is low until two
-edges after it rises, ``cmp_ready``, ``ack_ready``, ``rdreq_valid`` and
-``egr_valid`` are low, and no transfer takes place on those links. Every
-register of the slice but the reset synchronizers has a synchronous reset,
-so the outputs fall at that first edge and not before it. Every
-entry, queue, credit, counter and register of the core is cleared to its
-reset value. The SRAM contents are kept. The tag generation advances by one
-in the first cycle after the reset ends, so completions of reads issued
-before the reset are dropped. A completion or a record can be accepted in
-the first cycle in which ``cmp_ready`` or ``ack_ready`` is high.
+From the first ``clk_core`` edge at which ``rst_core_n`` is low,
+``cmp_ready``, ``ack_ready``, ``rdreq_valid`` and ``egr_valid`` are low, and
+no transfer takes place on those links. Every register of the slice but the
+reset synchronizers has a synchronous reset, so the outputs fall at that
+edge and not before it. ``cmp_ready`` and ``ack_ready`` rise again at the
+third ``clk_core`` edge after ``rst_core_n`` rises, so the first completion
+or record can be accepted at the fourth. Every entry, queue, credit, counter
+and register of the core is cleared to its reset value. The SRAM contents
+are kept. The tag generation advances by one in the first cycle after the
+reset ends, so completions of reads issued before the reset are dropped.
 
-A register access that starts while the core is in reset, or meets a core
-reset before it ends, ends with ``reg_pslverr`` set, and a write then has no
-effect or its whole effect. The register side sees the core leave reset two
-``clk_reg`` edges after the core does.
+The register side sees the core in reset from the first ``clk_reg`` edge
+after ``rst_core_n`` falls, and sees it leave reset at the third ``clk_reg``
+edge after ``rst_core_n`` rises. Register accesses meet a core reset as
+follows:
+
+- An access whose access phase begins while the register side sees the core
+  in reset ends with ``reg_pslverr`` after three ``clk_reg`` cycles, setup
+  phase included.
+- An access in progress when ``rst_core_n`` falls ends with ``reg_pslverr``
+  at the latest at the third ``clk_reg`` edge after the fall.
+- A core reset that falls in the last two cycles of an access, after the
+  core's acknowledge has reached the register side, does not set
+  ``reg_pslverr``. The access ends normally. A write has taken effect and a
+  read returns the value read before the reset.
+
+A write that ends with ``reg_pslverr`` has taken its whole effect or none.
 
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``rst_reg_n`` resets the APB side and clears the tag generation to 0. An
-access in progress is abandoned, and a write that had reached the core takes
-effect. The core's traffic goes on, except that completions of reads issued
-before the generation was cleared are dropped. The read-data hold register
-has no reset.
+``rst_reg_n`` resets the APB side and clears the tag generation to 0.
+``reg_pready`` and ``reg_pslverr`` are low and ``reg_prdata`` is 0 while the
+APB side is in reset. The APB side leaves reset at the second ``clk_reg``
+edge after ``rst_reg_n`` rises and starts no access in the two cycles after
+that. An access that begins in this time is held with ``reg_pready`` low and
+then carried out, so one that begins right after the rise ends at about the
+ninth ``clk_reg`` edge. An access in progress when ``rst_reg_n`` falls is
+abandoned, and a write that had reached the core takes effect. The core's
+traffic goes on, except that completions of reads issued before the
+generation was cleared are dropped.
 
 Receive reset
 ~~~~~~~~~~~~~
@@ -617,23 +694,68 @@ Conflicts and their outcomes
    * - Case
      - Outcome
    * - Two records on one QP in consecutive cycles
-     - Applied in order. The second sees every effect of the first.
+     - Applied in order. The second sees every effect of the first, its
+       picks included, because the bank word passes from one to the next
+       through the bypass. A PSN is thus picked once.
+   * - A record on another QP than the record before it
+     - Applied in order, one cycle apart, with ``ack_ready`` as given under
+       acknowledgements.
    * - A sent update and a record on one bank word
      - Applied one after the other in an order that is free. Both effects
        are kept. The record sees the sent bit only if the update came first.
-   * - A READ for a QP that already has an entry
+   * - A READ for a QP that already has an entry, aborting or not
      - Dropped and counted. The live entry is not changed.
+   * - A READ and a record on its QP in consecutive cycles
+     - Applied in order. The record finds the new entry and the cleared
+       slots.
    * - A completion and a register access on the context
      - The completion goes first. The register access waits for a cycle that
-       completions and resends leave free.
+       completions and the read issuer leave free.
+   * - A register write of a context word and a READ on its QP
+     - The order is free, and the later write sets the whole word. A
+       register write that falls between the READ's context read and its
+       write is lost, because the READ writes back the MTU code, path-set
+       index and reserved bits that it read. The MTU code and path-set index
+       should be set while the QP has no entry.
    * - A resend and a first read of one PSN
      - Both reads are issued, in a free order. Each completion leaves as a
-       response, so the requester can see the PSN twice.
+       response, so the requester can see the PSN twice. When the first
+       read's completion comes after the pick, its sent update sets the sent
+       bit again, so a later SACK or NAK can pick the PSN once more.
+   * - A completion after its entry began aborting
+     - Dropped and counted. It still ends its read, which the entry waits
+       for before it is freed.
    * - A completion after its entry ended
-     - Dropped and counted.
+     - Only a completion whose read is no longer outstanding can arrive
+       then, because an entry ends only when none of its reads is. It is
+       dropped and counted and changes nothing else.
+   * - A completion whose tag a new read took after a core reset
+     - Dropped and counted, because the generations differ. The new read is
+       not ended.
    * - A SACK or NAK from an earlier READ on the QP
      - Ignored and counted when its PSN lies outside the live entry.
    * - A record and a timer expiry on one entry
      - The record goes first. The expiry uses a later cycle with no record.
-   * - An access in the first cycle after a reset ends
-     - Accepted, as in any other cycle.
+       A record that moves the cursor first re-arms the deadline, and the
+       expiry is then dropped.
+   * - A record and an ``ABORT`` write on one QP
+     - The record goes first. The abort takes the next cycle without a
+       record.
+   * - A response and an echo on one path in the same cycle
+     - Both take effect.
+   * - A write to ``ECC_COUNTS`` and a memory error in the same cycle
+     - The counts clear, and the error counts 1.
+   * - A write to ``ECC_INJECT`` and a memory write that takes the old value
+     - The take clears that memory's two bits in the next cycle. A write
+       that lands in that cycle stands. A write that lands at the edge of the
+       take itself loses that memory's two bits.
+   * - A read of ``ABORT_STATUS`` in the cycle in which an abort ends
+     - The read returns the value from before. Bit 8 stays set for the next
+       read.
+   * - A transfer in the first cycle after a reset ends
+     - Core reset: completions and records are accepted from the fourth
+       ``clk_core`` edge after ``rst_core_n`` rises, as in any other cycle.
+       A register access whose access phase begins before the third
+       ``clk_reg`` edge after the rise ends with ``reg_pslverr``. Register
+       reset: the access is held and then carried out. Receive reset: the
+       first beat passes.

@@ -11,9 +11,9 @@ from the host. Responses are sprayed over 16 network paths by credit.
 
 The block is closed flat as one level, ``rrg``, in ASAP7 at 850 MHz at the
 slow corner (0.63 V, 100 C) with ten-year aging derates. What is seen at the
-ports and registers is given in the interface note (doc/interface.rst). This
-note gives the units, their pipelines and boundaries, the clocks, and the
-floorplan.
+ports and registers is given in the note Interface of the read response
+generator slice, and what the chip around it must provide in Integration
+notes of the read response generator slice.
 
 Units
 -----
@@ -249,9 +249,26 @@ holds address, write data and direction in registers and raises a request
 level. The core side sees it through ``rrg_sync``, performs the access, holds
 read data in a register and raises an acknowledge level, which returns the
 same way. Both levels then fall in turn. The held data are stable while the
-other side samples them, so they cross without synchronizers. A register
-reset alone drops the request, and the APB side starts no new access until
-it sees the acknowledge low.
+other side samples them, so they cross without synchronizers. With two
+synchronizer stages each way and registered APB outputs, an access takes six
+``clk_reg`` cycles. ``reg_prdata`` loads only when a read ends without an
+error, so it keeps the last value read.
+
+``core_up`` is the core reset synchronized into ``clk_reg`` by
+``rrg_reset_sync``, and the APB side registers it once more before its state
+machine uses it. The APB side thus sees the core in reset from the first
+``clk_reg`` edge after ``rst_core_n`` falls, and out of reset from the third
+edge after it rises. An access that begins while the core is seen in reset,
+or that still waits for the acknowledge when the core is seen entering
+reset, ends with ``reg_pslverr``. Once the acknowledge has been seen the
+access ends normally, even if the core resets in its last two cycles,
+because the core has then applied the write or loaded the read data into
+its hold register, which has no reset.
+
+After a core reset the core side waits for the request to fall before it
+takes a new one, so that it never repeats an access that the reset cut. A
+register reset alone drops the request, and the APB side starts no new
+access until it sees the acknowledge low.
 
 Wrappers
 ~~~~~~~~
@@ -366,11 +383,262 @@ Clocks, resets and modes
      - 10 ns
      - south
 
-The three clocks are asynchronous to each other. The crossings are the
-register port's request and acknowledge levels, each through ``rrg_sync``,
-with held data beside them; the core's reset state into ``clk_reg``
-through ``rrg_reset_sync``; and ``rst_reg_n`` into ``clk_core`` through
-``rrg_reset_sync``, which resets only the tag generation.
+The three clocks are asynchronous to each other. The crossings are:
+
+- the register port's request and acknowledge levels, each through
+  ``rrg_sync``, with held data beside them
+- the core's reset state into ``clk_reg`` through ``rrg_reset_sync``
+  (``core_up``)
+- ``rst_reg_n`` into ``clk_core`` through ``rrg_reset_sync``, which resets
+  only the tag generation
+
+``rst_core_n`` and ``rst_reg_n`` assert at once and are released in their
+own domains through ``rrg_reset_sync``. ``rst_rx_n`` is synchronous to
+``clk_rx`` and drives the valid flops of the pass-through directly.
 
 The timing modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
 and every clock runs at 10 ns.
+
+Timing budget
+-------------
+
+At SS the late derate is 1.11 on cells (5% OCV and 6% aging), 1.05 on nets
+and 1.16 on the SRAMs, whose view is typical only. Flops and clock buffers
+are LVT. A stage of the 1176 ps core period is budgeted as below, in ps. The
+SRAMs need 50 ps of hold at every corner, so a stage that ends at an SRAM
+input keeps about 160 ps at SS for the hold buffers of its short paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Flop to flop
+     - Flop to SRAM
+     - Bitmap loop
+   * - Setup uncertainty
+     - 35
+     - 35
+     - 35
+   * - Clock skew
+     - 80
+     - 80
+     - 80
+   * - Derate on the unshared clock path
+     - 40
+     - 40
+     - 40
+   * - Launch, derated
+     - 80 (LVT flop)
+     - 80 (LVT flop)
+     - 253 (SRAM, 218 ps typical)
+   * - Capture setup
+     - 30 (flop)
+     - 50 (SRAM)
+     - 50 (SRAM)
+   * - Hold buffers
+     -
+     - 160
+     -
+   * - Left for logic and wire
+     - 911
+     - 731
+     - 718
+
+The bitmap loop starts at the macro's output register and ends at its write
+data and at the candidate register, so its budget is the tightest.
+
+Port paths are short by design, and every port is registered beside its
+pins. The external delays are taken from the mean clock arrival at the port
+registers, so the figures below are left for the wire, buffers and logic
+inside the block before skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ps)
+     - Pin to first register (ps)
+     - Last register to pin (ps)
+   * - ``cmp_*``, ``rdreq_*``
+     - 590
+     - 521
+     - 471
+   * - ``ack_*``
+     - 530
+     - 581
+     - 531
+   * - ``egr_*``
+     - 470
+     - 641
+     - 591
+   * - ``rx_in_*``, ``rx_out_*``, ``rst_rx_n``
+     - 500 of 1111
+     - 546
+     - 496
+   * - ``reg_*``
+     - 4000 of 10000
+     - 5935
+     - 5885
+
+The receive bus has a whole ``clk_rx`` cycle across the die between its two
+stages.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area at 52% utilization. Each
+flop is counted at the area of its scan twin, because the flow swaps the
+flops only after the floorplan. The width is rounded to the 10.8 um pitch of
+the M9 straps, and the height to 2.16 um, a common multiple of the row
+height and the M4 pitch, so that macros flush with the north edge have
+their pins on track. The cell areas come from the synthesis runs of the
+record Loss-recovery entry count from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 48 entries
+     - 32 entries
+   * - Cells, with scan flops (um2)
+     - 10,302
+     - 9,309
+   * - SRAMs, nine of 16.72 x 42 um and one of 16.72 x 84 um (um2)
+     - 7,725
+     - 7,725
+   * - Core area at 52% (um2)
+     - 34,667
+     - 32,758
+   * - Core outline (um)
+     - 205.20 x 168.48
+     - 194.40 x 168.48
+   * - Aspect ratio
+     - 1.22
+     - 1.15
+   * - Utilization
+     - 52.1%
+     - 52.0%
+
+Note that the rounding to the strap pitch moves the aspect ratio by up to
+0.05 from 1.2. At 32 entries the next strap pitch would give 1.28, so 194.40
+um is the nearer width.
+
+- The SRAM field is flush with the north edge and 84 um tall, two bank rows
+  or one context. The 512-bit datapath runs west to east in the south half
+  and never under a macro. The field is inset 10 um from the west and east
+  edges, so that every port keeps its first register beside its pins.
+- The context and the tag map stand in the west of the field with their pins
+  facing east, 16 um apart.
+- The eight banks stand in the east as two rows of two facing pairs, the
+  west bank of each pair mirrored, with a 16 um channel in each pair for
+  the bank slices.
+- The receive bus runs straight north to south on M5 and M7 over the field.
+  Stage 1 is held to a 5.4 um band just below the field and stage 2 to one
+  along the south edge, and each ``rx_out`` pin stands below its ``rx_in``
+  pin. The logic units are left to the placer.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+Pins of an edge are spread along its whole length and alternate between two
+layers. On the north and south edges the columns under the M9 straps and
+the macros' M5 straps are closed to pins, which leaves a little over half of
+the M5 and M7 tracks open. The figures are for the 32-entry outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length (um)
+     - Layers
+     - Tracks for each pin, on each layer
+   * - West
+     - 676
+     - 168.48
+     - M4, M6
+     - 10 on M4, 8 on M6
+   * - East
+     - 774
+     - 168.48
+     - M4, M6
+     - 9 on M4, 7 on M6
+   * - North
+     - 579
+     - 194.40
+     - M5, M7
+     - about 8 open on M5, 6 on M7
+   * - South
+     - 701
+     - 194.40
+     - M5, M7
+     - about 6 open on M5, 5 on M7
+
+The 2,730 pins are listed by edge in the integration notes.
+
+Size
+----
+
+``LR_ENTRIES`` is 32, the lowest count that the requirements accept. The
+synthesis runs of the record Loss-recovery entry count from the first
+synthesis gave 59,293 cells at 48 entries and 54,014 at 32, against an
+estimate of about 50,000 placed instances. An entry costs about 330 cells
+(5,279 for the 16 entries between the runs), mostly its deadline, cursor and
+counters in flops, so no accepted count reaches the estimate. We do not cut
+function to reach it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells at 32 entries
+   * - Selective repeat
+     - 5,015
+     - 22,390
+   * - Completion ingress and data pipeline
+     - 3,792
+     - 7,854
+   * - Egress
+     - 1,930
+     - 4,572
+   * - Read issuer
+     - 1,712
+     - 4,602
+   * - Sprayer
+     - 698
+     - 3,866
+   * - Register port
+     - 953
+     - 3,027
+   * - Header builder
+     - 682
+     - 2,621
+   * - Pass-through
+     - 1,154
+     - 1,751
+   * - Reset synchronizers
+     - 8
+     - 12
+   * - Cells kept at the top level
+     -
+     - 3,319
+   * - Total, the ten SRAMs included
+     - 15,944
+     - 54,014
+
+Synthesis keeps every register with its RTL polarity, so that the
+equivalence check and sign-off's comparison with the RTL pair each register.
+The library's flops (DFFHQN) have only an inverted output, so this costs
+about one inverter per flop. The 32-entry netlist holds 14,535 inverters for
+15,944 flops, and 10,779 of them sit directly on a flop output. The first
+estimate did not count them.
+
+Layout adds taps and endcaps, port buffers, the buffers of slew and timing
+repair, hold buffers and the clock tree. The first placement, of the
+48-entry netlist at commit 9364424 (``make place``), held 88,342 cells
+besides 5,593 taps and endcaps and the ten SRAMs, 44,356 of the cells
+buffers and inverters. That is 29,000 more cells than synthesis gave,
+against about 9,700 in the first estimate, and about 94,000 instances in
+all. We expect the 32-entry layout to be smaller by the 5,279 cells of the
+16 entries and some of their buffers.
