@@ -48,7 +48,7 @@ endef
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the real folder
 # with its inputs in in/. Scan outputs leave both sides, since the chains are stitched only in the layout.
 EQ_THREADS = 8
-EQ_BUDGET_S = 5400
+EQ_BUDGET_S = 1200
 EQ_SETTINGS = $(TOOL_VERSIONS) $(SYNTH_PARAMETERS) $(EQ_BUDGET_S)
 EQ_REMOVED_PORTS = scan_out
 
@@ -71,6 +71,18 @@ cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 cd "$$(realpath $(EQ_DIR))" && $(EQUIV_TOOL) --config job.yaml > eqcheck.txt 2>&1; \
     status=$$?; grep -E "Verdict|diagnosis" eqcheck.txt; exit $$status
 touch $(EQ_DIR)/equivalent
+endef
+
+# PLACED NETLIST
+# Only the router reads its own database, so it writes the placed netlist. Tap cells have no function and no
+# Liberty view, and stay out of it.
+PLACED_NETLIST_DROPPED = TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL
+
+define write-placed-netlist
+printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' $(abspath $(PLACED_ODB)) "$(PLACED_NETLIST_DROPPED)" \
+    $(abspath $@) > $@.tcl
+$(PNR_EXE) -no_init -no_splash -exit $@.tcl > $@.log 2>&1 || { rm -f $@; cat $@.log; exit 1; }
+test -s $@
 endef
 
 comma = ,
