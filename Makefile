@@ -8,18 +8,21 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
-EQ_DIR = build/eq
+EQ_DIR = build/eq/synth
 EQ_NETLIST = $(SYNTH_NETLIST)
 
 PLACED_DEF = build/flow/results/asap7/$(TOP)/base/3_place.def
+PLACED_ODB = $(PLACED_DEF:.def=.odb)
+PLACED_NETLIST = $(PLACED_DEF:.def=.v)
 EARLY_DIR = build/signoff/$(TOP).early
 SIGNOFF_BUILD = synth equivalence
-CLEAN_DIRS = $(SYNTH_DIR) $(EQ_DIR) build/signoff
+CI_DIR = build/ci
+CLEAN_DIRS = $(SYNTH_DIR) build/eq build/signoff $(CI_DIR)
 
 include tools/tools.mk
 -include flow/place.mk
 
-.PHONY: all synth equivalence early bench model signoff clean FORCE
+.PHONY: all synth equivalence equivalence-placed early bench model signoff ci clean FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -52,6 +55,13 @@ equivalence: $(EQ_DIR)/equivalent
 $(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.sha
 	$(run-equivalence)
 
+# The placed netlist holds the scan flops and the stitched chains, and is proved against the same RTL.
+equivalence-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=build/eq/placed
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+	$(write-placed-netlist)
+
 # EARLY SIGN-OFF
 # Constraints are judged on the placed design once it exists, else on the synthesized netlist.
 EARLY_INPUT = $(firstword $(wildcard $(PLACED_DEF)) $(SYNTH_NETLIST))
@@ -79,6 +89,51 @@ endif
 # SIGN-OFF
 signoff: $(SIGNOFF_BUILD)
 	signoff run $(SIGNOFF_CONFIG)
+
+# CONTINUOUS INTEGRATION
+# Every step runs that can, and a step whose input failed counts as failed. Each passed step leaves a file in
+# CI_DIR, so the summary also counts the steps that never started. Mutants join CI_FUNCTION_CHECKS once the
+# testbench passes.
+CI_FUNCTION_CHECKS = lock,design,bench
+CI_STEPS = function synth place equivalence early floorplan
+CI_JOBS = 2
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@-$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_STEPS:%=ci-%)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if test -f $(CI_DIR)/$$step; then echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    else echo "FAIL  $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(CI_STEPS:%=ci-%)
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
+	@touch $(CI_DIR)/function
+
+ci-synth: $(SYNTH_NETLIST)
+	@touch $(CI_DIR)/synth
+
+# The flow's own make runs its stages as separate goals, which must not start together.
+ci-place: ci-synth
+	$(MAKE) --no-print-directory -j 1 -S place
+	@touch $(CI_DIR)/place
+
+ci-equivalence: ci-place
+	$(MAKE) --no-print-directory equivalence-placed
+	@touch $(CI_DIR)/equivalence
+
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early -j 4
+	@touch $(CI_DIR)/early
+
+ci-floorplan: ci-place
+	$(MAKE) --no-print-directory check-floorplan
+	@touch $(CI_DIR)/floorplan
 
 clean:
 	rm -rf $(CLEAN_DIRS)

@@ -28,7 +28,12 @@ source [file join [file dirname [info script]] grade.tcl]
 if {[file exists /opt/signoff/sdc.tcl]} {
     source /opt/signoff/sdc.tcl
 }
+# Without the sign-off helper, port delays count from the clock's edge. That is right only while clocks are
+# ideal, so a built tree stops here instead.
 if {[llength [info commands at_mean_arrival]] == 0} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        error "port budgets need at_mean_arrival from the sign-off helper once the clock tree is built"
+    }
     proc at_mean_arrival {clock} { return [list -clock $clock] }
 }
 set core_outside [at_mean_arrival clk_core]
