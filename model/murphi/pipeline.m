@@ -1,37 +1,50 @@
--- Record pipeline, bitmap banks and loss-recovery entries of two QPs, one
--- rule per core cycle. Records, completions, read requests and deadline
--- expiries come from the environment between cycles.
+-- Record pipeline, bitmap banks and loss-recovery entries, one rule per
+-- core cycle. The requester, the host and the read issuer act between
+-- cycles.
 
 -- SIZES
 const
   QPS: 2;
-  ENTRY_QPS: 1;                   -- QPs that get a READ
-  RECORDS: 3;                     -- records before the final ACK
-  EXPIRIES: 2;                    -- deadline expiries in a run
-  HOST_RESENDS: 2;                -- resend reads at the host for one QP
+  ENTRIES: 2;
   BANKS: 2;                       -- bank is PSN modulo 2
-  SLOTS: 2;                       -- slots in a bank word
-  PSNS: BANKS * SLOTS;            -- one READ of PSN 0 to 3 on each QP
-  LAST_PSN: PSNS - 1;
+  SLOTS: 2;
+  WINDOW: BANKS * SLOTS;          -- position is PSN modulo 4
+  PSN_TOP: 3;
   REORDER: 0;
-  RESEND_SLOTS: 1;
-  SENT_SLOTS: 1;
-  COUNT_MAX: PSNS + HOST_RESENDS + 2 * RESEND_SLOTS;
+  RETRY: 1;                       -- expiries allowed before an abort
+  PICK_PLACES: 1;
+  SENT_PLACES: 1;
+  RECORDS: 1;                     -- records that do not move a cursor
+  LOSSES: 0;
+  ABORTS: 0;                      -- ABORT register writes
+  LEAVES: 0;                      -- requesters that go away
+  STALE: 0;                       -- records of an earlier READ
+  READS_MAX: WINDOW + 2;
+  SECOND_READ: true;              -- QP 1 has a READ, else only records
+  OTHERS: 1;                      -- records of QP 1 without a READ
+  EXPIRIES: 2;                    -- deadline expiries, and again after a leave
 
   -- Variants that the checks must reject
   NO_BYPASS: false;               -- back-to-back operations read the bank
-  NO_RESERVATION: false;          -- picks see only the queue's own places
-  TIMER_IGNORES_ACK: false;       -- expiry writes {0, 0} over an ack
+  NO_RESERVATION: false;          -- picks see only the issuer's free places
+  TIMER_IGNORES_ACK: false;       -- a pending expiry survives a cursor move
   NO_STALL: false;                -- a record on another QP does not wait
+  NO_RANGE_CHECK: false;          -- records outside the entry are applied
+  LATE_COUNT: false;              -- picks count once the issuer sends them
+  NO_RETRY_LIMIT: false;          -- expiries never abort
 
 -- TYPES
 type
   qp_t: 0..QPS - 1;
+  entry_t: 0..ENTRIES - 1;
   bank_t: 0..BANKS - 1;
   slot_t: 0..SLOTS - 1;
-  psn_t: 0..LAST_PSN;
-  cum_t: -1..LAST_PSN;
-  count_t: 0..COUNT_MAX;
+  psn_t: 0..PSN_TOP;
+  cum_t: -1..PSN_TOP;
+  wide_t: -1..PSN_TOP + WINDOW;   -- a PSN as the positions alias it
+  reads_t: 0..READS_MAX;
+  plan_t: 0..2;
+  psn_set_t: array [psn_t] of boolean;
 
   bits_t: record
     acked: boolean;
@@ -39,654 +52,1182 @@ type
   end;
   word_t: array [slot_t] of bits_t;
   words_t: array [bank_t] of word_t;
-  psn_set_t: array [psn_t] of boolean;
+  bank_set_t: array [bank_t] of boolean;
 
-  kind_t: enum { READ_OP, ACK_OP, SACK_OP, NAK_OP, SCAN_OP, TIMER_OP };
+  record_kind_t: enum { READ_RECORD, ACK_RECORD, SACK_RECORD, NAK_RECORD };
+  op_kind_t: enum { READ_OP, ACK_OP, SACK_OP, NAK_OP, SENT_OP, SCAN_OP, TIMER_OP, ABORT_OP, REPORT_OP };
+  work_t: enum { REPORT_WORK, TIMER_WORK, SCAN_WORK };
 
-  -- c0 and c1
-  op_t: record
-    kind: kind_t;
+  record_t: record
+    kind: record_kind_t;
     qp: qp_t;
-    cum: cum_t;                   -- cumulative PSN, NAK PSN minus 1
+    psn: cum_t;                   -- READ first PSN, cumulative PSN, NAK PSN
+    last: psn_t;                  -- READ only
     mask: psn_set_t;              -- SACK only
   end;
 
-  -- c2: the entry as looked up in c1 and the words from the banks
-  update_t: record
-    kind: kind_t;
+  entry_state_t: record
+    live: boolean;
+    aborting: boolean;
     qp: qp_t;
-    cum: cum_t;
-    mask: psn_set_t;
+    first: psn_t;
+    last: psn_t;
+    cursor: cum_t;                -- newest PSN acknowledged in order
+    high: cum_t;                  -- highest SACKed PSN, first minus 1 when none
+    retry: 0..RETRY + 1;
+    expired: boolean;
+    expired_cursor: cum_t;        -- TIMER_IGNORES_ACK only
+    scan: boolean;
+    reads: reads_t;
+    generation: 0..1;             -- observation only
+  end;
+
+  -- lookup to loop stage
+  op_t: record
+    kind: op_kind_t;
+    qp: qp_t;
+    entry: entry_t;
     hit: boolean;
+    pick_enable: boolean;
+    banks: bank_set_t;            -- banks written by the loop stage
+    psn: cum_t;                   -- record or sent PSN
+    mask: psn_set_t;
+    generation: 0..1;             -- sent update, observation only
+    first: psn_t;
+    last: psn_t;
     cursor: cum_t;
-    highest: cum_t;
-    nak_pending: boolean;
-    nak_psn: psn_t;
+    high: cum_t;
+    retry: 0..RETRY + 1;
+    expired: boolean;
+    expired_cursor: cum_t;
     words: words_t;
   end;
 
-  -- c3 and c4
-  result_t: record
-    kind: kind_t;
-    qp: qp_t;
-    hit: boolean;
-    cum: cum_t;
-    top: cum_t;
-    nak: boolean;
-    nak_psn: psn_t;
-    left: boolean;
-    picks: array [bank_t] of psn_t;
+  -- loop to merge stage
+  merge_t: record
+    entry: entry_t;
+    evaluates: boolean;
+    leftover: boolean;
+    took_place: boolean;
+    picks: psn_set_t;
   end;
 
-  entry_t: record
-    live: boolean;
-    cursor: cum_t;
-    highest: cum_t;
-    outstanding: count_t;
-    rescan: boolean;
-    expired: boolean;
-    nak_pending: boolean;
-    nak_psn: psn_t;
+  group_t: record
+    entry: entry_t;
+    picks: psn_set_t;
   end;
 
-  pending_t: record
+  sent_update_t: record
+    entry: entry_t;
     qp: qp_t;
     psn: psn_t;
-  end;
-
-  sent_write_t: record
-    qp: qp_t;
-    psn: psn_t;
-    word: word_t;
+    generation: 0..1;
+    issued: boolean;              -- in the lookup or loop stage
   end;
 
 -- STATE
 var
-  c0: op_t;
-  c1: op_t;
-  c2: update_t;
-  c3: result_t;
-  c4: result_t;
+  -- record input stage
+  link: record_t;                 -- ack_valid and ack_data
+  ack_ready: boolean;
+  record_reg: record_t;
+  skid: record_t;
+
+  -- pipeline
+  op: op_t;
+  merge: merge_t;
+  abort_pending: boolean;
+  abort_qp: qp_t;
+  chosen_valid: boolean;
+  chosen_entry: entry_t;
+  chosen_work: work_t;
+  taken: boolean;
+  taken_before: boolean;
+  last_served: entry_t;
+  favor_sent: boolean;
+  pick_places: 0..PICK_PLACES;
+
+  -- tables
+  entry: array [entry_t] of entry_state_t;
   bank: array [qp_t] of words_t;
-  entry: array [qp_t] of entry_t;
-  resend_queue: array [0..RESEND_SLOTS - 1] of pending_t;
-  sent_queue: array [0..SENT_SLOTS - 1] of pending_t;
-  sent_write: sent_write_t;       -- read done, write in this cycle
+  sent_queue: array [0..SENT_PLACES - 1] of sent_update_t;
 
-  -- host and requester
-  first_out: array [qp_t] of psn_set_t;
-  resend_out: array [qp_t] of 0..PSNS;
+  -- read issuer and host
+  groups: array [0..PICK_PLACES - 1] of group_t;
+  first_pending: array [entry_t] of psn_set_t;
+  resend_pending: array [entry_t] of array [psn_t] of 0..2;
+
+  -- requester
+  plan: array [qp_t] of plan_t;
+  asked: array [qp_t] of boolean;
+  gone: array [qp_t] of boolean;
   received: array [qp_t] of psn_set_t;
-  read_sent: array [qp_t] of boolean;
+  arriving: array [qp_t] of psn_set_t;
   records_left: 0..RECORDS;
-  expiries_left: 0..EXPIRIES;
+  losses_left: 0..LOSSES;
+  aborts_left: 0..ABORTS;
+  leaves_left: 0..LEAVES;
+  stale_left: 0..STALE;
+  others_left: 0..OTHERS;
+  expiries_left: 0..EXPIRIES + RETRY + 1;
+  generation: array [entry_t] of 0..1;   -- observation only
 
-  -- observation only
-  picked: array [qp_t] of psn_set_t;
+-- READ PLAN
+-- QP 0 reads PSNs 2 and 3. Records of the READ before it, on PSNs 0 and 1,
+-- may still arrive. QP 1 reads PSN 0 and only collides with QP 0 in the
+-- pipeline.
+function plan_count(q: qp_t): plan_t;
+begin
+  return (q = 1 & !SECOND_READ ? 0 : 1);
+end;
+
+function plan_first(q: qp_t; n: plan_t): psn_t;
+begin
+  return (q = 0 ? 2 : 0);
+end;
+
+function plan_last(q: qp_t; n: plan_t): psn_t;
+begin
+  return (q = 0 ? 3 : 0);
+end;
 
 -- HELPERS
 function bank_of(p: psn_t): bank_t;
 begin
-  return p % BANKS;
+  return (p % WINDOW) % BANKS;
 end;
 
 function slot_of(p: psn_t): slot_t;
 begin
-  return p / BANKS;
+  return (p % WINDOW) / BANKS;
 end;
 
-function cum_of(r: psn_set_t): cum_t;
-var c: cum_t;
+function inside(e: entry_state_t; p: wide_t): boolean;
 begin
-  c := -1;
-  for p: psn_t do
-    if r[p] & c = p - 1 then c := p; endif;
-  endfor;
-  return c;
+  return p >= e.first & p <= e.last;
 end;
 
-function cum_after(r: psn_set_t; p: cum_t): cum_t;
-var n: psn_set_t;
+-- The PSN of the entry that shares a position with p, as the banks see it
+function alias_psn(first: psn_t; p: cum_t): wide_t;
 begin
-  n := r;
-  if p >= 0 then n[p] := true; endif;
-  return cum_of(n);
+  return first + ((p - first + 2 * WINDOW) % WINDOW);
 end;
 
-function top_of(r: psn_set_t): cum_t;
-var t: cum_t;
-begin
-  t := -1;
-  for p: psn_t do
-    if r[p] then t := p; endif;
-  endfor;
-  return t;
-end;
-
-function max_cum(a: cum_t; b: cum_t): cum_t;
+function max_cum(a: wide_t; b: wide_t): wide_t;
 begin
   return (a > b ? a : b);
 end;
 
-function queue_count(): 0..RESEND_SLOTS;
-var n: 0..RESEND_SLOTS;
+function cum_of(r: psn_set_t; first: psn_t): cum_t;
+var c: cum_t;
+begin
+  c := first - 1;
+  for p: psn_t do
+    if p >= first & r[p] & c = p - 1 then c := p; endif;
+  endfor;
+  return c;
+end;
+
+function any_set(s: psn_set_t): boolean;
+begin
+  return exists p: psn_t do s[p] endexists;
+end;
+
+function set_count(s: psn_set_t): 0..PSN_TOP + 1;
+var n: 0..PSN_TOP + 1;
 begin
   n := 0;
-  for i: 0..RESEND_SLOTS - 1 do
-    if !isundefined(resend_queue[i].qp) then n := n + 1; endif;
+  for p: psn_t do
+    if s[p] then n := n + 1; endif;
   endfor;
   return n;
 end;
 
-function pick_count(r: result_t): 0..BANKS;
-var n: 0..BANKS;
+function group_count(): 0..PICK_PLACES;
+var n: 0..PICK_PLACES;
 begin
   n := 0;
-  if !isundefined(r.kind) then
-    for b: bank_t do
-      if !isundefined(r.picks[b]) then n := n + 1; endif;
-    endfor;
-  endif;
+  for i: 0..PICK_PLACES - 1 do
+    if !isundefined(groups[i].entry) then n := n + 1; endif;
+  endfor;
   return n;
 end;
 
--- Places a pick in c2 may take: the queue's free places less the picks
--- already made in c3 and c4.
-function free_places(): 0..RESEND_SLOTS;
-var n: 0..RESEND_SLOTS + 2 * BANKS;
+function sent_ready(): boolean;
 begin
-  n := queue_count();
-  if !NO_RESERVATION then
-    n := n + pick_count(c3) + pick_count(c4);
-  endif;
-  return (n >= RESEND_SLOTS ? 0 : RESEND_SLOTS - n);
+  return !isundefined(sent_queue[0].psn) & !sent_queue[0].issued;
 end;
 
-function busy(q: qp_t): boolean;
+function same_word(a: word_t; b: word_t): boolean;
 begin
-  return (!isundefined(c0.kind) & c0.qp = q)
-         | (!isundefined(c1.kind) & c1.qp = q)
-         | (!isundefined(c2.kind) & c2.qp = q)
-         | (!isundefined(c3.kind) & c3.qp = q)
-         | (!isundefined(c4.kind) & c4.qp = q);
+  return forall s: slot_t do
+           a[s].acked = b[s].acked & a[s].sent = b[s].sent
+         endforall;
 end;
 
-function picks_in_flight(q: qp_t): boolean;
+function op_valid(): boolean;
 begin
-  return (!isundefined(c3.kind) & c3.qp = q & pick_count(c3) > 0)
-         | (!isundefined(c4.kind) & c4.qp = q & pick_count(c4) > 0)
-         | exists i: 0..RESEND_SLOTS - 1 do
-             !isundefined(resend_queue[i].qp) & resend_queue[i].qp = q
-           endexists;
+  return !isundefined(op.kind);
 end;
 
-procedure try_release(q: qp_t);
+function op_internal(): boolean;
 begin
-  if entry[q].live & entry[q].cursor >= LAST_PSN & entry[q].outstanding = 0 then
-    if picks_in_flight(q) then
-      error "entry freed with a resend queued";
+  return op_valid() & op.kind != READ_OP & op.kind != ACK_OP
+         & op.kind != SACK_OP & op.kind != NAK_OP;
+end;
+
+function op_writes(b: bank_t): boolean;
+begin
+  return op_valid() & op.hit & op.banks[b];
+end;
+
+function op_writes_any(): boolean;
+begin
+  return exists b: bank_t do op_writes(b) endexists;
+end;
+
+function done(e: entry_t): boolean;
+begin
+  return entry[e].cursor >= entry[e].last;
+end;
+
+function idle(e: entry_t): boolean;
+begin
+  return entry[e].reads = 0;
+end;
+
+function match(q: qp_t): boolean;
+begin
+  return exists e: entry_t do entry[e].live & entry[e].qp = q endexists;
+end;
+
+function match_index(q: qp_t): entry_t;
+var m: entry_t;
+begin
+  undefine m;
+  for e: entry_t do
+    if entry[e].live & entry[e].qp = q then m := e; endif;
+  endfor;
+  return m;
+end;
+
+-- Reads of the entry that exist now, whether counted yet or not
+function true_reads(e: entry_t): 0..3 * (PSN_TOP + 1);
+var n: 0..3 * (PSN_TOP + 1);
+begin
+  n := set_count(first_pending[e]);
+  for p: psn_t do
+    n := n + resend_pending[e][p];
+  endfor;
+  for i: 0..PICK_PLACES - 1 do
+    if !isundefined(groups[i].entry) & groups[i].entry = e then
+      n := n + set_count(groups[i].picks);
     endif;
-    if resend_out[q] > 0 | exists p: psn_t do first_out[q][p] endexists then
-      error "entry freed with a read outstanding";
-    endif;
-    undefine entry[q];
-    entry[q].live := false;
-  endif;
+  endfor;
+  return n;
 end;
 
--- C2: BANK UPDATE AND FIND-FIRST
--- Applies one operation to the words of its QP and returns what c3 needs.
--- The words written back are left in words.
-procedure bank_update(u: update_t; var words: words_t; var r: result_t);
-var cum: cum_t;
+function picks_in_pipeline(e: entry_t): boolean;
+begin
+  return !isundefined(merge.entry) & merge.entry = e & any_set(merge.picks);
+end;
+
+-- Unordered sets are canonical, queues are packed to the front.
+procedure push_sent(u: sent_update_t);
+var done_push: boolean;
+begin
+  done_push := false;
+  for i: 0..SENT_PLACES - 1 do
+    if !done_push & isundefined(sent_queue[i].psn) then
+      sent_queue[i] := u;
+      done_push := true;
+    endif;
+  endfor;
+end;
+
+procedure pop_sent();
+begin
+  for i: 0..SENT_PLACES - 1 do
+    if i < SENT_PLACES - 1 then
+      sent_queue[i] := sent_queue[i + 1];
+    else
+      undefine sent_queue[i];
+    endif;
+  endfor;
+end;
+
+procedure pop_group();
+begin
+  for i: 0..PICK_PLACES - 1 do
+    if i < PICK_PLACES - 1 then
+      groups[i] := groups[i + 1];
+    else
+      undefine groups[i];
+    endif;
+  endfor;
+end;
+
+procedure free_entry(e: entry_t);
+begin
+  if true_reads(e) > 0 | picks_in_pipeline(e) then
+    error "entry freed with a read outstanding or queued";
+  endif;
+  undefine entry[e];
+  entry[e].live := false;
+  undefine first_pending[e];
+  undefine resend_pending[e];
+  for p: psn_t do
+    first_pending[e][p] := false;
+    resend_pending[e][p] := 0;
+  endfor;
+end;
+
+-- LOOP STAGE
+-- Applies the operation in the loop stage to its words, and fills in the
+-- merge stage. Entry fields are written here too, at the same edge.
+procedure loop_stage(var words: words_t; var next_merge: merge_t;
+                     var writes: boolean; cancel: boolean);
+var e: entry_t;
+    ok: boolean;
+    cum: wide_t;
     top: cum_t;
-    places: 0..RESEND_SLOTS;
+    high: cum_t;
+    psn: wide_t;
+    mask: psn_set_t;
+    acked_now: psn_set_t;
+    pick_allowed: boolean;
+    candidate: boolean;
+    allowed: boolean;
+    found: array [bank_t] of boolean;
     p: psn_t;
-    found: boolean;
-    wanted: psn_set_t;
-    was_acked: boolean;
+    b: bank_t;
+    s: slot_t;
+    first: psn_t;
+    last: psn_t;
 begin
-  words := u.words;
-  undefine r;
-  r.kind := u.kind;
-  r.qp := u.qp;
-  r.hit := u.hit;
+  words := op.words;
+  writes := false;
+  undefine next_merge;
+  if !op.hit | cancel then
+    if op.pick_enable then
+      -- the place goes back at the merge stage
+      next_merge.took_place := true;
+      next_merge.evaluates := false;
+      next_merge.leftover := false;
+      for pp: psn_t do next_merge.picks[pp] := false; endfor;
+    endif;
+    return;
+  endif;
 
-  -- READ clears the word, whatever the lookup found
-  if u.kind = READ_OP then
-    for b: bank_t do
-      for s: slot_t do
-        words[b][s].acked := false;
-        words[b][s].sent := false;
+  -- Every word read must be the bank's present word.
+  for bb: bank_t do
+    if op.banks[bb] & op.kind != READ_OP & !same_word(op.words[bb], bank[op.qp][bb]) then
+      error "loop stage used a stale bank word";
+    endif;
+  endfor;
+
+  e := op.entry;
+  first := op.first;
+  last := op.last;
+  next_merge.entry := e;
+  next_merge.took_place := op.pick_enable;
+  next_merge.evaluates := false;
+  next_merge.leftover := false;
+  for pp: psn_t do
+    next_merge.picks[pp] := false;
+    acked_now[pp] := false;
+  endfor;
+
+  switch op.kind
+  case READ_OP:
+    for bb: bank_t do
+      for ss: slot_t do
+        words[bb][ss].acked := false;
+        words[bb][ss].sent := false;
       endfor;
     endfor;
-    return;
-  endif;
-  if !u.hit then
-    return;
-  endif;
+    writes := true;
 
-  -- acked bits of the record
-  cum := -1;
-  top := -1;
-  r.nak := false;
-  switch u.kind
-    case ACK_OP:
-      cum := u.cum;
-    case SACK_OP:
-      cum := u.cum;
-      top := top_of(u.mask);
-    case NAK_OP:
-      cum := u.cum;
-      r.nak := true;
-      r.nak_psn := cum + 1;
-  endswitch;
-  for p: psn_t do
-    if p <= cum | (u.kind = SACK_OP & u.mask[p]) then
-      words[bank_of(p)][slot_of(p)].acked := true;
-    endif;
-  endfor;
-  r.cum := cum;
-  r.top := top;
-  cum := max_cum(u.cursor, cum);
-  top := max_cum(u.highest, top);
-
-  places := free_places();
-
-  -- expiry re-reads the PSN after the cursor
-  if u.kind = TIMER_OP then
-    r.left := false;
-    if u.cursor < LAST_PSN then
-      p := u.cursor + 1;
-      was_acked := words[bank_of(p)][slot_of(p)].acked;
-      if places = 0 then
-        r.left := true;
-      elsif !was_acked | TIMER_IGNORES_ACK then
-        words[bank_of(p)][slot_of(p)].acked := false;
-        words[bank_of(p)][slot_of(p)].sent := false;
-        r.picks[bank_of(p)] := p;
-        picked[u.qp][p] := true;
+  case SENT_OP:
+    if inside(entry[e], op.psn) then
+      if op.generation != entry[e].generation then
+        error "sent update of an ended READ reached a live entry";
       endif;
+      if words[bank_of(op.psn)][slot_of(op.psn)].sent then
+        error "first send found its slot already sent";
+      endif;
+      words[bank_of(op.psn)][slot_of(op.psn)].sent := true;
+      writes := true;
     endif;
-    return;
-  endif;
 
-  -- candidates
-  for p: psn_t do
-    wanted[p] := !words[bank_of(p)][slot_of(p)].acked
-                 & words[bank_of(p)][slot_of(p)].sent
-                 & p > cum
-                 & (top - p > REORDER
-                    | (r.nak & r.nak_psn = p)
-                    | (u.nak_pending & u.nak_psn = p));
-  endfor;
+  case ABORT_OP:
+    entry[e].aborting := true;
+    entry[e].expired := false;
+    entry[e].scan := false;
 
-  -- lowest candidate of each bank, while places last
-  r.left := false;
-  for p: psn_t do
-    if wanted[p] then
-      if isundefined(r.picks[bank_of(p)]) & places > 0 then
-        if picked[u.qp][p] then
-          error "PSN picked twice in one loss episode";
-        endif;
-        picked[u.qp][p] := true;
-        r.picks[bank_of(p)] := p;
-        words[bank_of(p)][slot_of(p)].acked := false;
-        words[bank_of(p)][slot_of(p)].sent := false;
-        places := places - 1;
+  case TIMER_OP:
+    if op.expired & op.cursor < last then
+      if op.retry >= RETRY & !NO_RETRY_LIMIT then
+        entry[e].aborting := true;
+        entry[e].expired := false;
+        entry[e].scan := false;
       else
-        r.left := true;
+        writes := true;
+        if TIMER_IGNORES_ACK then
+          p := op.expired_cursor + 1;
+        else
+          p := op.cursor + 1;
+        endif;
+        if words[bank_of(p)][slot_of(p)].acked then
+          error "expiry re-read an acknowledged PSN";
+        endif;
+        if op.pick_enable then
+          words[bank_of(p)][slot_of(p)].sent := false;
+          next_merge.picks[p] := true;
+        endif;
+        if entry[e].retry <= RETRY then
+          entry[e].retry := op.retry + 1;
+        endif;
+        entry[e].expired := false;
       endif;
     endif;
-  endfor;
-end;
 
--- C3: ENTRY UPDATE
-procedure entry_update(r: result_t);
-var q: qp_t;
-    n: 0..BANKS;
-begin
-  q := r.qp;
-  if r.kind = READ_OP then
-    if !entry[q].live then
-      entry[q].live := true;
-      entry[q].cursor := -1;
-      entry[q].highest := -1;
-      entry[q].outstanding := PSNS;
-      entry[q].rescan := false;
-      entry[q].expired := false;
-      entry[q].nak_pending := false;
-      for p: psn_t do
-        first_out[q][p] := true;
-        picked[q][p] := false;
+  else
+    -- ACK, SACK, NAK and scan
+    psn := (op.kind = SCAN_OP ? first - 1 : op.psn);
+    mask := op.mask;
+    if op.kind != SCAN_OP then
+      if op.kind = NAK_OP then
+        ok := inside(entry[e], psn);
+      else
+        ok := inside(entry[e], psn) | psn = first - 1;
+      endif;
+      if NO_RANGE_CHECK then
+        -- the banks see only positions
+        if !ok & psn >= 0 then
+          psn := alias_psn(first, psn);
+          ok := true;
+        endif;
+        for pp: psn_t do
+          if mask[pp] & !inside(entry[e], pp) then
+            mask[pp] := false;
+            if alias_psn(first, pp) <= PSN_TOP then
+              mask[alias_psn(first, pp)] := true;
+            endif;
+          endif;
+        endfor;
+      endif;
+      if !ok then
+        return;
+      endif;
+    endif;
+    writes := true;
+    next_merge.evaluates := true;
+
+    -- acknowledged bits
+    cum := (op.kind = NAK_OP ? psn - 1 : psn);
+    top := first - 1;
+    if op.kind = SCAN_OP then
+      cum := first - 1;
+    endif;
+    for pp: psn_t do
+      if inside(entry[e], pp) & (pp <= cum | (op.kind = SACK_OP & mask[pp])) then
+        acked_now[pp] := true;
+        if op.kind = SACK_OP & mask[pp] then top := pp; endif;
+      endif;
+    endfor;
+    if op.kind = SACK_OP & !(exists pp: psn_t do mask[pp] & pp > top endexists) then
+      high := max_cum(op.high, top);
+    else
+      -- a highest mask bit past the last PSN leaves the highest SACKed PSN
+      high := op.high;
+    endif;
+    for pp: psn_t do
+      if acked_now[pp] then
+        if !received[op.qp][pp] then
+          error "PSN acknowledged that the requester never received";
+        endif;
+        words[bank_of(pp)][slot_of(pp)].acked := true;
+      endif;
+    endfor;
+
+    -- entry fields
+    if op.kind != SCAN_OP then
+      if cum > op.cursor then
+        entry[e].cursor := (cum > last ? last : cum);
+        entry[e].retry := 0;
+        if !TIMER_IGNORES_ACK then
+          entry[e].expired := false;
+        endif;
+      endif;
+      entry[e].high := high;
+    endif;
+
+    -- oldest candidate of each bank from the start, picked when allowed
+    pick_allowed := op.pick_enable;
+    for bb: bank_t do found[bb] := false; endfor;
+    for pp: psn_t do
+      b := bank_of(pp);
+      s := slot_of(pp);
+      candidate := inside(entry[e], pp) & pp > cum
+                   & words[b][s].sent & !words[b][s].acked
+                   & !(op.kind = SACK_OP & mask[pp]);
+      allowed := pp > max_cum(cum, op.cursor)
+                 & (pp < op.high - REORDER
+                    | (op.kind = SACK_OP & pp < high - REORDER)
+                    | (op.kind = NAK_OP & pp = psn));
+      if candidate then
+        if !found[b] & allowed & pick_allowed then
+          next_merge.picks[pp] := true;
+          words[b][s].sent := false;
+        elsif allowed then
+          next_merge.leftover := true;
+        endif;
+        found[b] := true;
+      endif;
+    endfor;
+  endswitch;
+
+  -- an acked bit is cleared only by a READ
+  if writes & op.kind != READ_OP then
+    for bb: bank_t do
+      for ss: slot_t do
+        if op.banks[bb] & bank[op.qp][bb][ss].acked & !words[bb][ss].acked then
+          error "acked slot returned to not acked";
+        endif;
       endfor;
-    endif;
-    return;
-  endif;
-  if !r.hit then
-    return;
+    endfor;
   endif;
 
-  n := pick_count(r);
-  if !entry[q].live then
-    if n > 0 then
-      error "pick for a freed entry";
+  -- picks must be PSNs of the entry above its cursor
+  for pp: psn_t do
+    if next_merge.picks[pp] & (!inside(entry[e], pp) | pp <= entry[e].cursor) then
+      error "pick outside the entry";
     endif;
-    return;
-  endif;
-  entry[q].outstanding := entry[q].outstanding + n;
-  if r.kind = TIMER_OP then
-    if r.left & entry[q].cursor < LAST_PSN then
-      entry[q].expired := true;
-    endif;
-    try_release(q);
-    return;
-  endif;
-
-  entry[q].cursor := max_cum(entry[q].cursor, r.cum);
-  entry[q].highest := max_cum(entry[q].highest, r.top);
-  entry[q].rescan := r.left;
-  if r.nak then
-    entry[q].nak_pending := true;
-    entry[q].nak_psn := r.nak_psn;
-  endif;
-  if entry[q].nak_pending then
-    if entry[q].nak_psn <= entry[q].cursor
-       | exists b: bank_t do
-           !isundefined(r.picks[b]) & r.picks[b] = entry[q].nak_psn
-         endexists then
-      entry[q].nak_pending := false;
-      undefine entry[q].nak_psn;
-    endif;
-  endif;
-  if entry[q].cursor >= LAST_PSN then
-    entry[q].expired := false;
-  endif;
-  try_release(q);
-end;
-
--- An operation may not enter c1 behind one on another QP, because the
--- write in c2 then holds the bank port that its read needs.
-function may_follow(ahead: update_t; q: qp_t): boolean;
-begin
-  return isundefined(ahead.kind) | ahead.qp = q | NO_STALL;
+  endfor;
 end;
 
 -- CORE CYCLE
+-- A cycle that would change nothing is not taken, so that a state in which
+-- nothing can happen before the run has ended is reported as a deadlock.
+function quiet(): boolean;
+begin
+  return isundefined(link.kind) & isundefined(record_reg.kind) & isundefined(skid.kind)
+         & !op_valid() & isundefined(merge.took_place) & !abort_pending
+         & !chosen_valid & !taken & !taken_before & isundefined(sent_queue[0].psn)
+         & forall e: entry_t do
+             !(entry[e].live & entry[e].aborting & idle(e))
+             & !(entry[e].live & !entry[e].aborting & (entry[e].expired | entry[e].scan))
+             & !(entry[e].live & !entry[e].aborting & done(e) & idle(e))
+           endforall;
+end;
+
 rule "cycle"
-  true
+  !quiet()
 ==>
 var words: words_t;
-    r: result_t;
-    next_c2: update_t;
-    wrote: boolean;
-    sent_wrote: boolean;
-    done: boolean;
+    writes: boolean;
+    cancel: boolean;
+    stall: boolean;
+    advance: boolean;
+    transfer: boolean;
+    next_merge: merge_t;
+    next_op: op_t;
+    release: array [entry_t] of boolean;
+    request: array [entry_t] of boolean;
+    work: array [entry_t] of work_t;
+    chosen_can: boolean;
+    issue_abort: boolean;
+    issue_chosen: boolean;
+    issue_sent: boolean;
+    reads_banks: bank_set_t;
+    lookup_qp: qp_t;
+    pick_take: boolean;
+    pick_return: boolean;
+    place: boolean;
+    e: entry_t;
     q: qp_t;
-    b: bank_t;
-    next_sent: sent_write_t;
+    done_add: boolean;
+    r: record_t;
+    pick: 0..ENTRIES - 1;
+    any_request: boolean;
+    next_taken: boolean;
     before: words_t;
 begin
-  -- c4: resends queued
-  if !isundefined(c4.kind) then
-    for bb: bank_t do
-      if !isundefined(c4.picks[bb]) then
-        done := false;
-        for i: 0..RESEND_SLOTS - 1 do
-          if !done & isundefined(resend_queue[i].qp) then
-            resend_queue[i].qp := c4.qp;
-            resend_queue[i].psn := c4.picks[bb];
-            done := true;
-          endif;
-        endfor;
-        if !done then
-          error "resend queue full, pick lost";
-        endif;
-      endif;
-    endfor;
-  endif;
-
-  -- c3: entry update
-  if !isundefined(c3.kind) then
-    entry_update(c3);
-  endif;
-
-  -- c2: bank update and write
-  wrote := false;
-  undefine before;
-  if !isundefined(c2.kind) then
-    if c2.kind != READ_OP & c2.hit & c2.words != bank[c2.qp] then
-      error "operation used a stale bank word";
-    endif;
-    bank_update(c2, words, r);
-    if c2.kind = READ_OP | c2.hit then
-      for bb: bank_t do
-        for s: slot_t do
-          if c2.kind != READ_OP & bank[c2.qp][bb][s].acked & !words[bb][s].acked then
-            error "acked slot returned to not acked";
-          endif;
-        endfor;
-      endfor;
-      before := bank[c2.qp];
-      bank[c2.qp] := words;
-      wrote := true;
-    endif;
-  else
-    undefine r;
-  endif;
-
-  -- sent update write, keeping the acked bit
-  sent_wrote := false;
-  if !isundefined(sent_write.qp) then
-    if wrote then
-      error "sent update and operation on one bank port";
-    endif;
-    q := sent_write.qp;
-    b := bank_of(sent_write.psn);
-    bank[q][b] := sent_write.word;
-    bank[q][b][slot_of(sent_write.psn)].sent := true;
-    picked[q][sent_write.psn] := false;
-    sent_wrote := true;
-  endif;
-
-  -- c1 to c2: bank read, or the word written in this cycle when the QP
-  -- matches
-  undefine next_c2;
-  if !isundefined(c1.kind) then
-    q := c1.qp;
-    next_c2.kind := c1.kind;
-    next_c2.qp := q;
-    if c1.kind = ACK_OP | c1.kind = SACK_OP | c1.kind = NAK_OP then
-      next_c2.cum := c1.cum;
-    endif;
-    if c1.kind = SACK_OP then
-      next_c2.mask := c1.mask;
-    endif;
-    next_c2.hit := entry[q].live;
-    if entry[q].live then
-      next_c2.cursor := entry[q].cursor;
-      next_c2.highest := entry[q].highest;
-      next_c2.nak_pending := entry[q].nak_pending;
-      if entry[q].nak_pending then
-        next_c2.nak_psn := entry[q].nak_psn;
+  -- values before the edge
+  for ee: entry_t do
+    release[ee] := entry[ee].live & !entry[ee].aborting & done(ee) & idle(ee);
+    request[ee] := false;
+    undefine work[ee];
+    if entry[ee].live & entry[ee].aborting & idle(ee) then
+      request[ee] := true;
+      work[ee] := REPORT_WORK;
+    elsif entry[ee].live & !entry[ee].aborting & pick_places > 0 then
+      if entry[ee].expired then
+        request[ee] := true;
+        work[ee] := TIMER_WORK;
+      elsif entry[ee].scan then
+        request[ee] := true;
+        work[ee] := SCAN_WORK;
       endif;
     endif;
-    if c1.kind != READ_OP then
-      for bb: bank_t do
-        if wrote & c2.qp = q & !NO_BYPASS then
-          next_c2.words[bb] := bank[q][bb];
-        elsif wrote & c2.qp != q & !NO_STALL then
-          error "bank read and write of another QP in one cycle";
-        elsif sent_wrote & bb = bank_of(sent_write.psn) & sent_write.qp != q then
-          error "bank read and sent update of another QP in one cycle";
-        elsif wrote & NO_BYPASS then
-          next_c2.words[bb] := before[bb];
-        else
-          next_c2.words[bb] := bank[q][bb];
-        endif;
-      endfor;
+  endfor;
+  place := pick_places > 0;
+  transfer := !isundefined(link.kind) & ack_ready;
+
+  -- record stall and internal cancel
+  stall := !isundefined(record_reg.kind) & record_reg.kind != READ_RECORD
+           & op_valid() & !op_internal() & op_writes_any() & record_reg.qp != op.qp
+           & !NO_STALL;
+  cancel := op_internal() & op_writes_any()
+            & !isundefined(record_reg.kind) & record_reg.kind != READ_RECORD
+            & record_reg.qp != op.qp;
+  advance := !isundefined(record_reg.kind) & !stall;
+
+  -- MERGE STAGE
+  done_add := false;
+  pick_return := false;
+  if !isundefined(merge.took_place) then
+    if any_set(merge.picks) then
+      if !LATE_COUNT then
+        entry[merge.entry].reads := entry[merge.entry].reads + set_count(merge.picks);
+      endif;
+      if group_count() = PICK_PLACES then
+        error "pick group found no place at the read issuer";
+      endif;
+      groups[group_count()].entry := merge.entry;
+      groups[group_count() - 1].picks := merge.picks;
+      if NO_RESERVATION then
+        pick_places := pick_places - 1;
+      endif;
+      done_add := true;
+    elsif merge.took_place & !NO_RESERVATION then
+      pick_return := true;
+    endif;
+    if merge.evaluates then
+      entry[merge.entry].scan := merge.leftover & !entry[merge.entry].aborting;
     endif;
   endif;
 
-  -- sent update read, in a cycle that leaves the port free in this cycle
-  -- and the next
-  undefine next_sent;
-  if !isundefined(sent_queue[0].qp)
-     & isundefined(c1.kind) & isundefined(c2.kind)
-     & (isundefined(c0.kind) | c0.qp = sent_queue[0].qp) then
-    q := sent_queue[0].qp;
-    if entry[q].live then
-      next_sent.qp := q;
-      next_sent.psn := sent_queue[0].psn;
-      next_sent.word := bank[q][bank_of(sent_queue[0].psn)];
+  -- LOOP STAGE
+  undefine next_merge;
+  writes := false;
+  if op_valid() then
+    before := bank[op.qp];
+    loop_stage(words, next_merge, writes, cancel);
+    if writes then
+      for bb: bank_t do
+        if op.banks[bb] then bank[op.qp][bb] := words[bb]; endif;
+      endfor;
     endif;
-    for i: 0..SENT_SLOTS - 1 do
-      if i < SENT_SLOTS - 1 then
-        sent_queue[i] := sent_queue[i + 1];
+    if op.kind = SENT_OP then
+      if cancel then
+        sent_queue[0].issued := false;
       else
-        undefine sent_queue[i];
+        pop_sent();
+      endif;
+    endif;
+  endif;
+
+  -- release, after the merge has added its picks at this edge
+  for ee: entry_t do
+    if release[ee] then
+      if !isundefined(next_merge.entry) & next_merge.entry = ee & any_set(next_merge.picks) then
+        error "entry freed with a pick in the loop stage";
+      endif;
+      free_entry(ee);
+    endif;
+  endfor;
+
+  -- LOOKUP STAGE
+  chosen_can := chosen_valid & !taken & !taken_before
+                & (chosen_work = REPORT_WORK | place)
+                & !(chosen_work != REPORT_WORK & op_writes_any() & chosen_entry != op.entry);
+  issue_abort := isundefined(record_reg.kind) & abort_pending;
+  issue_chosen := isundefined(record_reg.kind) & !abort_pending & chosen_can
+                  & (!sent_ready() | !favor_sent);
+  issue_sent := isundefined(record_reg.kind) & !abort_pending & !issue_chosen & sent_ready()
+                & !(op_writes(bank_of(sent_queue[0].psn)) & sent_queue[0].qp != op.qp);
+  if issue_chosen then favor_sent := true; elsif issue_sent then favor_sent := false; endif;
+
+  undefine next_op;
+  pick_take := false;
+  for bb: bank_t do reads_banks[bb] := false; endfor;
+  if advance then
+    r := record_reg;
+    q := r.qp;
+    next_op.qp := q;
+    if r.kind = READ_RECORD then
+      next_op.kind := READ_OP;
+      if !match(q) & exists ee: entry_t do !entry[ee].live & !release[ee] endexists then
+        -- first free entry before the edge
+        e := 0;
+        for ee: entry_t do
+          if !entry[ENTRIES - 1 - ee].live & !release[ENTRIES - 1 - ee] then
+            e := ENTRIES - 1 - ee;
+          endif;
+        endfor;
+        entry[e].live := true;
+        entry[e].aborting := false;
+        entry[e].qp := q;
+        entry[e].first := r.psn;
+        entry[e].last := r.last;
+        entry[e].cursor := r.psn - 1;
+        entry[e].high := r.psn - 1;
+        entry[e].retry := 0;
+        entry[e].expired := false;
+        entry[e].scan := false;
+        entry[e].reads := r.last - r.psn + 1;
+        generation[e] := 1 - generation[e];
+        entry[e].generation := generation[e];
+        for p: psn_t do
+          first_pending[e][p] := p >= r.psn & p <= r.last;
+        endfor;
+        next_op.entry := e;
+        next_op.hit := true;
+        for bb: bank_t do next_op.banks[bb] := true; endfor;
+      else
+        error "READ dropped";
+      endif;
+    else
+      switch r.kind
+        case ACK_RECORD: next_op.kind := ACK_OP;
+        case SACK_RECORD: next_op.kind := SACK_OP;
+        case NAK_RECORD: next_op.kind := NAK_OP;
+      endswitch;
+      next_op.psn := r.psn;
+      if r.kind = SACK_RECORD then
+        next_op.mask := r.mask;
+      else
+        for p: psn_t do next_op.mask[p] := false; endfor;
+      endif;
+      next_op.hit := match(q) & !entry[match_index(q)].aborting;
+      if next_op.hit then
+        next_op.entry := match_index(q);
+      endif;
+      for bb: bank_t do
+        reads_banks[bb] := true;
+        next_op.banks[bb] := true;
+      endfor;
+      pick_take := place;
+    endif;
+    lookup_qp := q;
+  elsif issue_abort then
+    next_op.kind := ABORT_OP;
+    next_op.qp := abort_qp;
+    next_op.hit := match(abort_qp) & !entry[match_index(abort_qp)].aborting;
+    if next_op.hit then
+      next_op.entry := match_index(abort_qp);
+    endif;
+    for bb: bank_t do next_op.banks[bb] := false; endfor;
+    abort_pending := false;
+    undefine abort_qp;
+  elsif issue_chosen then
+    e := chosen_entry;
+    if chosen_work = REPORT_WORK then
+      -- the report frees an aborting entry with nothing in the pipeline
+      if entry[e].live & entry[e].aborting & idle(e)
+         & !(op_valid() & op.hit & op.entry = e)
+         & !(!isundefined(merge.took_place) & !isundefined(merge.entry) & merge.entry = e) then
+        free_entry(e);
+      endif;
+    else
+      -- work chosen for an entry that has ended since misses
+      next_op.kind := (chosen_work = TIMER_WORK ? TIMER_OP : SCAN_OP);
+      next_op.entry := e;
+      next_op.hit := entry[e].live & !entry[e].aborting;
+      next_op.qp := (entry[e].live ? entry[e].qp : 0);
+      for bb: bank_t do
+        reads_banks[bb] := entry[e].live;
+        next_op.banks[bb] := true;
+      endfor;
+      for p: psn_t do next_op.mask[p] := false; endfor;
+      pick_take := place;
+      lookup_qp := next_op.qp;
+    endif;
+  elsif issue_sent then
+    next_op.kind := SENT_OP;
+    next_op.qp := sent_queue[0].qp;
+    next_op.entry := sent_queue[0].entry;
+    next_op.psn := sent_queue[0].psn;
+    next_op.generation := sent_queue[0].generation;
+    e := sent_queue[0].entry;
+    next_op.hit := entry[e].live & !entry[e].aborting & entry[e].qp = sent_queue[0].qp;
+    for bb: bank_t do
+      next_op.banks[bb] := bb = bank_of(sent_queue[0].psn);
+      reads_banks[bb] := next_op.banks[bb];
+    endfor;
+    lookup_qp := sent_queue[0].qp;
+    sent_queue[0].issued := true;
+  endif;
+
+  -- entry fields and words for the loop stage, with the loop stage's write
+  -- already in place (forwarding and bypass)
+  if !isundefined(next_op.kind) & next_op.hit then
+    e := next_op.entry;
+    next_op.first := entry[e].first;
+    next_op.last := entry[e].last;
+    next_op.cursor := entry[e].cursor;
+    next_op.high := entry[e].high;
+    next_op.retry := entry[e].retry;
+    next_op.expired := entry[e].expired;
+    if TIMER_IGNORES_ACK & next_op.kind = TIMER_OP then
+      next_op.expired_cursor := entry[e].expired_cursor;
+    endif;
+  endif;
+  if !isundefined(next_op.kind) then
+    for bb: bank_t do
+      if reads_banks[bb] then
+        if writes & op_writes(bb) & op.qp != lookup_qp then
+          error "bank read and write of two QPs in one cycle";
+        elsif writes & op_writes(bb) & NO_BYPASS then
+          -- the macro returns the word from before the write
+          next_op.words[bb] := before[bb];
+        else
+          next_op.words[bb] := bank[lookup_qp][bb];
+        endif;
       endif;
     endfor;
+  endif;
+  if !isundefined(next_op.kind) then
+    next_op.pick_enable := pick_take;
+  endif;
+
+  -- PICK PLACES
+  if !NO_RESERVATION then
+    pick_places := pick_places - (pick_take ? 1 : 0) + (pick_return ? 1 : 0);
+  elsif !isundefined(next_op.kind) then
+    next_op.pick_enable := group_count() < PICK_PLACES;
+  endif;
+
+  -- ENTRY PICKER
+  -- The choice is registered, so the two choices after a taken one are
+  -- dropped.
+  next_taken := issue_chosen;
+  taken_before := taken;
+  taken := next_taken;
+  any_request := exists ee: entry_t do request[ee] endexists;
+  chosen_valid := any_request;
+  if any_request then
+    -- first request after the last served entry, else the first of all
+    pick := 0;
+    for ee: entry_t do
+      if request[ENTRIES - 1 - ee] then pick := ENTRIES - 1 - ee; endif;
+    endfor;
+    for ee: entry_t do
+      if request[ENTRIES - 1 - ee] & ENTRIES - 1 - ee > last_served then
+        pick := ENTRIES - 1 - ee;
+      endif;
+    endfor;
+    chosen_entry := pick;
+    chosen_work := work[pick];
+  else
+    undefine chosen_entry;
+    undefine chosen_work;
+  endif;
+  if issue_chosen then
+    last_served := e;
+  endif;
+
+  -- RECORD INPUT STAGE
+  if !isundefined(skid.kind) & !advance & transfer then
+    error "record lost at the input stage";
+  endif;
+  if (isundefined(record_reg.kind) | advance) then
+    if !isundefined(skid.kind) then
+      record_reg := skid;
+      undefine skid;
+      if transfer then
+        skid := link;
+      endif;
+    elsif transfer then
+      record_reg := link;
+    else
+      undefine record_reg;
+    endif;
+  elsif transfer then
+    skid := link;
+  endif;
+  if !isundefined(skid.kind) & !ack_ready then
+    error "ack_ready low for two cycles";
+  endif;
+  ack_ready := isundefined(skid.kind);
+  if transfer then
+    undefine link;
   endif;
 
   -- advance
-  c4 := c3;
-  if !isundefined(c4.kind) & pick_count(c4) = 0 then
-    undefine c4;
+  op := next_op;
+  merge := next_merge;
+  if !isundefined(merge.took_place) & !merge.took_place & !merge.evaluates then
+    undefine merge;
   endif;
-  c3 := r;
-  c2 := next_c2;
-  if !isundefined(c0.kind) & may_follow(next_c2, c0.qp) then
-    c1 := c0;
-    undefine c0;
-  else
-    undefine c1;
-    -- idle cycle: expiry first, then a scan
-    if isundefined(c0.kind) then
-      for qq: qp_t do
-        if isundefined(c1.kind) & entry[qq].live & may_follow(next_c2, qq)
-           & (isundefined(next_sent.qp) | next_sent.qp = qq) then
-          if entry[qq].expired & free_places() > 0 then
-            c1.kind := TIMER_OP;
-            c1.qp := qq;
-            entry[qq].expired := false;
-          endif;
-        endif;
-      endfor;
-      for qq: qp_t do
-        if isundefined(c1.kind) & entry[qq].live & may_follow(next_c2, qq)
-           & (isundefined(next_sent.qp) | next_sent.qp = qq) then
-          if entry[qq].rescan & free_places() > 0 then
-            c1.kind := SCAN_OP;
-            c1.qp := qq;
-          endif;
-        endif;
-      endfor;
-    endif;
-  endif;
-  sent_write := next_sent;
 end;
 
--- ENVIRONMENT BETWEEN CYCLES
--- A record is presented when c0 is free. Each one may carry one more
--- received PSN than the QP's previous record. QPs from ENTRY_QPS on have
--- no READ and send ACKs that find no entry.
-ruleset q: qp_t; kind: kind_t; p: -1..LAST_PSN do
-  rule "record presented"
-    isundefined(c0.kind)
-    & (kind = ACK_OP | kind = SACK_OP | kind = NAK_OP | kind = READ_OP)
-    & (q < ENTRY_QPS
-       -> ((kind = READ_OP -> (p = -1 & !read_sent[q]))
-           & (kind != READ_OP -> read_sent[q])))
-    & (q >= ENTRY_QPS -> (kind = ACK_OP & p = -1))
-    & (p >= 0 -> !received[q][p])
-    & ((kind != READ_OP & cum_after(received[q], p) < LAST_PSN) -> records_left > 0)
-    & (kind = NAK_OP -> cum_after(received[q], p) < LAST_PSN)
+-- REQUESTER
+ruleset q: qp_t do
+  rule "READ presented"
+    isundefined(link.kind) & !asked[q] & !gone[q] & plan[q] < plan_count(q)
+    & !match(q)
+  ==>
+  var c: cum_t;
+  begin
+    c := cum_of(received[q], plan_first(q, plan[q]));
+    link.kind := READ_RECORD;
+    link.qp := q;
+    link.psn := c + 1;
+    link.last := plan_last(q, plan[q]);
+    asked[q] := true;
+  end;
+
+  rule "requester goes away"
+    leaves_left > 0 & asked[q] & !gone[q] & q = 0
   ==>
   begin
-    if kind = READ_OP then
-      read_sent[q] := true;
-    elsif cum_after(received[q], p) < LAST_PSN then
+    leaves_left := leaves_left - 1;
+    gone[q] := true;
+    expiries_left := RETRY + 1;
+  end;
+
+  rule "ABORT register written"
+    aborts_left > 0 & match(q) & q = 0
+  ==>
+  begin
+    aborts_left := aborts_left - 1;
+    abort_pending := true;
+    abort_qp := q;
+  end;
+end;
+
+-- Each record may carry one more received PSN. A record that moves the
+-- requester's cumulative PSN is free, others use the budget. A NAK names
+-- the PSN after the cumulative one.
+function cum_with(q: qp_t; p: cum_t): cum_t;
+var r: psn_set_t;
+begin
+  r := received[q];
+  if p >= 0 then r[p] := true; endif;
+  return cum_of(r, plan_first(q, plan[q]));
+end;
+
+ruleset q: qp_t; kind: record_kind_t; p: cum_t do
+  rule "record presented"
+    isundefined(link.kind) & !gone[q] & kind != READ_RECORD
+    & (asked[q] | (q = 1 & !SECOND_READ & p = -1 & others_left > 0))
+    & (p = -1 | arriving[q][p])
+    & (cum_with(q, p) > cum_with(q, -1) | (records_left > 0 & q = 0) | !asked[q])
+    & (q != 0 -> kind = ACK_RECORD)
+    & (kind = NAK_RECORD -> cum_with(q, p) < plan_last(q, plan[q]))
+  ==>
+  var first: psn_t;
+      last: psn_t;
+      c: cum_t;
+  begin
+    first := plan_first(q, plan[q]);
+    last := plan_last(q, plan[q]);
+    if !asked[q] then
+      others_left := others_left - 1;
+    elsif cum_with(q, p) = cum_with(q, -1) then
       records_left := records_left - 1;
     endif;
     if p >= 0 then
+      arriving[q][p] := false;
       received[q][p] := true;
     endif;
-    c0.kind := kind;
-    c0.qp := q;
-    if kind != READ_OP then
-      c0.cum := cum_of(received[q]);
-    endif;
-    if kind = SACK_OP then
-      c0.mask := received[q];
+    c := cum_of(received[q], first);
+    link.kind := kind;
+    link.qp := q;
+    switch kind
+      case ACK_RECORD:
+        link.psn := c;
+      case SACK_RECORD:
+        link.psn := c;
+        for pp: psn_t do
+          link.mask[pp] := received[q][pp] & pp >= first & pp <= last;
+        endfor;
+      case NAK_RECORD:
+        link.psn := c + 1;
+    endswitch;
+  end;
+end;
+
+-- A record of the READ before, delayed in the network
+ruleset kind: record_kind_t; p: psn_t do
+  rule "stale record presented"
+    isundefined(link.kind) & stale_left > 0 & asked[0]
+    & kind != READ_RECORD & p < plan_first(0, 0)
+  ==>
+  begin
+    stale_left := stale_left - 1;
+    link.kind := kind;
+    link.qp := 0;
+    link.psn := p;
+    if kind = SACK_RECORD then
+      link.psn := p - 1;
+      for pp: psn_t do link.mask[pp] := pp = p; endfor;
     endif;
   end;
 end;
 
--- A first send queues its sent update, or is counted as dropped when the
--- queue is full.
 ruleset q: qp_t; p: psn_t do
-  rule "first completion"
-    first_out[q][p]
+  rule "response lost"
+    arriving[q][p] & losses_left > 0 & q = 0
   ==>
-  var done: boolean;
   begin
-    first_out[q][p] := false;
-    entry[q].outstanding := entry[q].outstanding - 1;
-    done := false;
-    for i: 0..SENT_SLOTS - 1 do
-      if !done & isundefined(sent_queue[i].qp) then
-        sent_queue[i].qp := q;
-        sent_queue[i].psn := p;
-        done := true;
-      endif;
-    endfor;
-    try_release(q);
+    losses_left := losses_left - 1;
+    arriving[q][p] := false;
   end;
 end;
 
+-- The requester moves to its next READ, or asks again after an abort,
+-- once the entry of its QP has ended.
 ruleset q: qp_t do
-  rule "resend completion"
-    resend_out[q] > 0
+  rule "requester sees its READ end"
+    asked[q] & !match(q)
+    & !(!isundefined(link.kind) & link.qp = q & link.kind = READ_RECORD)
+    & !(!isundefined(record_reg.kind) & record_reg.qp = q & record_reg.kind = READ_RECORD)
+    & !(!isundefined(skid.kind) & skid.qp = q & skid.kind = READ_RECORD)
   ==>
   begin
-    resend_out[q] := resend_out[q] - 1;
-    entry[q].outstanding := entry[q].outstanding - 1;
-    try_release(q);
-  end;
-
-  rule "deadline expires"
-    entry[q].live & !entry[q].expired & entry[q].cursor < LAST_PSN
-    & expiries_left > 0
-  ==>
-  begin
-    entry[q].expired := true;
-    expiries_left := expiries_left - 1;
+    asked[q] := false;
+    -- after an abort the requester gives up the READ
+    plan[q] := plan[q] + 1;
+    undefine arriving[q];
+    for pp: psn_t do arriving[q][pp] := false; endfor;
   end;
 end;
 
-rule "resend read accepted"
-  !isundefined(resend_queue[0].qp)
-  & resend_out[resend_queue[0].qp] < HOST_RESENDS
+-- HOST AND READ ISSUER
+ruleset e: entry_t; p: psn_t do
+  -- The host returns first reads in order; the network reorders.
+  rule "first completion"
+    first_pending[e][p]
+    & forall pp: psn_t do pp < p -> !first_pending[e][pp] endforall
+  ==>
+  var u: sent_update_t;
+  begin
+    first_pending[e][p] := false;
+    if !entry[e].live then
+      error "completion of a freed entry";
+    endif;
+    entry[e].reads := entry[e].reads - 1;
+    if !entry[e].aborting then
+      arriving[entry[e].qp][p] := true;
+      if isundefined(sent_queue[SENT_PLACES - 1].psn) then
+        u.entry := e;
+        u.qp := entry[e].qp;
+        u.psn := p;
+        u.generation := entry[e].generation;
+        u.issued := false;
+        push_sent(u);
+      endif;                                        -- else SENT_DROPS
+    endif;
+  end;
+
+  rule "resend completion"
+    resend_pending[e][p] > 0
+  ==>
+  begin
+    resend_pending[e][p] := resend_pending[e][p] - 1;
+    if !entry[e].live then
+      error "completion of a freed entry";
+    endif;
+    entry[e].reads := entry[e].reads - 1;
+    if !entry[e].aborting then
+      arriving[entry[e].qp][p] := true;
+    endif;
+  end;
+
+  -- Reads of an aborting entry are cancelled at the issuer.
+  rule "first read cancelled"
+    first_pending[e][p] & entry[e].aborting
+  ==>
+  begin
+    first_pending[e][p] := false;
+    entry[e].reads := entry[e].reads - 1;
+  end;
+end;
+
+rule "pick group issued"
+  !isundefined(groups[0].entry)
 ==>
+var e: entry_t;
 begin
-  resend_out[resend_queue[0].qp] := resend_out[resend_queue[0].qp] + 1;
-  for i: 0..RESEND_SLOTS - 1 do
-    if i < RESEND_SLOTS - 1 then
-      resend_queue[i] := resend_queue[i + 1];
-    else
-      undefine resend_queue[i];
+  e := groups[0].entry;
+  if !entry[e].live then
+    error "pick group of a freed entry";
+  endif;
+  for p: psn_t do
+    if groups[0].picks[p] then
+      if LATE_COUNT then
+        entry[e].reads := entry[e].reads + 1;
+      endif;
+      if entry[e].aborting then
+        entry[e].reads := entry[e].reads - 1;
+      else
+        assert resend_pending[e][p] < 2 "three resends of one PSN at the host";
+        resend_pending[e][p] := resend_pending[e][p] + 1;
+      endif;
     endif;
   endfor;
+  pop_group();
+  pick_places := pick_places + 1;
+end;
+
+-- TIMER
+-- The deadline is taken to be longer than a first read and its sent update,
+-- and than a resend, so it expires only when neither is pending.
+ruleset e: entry_t do
+  rule "deadline expires"
+    entry[e].live & !entry[e].aborting & !done(e) & !entry[e].expired & entry[e].qp = 0
+    & expiries_left > 0
+    & !first_pending[e][entry[e].cursor + 1]
+    & !(exists i: 0..SENT_PLACES - 1 do
+          !isundefined(sent_queue[i].psn) & sent_queue[i].entry = e
+        endexists)
+    & !(op_valid() & op.kind = SENT_OP & op.entry = e)
+    & (forall p: psn_t do resend_pending[e][p] = 0 endforall)
+    & !(exists i: 0..PICK_PLACES - 1 do
+          !isundefined(groups[i].entry) & groups[i].entry = e
+        endexists)
+    & !picks_in_pipeline(e)
+    & !(op_valid() & op.hit & op.entry = e & op.pick_enable)
+  ==>
+  begin
+    expiries_left := expiries_left - 1;
+    entry[e].expired := true;
+    if TIMER_IGNORES_ACK then
+      entry[e].expired_cursor := entry[e].cursor;
+    endif;
+  end;
 end;
 
 startstate
 begin
-  undefine c0;
-  undefine c1;
-  undefine c2;
-  undefine c3;
-  undefine c4;
+  undefine link;
+  ack_ready := true;
+  undefine record_reg;
+  undefine skid;
+  undefine op;
+  undefine merge;
+  abort_pending := false;
+  undefine abort_qp;
+  chosen_valid := false;
+  undefine chosen_entry;
+  undefine chosen_work;
+  taken := false;
+  taken_before := false;
+  last_served := 0;
+  favor_sent := false;
+  pick_places := PICK_PLACES;
+  for e: entry_t do
+    undefine entry[e];
+    entry[e].live := false;
+    for p: psn_t do
+      first_pending[e][p] := false;
+      resend_pending[e][p] := 0;
+    endfor;
+  endfor;
   for q: qp_t do
     for b: bank_t do
       for s: slot_t do
@@ -694,25 +1235,39 @@ begin
         bank[q][b][s].sent := false;
       endfor;
     endfor;
-    undefine entry[q];
-    entry[q].live := false;
+    plan[q] := 0;
+    asked[q] := false;
+    gone[q] := false;
     for p: psn_t do
-      first_out[q][p] := false;
       received[q][p] := false;
-      picked[q][p] := false;
+      arriving[q][p] := false;
     endfor;
-    resend_out[q] := 0;
-    read_sent[q] := false;
   endfor;
-  undefine resend_queue;
   undefine sent_queue;
-  undefine sent_write;
+  undefine groups;
   records_left := RECORDS;
+  losses_left := LOSSES;
+  aborts_left := ABORTS;
+  leaves_left := LEAVES;
+  stale_left := STALE;
+  others_left := OTHERS;
   expiries_left := EXPIRIES;
+  for e: entry_t do generation[e] := 0; endfor;
 end;
 
 -- CHECKS
-liveness "every READ ends"
-  forall q: qp_t do
-    (q < ENTRY_QPS -> read_sent[q]) & !entry[q].live & !busy(q)
+invariant "outstanding count matches the reads"
+  forall e: entry_t do
+    (entry[e].live & !LATE_COUNT) -> entry[e].reads = true_reads(e)
   endforall;
+
+-- A run also ends when only an expiry beyond the budget could move it on.
+rule "run ended"
+  quiet()
+  & ((forall q: qp_t do plan[q] = plan_count(q) & !asked[q] endforall
+      & forall e: entry_t do !entry[e].live endforall)
+     | (expiries_left = 0
+        & exists e: entry_t do entry[e].live & !done(e) & !gone[entry[e].qp] endexists))
+==>
+begin
+end;
