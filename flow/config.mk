@@ -25,8 +25,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # The platform bars every scan flop and clock gate, and its own list is set after this
-# file is read, so ours is forced. DFFHQx4 is barred because it has no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*
+# file is read, so ours is forced. DFFHQx4 is barred because it has no scan twin. Flops
+# and clock gates stay LVT, as the stage budget assumes, because sizing at the floorplan
+# would otherwise move most flops to RVT.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN*_R DFFHQN*_SL \
+  SDFH*_R SDFH*_SL ICG*_R ICG*_SL
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -43,6 +46,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pins.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# Of the densities tried from 0.62 to 0.80, 0.70 gave the best setup slack.
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl

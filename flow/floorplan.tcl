@@ -1,3 +1,8 @@
+# CONSTRAINT CHECKS
+source [file join [file dirname [info script]] flow_checks.tcl]
+check_constraints_match $::env(FLOW_CONSTRAINTS)
+check_constrained_endpoints
+
 # CELL AREA WITH SCAN FLOPS
 # The flops are swapped to their scan twins only after the floorplan, so the core is
 # sized with the twins' area to keep utilization at target once they are in.

@@ -76,3 +76,6 @@ foreach row_banks [list [lrange $banks 0 3] [lrange $banks 4 7]] {
 foreach inst [list $context $tag_map {*}$banks] {
   $inst setPlacementStatus FIRM
 }
+
+source [file join [file dirname [info script]] flow_checks.tcl]
+check_macros

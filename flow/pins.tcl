@@ -149,13 +149,72 @@ place_edge_pins west [ports_matching cmp_data* cmp_valid cmp_ready cmp_side* rdr
 place_edge_pins east [ports_matching egr_data* egr_hdr* egr_valid egr_ready egr_sop egr_eop ack_valid ack_ready ack_data*]
 
 # RECEIVE BUS, NORTH TO SOUTH
-# Each rx_out bit stands straight below its rx_in bit, and clk_core takes the south centre
-# under clk_rx.
+# The receive data pins stand only over the SRAMs of the north row, at least 3 um inside
+# their sides. A wire from there runs straight down over the macro to its register below
+# the field, where one from a pin over a channel or gap detours through the crowded rows and
+# breaks the transition limit. The open M5 and M7 tracks over the macros are shared out
+# evenly.
+set side_margin [expr {round(3.0 * $dbu)}]
+set macro_spans {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMax] == [$core yMax]} {
+    lappend macro_spans [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Whether a coordinate lies over one of the north row's macros, at least margin inside it.
+proc over_macro {x margin} {
+  upvar 1 macro_spans macro_spans
+  foreach span $macro_spans {
+    if {$x >= [lindex $span 0] + $margin && $x <= [lindex $span 1] - $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set slots {}
+foreach layer_name {M5 M7} {
+  foreach x [dict get $tracks $layer_name] {
+    if {[over_macro $x $side_margin]} {
+      lappend slots [list $layer_name $x]
+    }
+  }
+}
+set slots [lsort -integer -index 1 $slots]
 set rx_in_data [ports_matching rx_in_data*]
-set half [expr {[llength $rx_in_data] / 2}]
-set north [concat [lrange $rx_in_data 0 [expr {$half - 1}]] rx_in_valid clk_rx rst_rx_n \
-  [lrange $rx_in_data $half end]]
-set columns [place_edge_pins north $north]
+set count [expr {[llength $rx_in_data] + 2}]
+if {[llength $slots] < $count} {
+  utl::error FLW 903 "Only [llength $slots] open tracks over the SRAMs for $count receive pins."
+}
+set chosen {}
+for {set index 0} {$index < $count} {incr index} {
+  lappend chosen [lindex $slots [expr {int(($index + 0.5) * [llength $slots] / $count)}]]
+}
+
+# rx_in_valid and rst_rx_n stand in the middle of the bus, at the centre of the edge.
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set split 0
+while {$split < $count - 2 && [lindex $chosen [expr {$split + 1}] 1] < $centre} {
+  incr split
+}
+set north [concat [lrange $rx_in_data 0 [expr {$split - 1}]] rx_in_valid rst_rx_n \
+  [lrange $rx_in_data $split end]]
+set columns [place_edge_pins north $north $chosen]
+
+# The clock pin must have rows under it, so that the root of its tree stands beside it. It
+# takes the free M7 track nearest the centre that is not over a macro.
+set clock_track ""
+foreach x [dict get $tracks M7] {
+  if {![over_macro $x [expr {-$side_margin}]] && ($clock_track eq "" || abs($x - $centre) < abs($clock_track - $centre))} {
+    set clock_track $x
+  }
+}
+lappend north clk_rx
+lappend columns {*}[place_edge_pins north clk_rx [list [list M7 $clock_track]]]
+
+# Each rx_out bit stands straight below its rx_in bit, and clk_core under clk_rx.
 set south [lmap pin $north {
   switch -glob $pin {
     rx_in_data* { string map {rx_in_ rx_out_} $pin }

@@ -45,6 +45,45 @@ report_tns -max
 report_clock_min_period
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
+# WORST PATHS BY UNIT
+# The 20 worst endpoints, each with the unit of its start and its end. A name without a unit
+# prefix is a port or a cell that placement added at the top.
+proc unit_of {name} {
+  if {[regexp {^(u_[^./]+)} $name -> unit]} {
+    return $unit
+  }
+  return [expr {[string first / $name] < 0 ? "port" : "top"}]
+}
+set worst_file [open $::env(REPORTS_DIR)/3_place_worst_paths.txt w]
+puts $worst_file [format "%9s  %-16s %-16s %5s  %s" slack_ps start_unit end_unit cells "startpoint -> endpoint"]
+set path_ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+set unit_worst [dict create]
+set unit_count [dict create]
+foreach path_end [lrange $path_ends 0 19] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end [get_full_name [get_property $path_end endpoint]]
+  set slack [get_property $path_end slack]
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port]} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set cell_count [expr {max([llength [lsort -unique $cells]] - 1, 0)}]
+  set key "[unit_of $start] -> [unit_of $end]"
+  puts $worst_file [format "%9.1f  %-16s %-16s %5d  %s -> %s" $slack [unit_of $start] [unit_of $end] $cell_count $start $end]
+  if {![dict exists $unit_worst $key] || [dict get $unit_worst $key] > $slack} {
+    dict set unit_worst $key $slack
+  }
+  dict incr unit_count $key
+}
+puts $worst_file "\nBy unit, start -> end: paths among the 20, worst slack in ps"
+dict for {key count} $unit_count {
+  puts $worst_file [format "  %-36s %3d %9.1f" $key $count [dict get $unit_worst $key]]
+}
+close $worst_file
+
 # SCAN ENABLE TREE
 set level 0
 set frontier [list [[$block findBTerm scan_en] getNet]]

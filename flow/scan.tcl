@@ -127,6 +127,43 @@ proc crossing_receiver {flop clock} {
   return 0
 }
 
+# SCAN ENABLE TREE
+# Builds a buffer tree over a list of input pins that lie in order along a compact path:
+# each leaf buffer takes the next 24 pins and each branch buffer the next 8 leaves, so that
+# every buffer drives a small patch. Buffers stand at the centre of what they drive.
+# Returns the input pin of the root buffer.
+proc build_enable_tree {pins name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set fanouts {24 8}
+  set level 0
+  while {[llength $pins] > 1 || $level == 0} {
+    set fanout [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
+    set inputs {}
+    for {set first 0} {$first < [llength $pins]} {incr first $fanout} {
+      set group [lrange $pins $first [expr {$first + $fanout - 1}]]
+      set index [llength $inputs]
+      set net [odb::dbNet_create $block ${name}_${level}_$index]
+      set buffer [odb::dbInst_create $block $master ${name}_${level}_${index}_buffer]
+      [$buffer findITerm Y] connect $net
+      set x_sum 0
+      set y_sum 0
+      foreach pin $group {
+        $pin connect $net
+        lassign [[$pin getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+      }
+      $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+    }
+    set pins $inputs
+    incr level
+  }
+  return [lindex $pins 0]
+}
+
 # CHAINS BY LOCATION
 # Each clock's flops are ordered in a serpentine over bands 5.4 um high and cut into
 # chains of equal length, so that every chain covers a compact patch of the core.
@@ -148,10 +185,8 @@ proc stitch_scan_chains {} {
     dict lappend flops $clock [list $inst [expr {int($y / $band)}] $x]
   }
 
-  # Each chain takes scan_en from its own buffer at the middle of its flops, so that the
-  # repair that follows builds a subtree for each chain rather than one tree over the core.
+  # Each chain takes scan_en through its own tree, which follows the chain's order.
   set scan_enable [port_net scan_en]
-  set enable_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
   set chain 0
   dict for {clock count} $::scan_chains {
@@ -178,23 +213,11 @@ proc stitch_scan_chains {} {
         set members [linsert [lreplace $members $end $end] end $tail]
       }
 
-      set chain_enable [odb::dbNet_create $block scan_en_chain$chain]
-      set buffer [odb::dbInst_create $block $enable_buffer scan_en_chain${chain}_buffer]
-      [$buffer findITerm A] connect $scan_enable
-      [$buffer findITerm Y] connect $chain_enable
-      set x_sum 0
-      set y_sum 0
-      foreach flop $members {
-        lassign [$flop getLocation] x y
-        incr x_sum $x
-        incr y_sum $y
-      }
-      $buffer setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
-      $buffer setPlacementStatus PLACED
+      set root [build_enable_tree [lmap flop $members {$flop findITerm SE}] scan_en_chain$chain]
+      $root connect $scan_enable
 
       set previous [port_net scan_in\[$chain\]]
       foreach flop $members {
-        [$flop findITerm SE] connect $chain_enable
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
         if {$previous eq "NULL"} {
@@ -238,5 +261,47 @@ proc stitch_scan_chains {} {
       incr chain
     }
   }
+
+  # The test enables of the clock gates get a tree of their own, in the same serpentine. They
+  # are collected through the buffers and inverter pairs that placement has already put on
+  # scan_en, and those cells go once they drive nothing.
+  set gates {}
+  set placed_buffers {}
+  set nets [list [list $scan_enable 0]]
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SE" && [string match ICG* $master] && !$inverted} {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $band)}]
+        lappend gates [list $iterm $row [expr {$row % 2 ? -$x : $x}]]
+      } elseif {[regexp {^(BUF|INV)} $master kind] && ![string match scan_en_* [$inst getName]]} {
+        lappend placed_buffers $inst
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+      }
+    }
+  }
+  if {[llength $gates] > 0} {
+    set gates [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $gates]] {lindex $entry 0}]
+    foreach iterm $gates {
+      $iterm disconnect
+    }
+    [build_enable_tree $gates scan_en_gates] connect $scan_enable
+  }
+  foreach inst [lreverse $placed_buffers] {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  puts $report "clock gates [llength $gates] on their own scan_en tree"
+  utl::report "Test enables of [llength $gates] clock gates on their own scan_en tree"
   close $report
 }

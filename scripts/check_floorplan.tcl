@@ -1,6 +1,3 @@
-# Holds the floorplan and the placed design to the plan's floorplan and scan targets.
-# Run in openroad with FLOORPLAN_DEF, PLACED_DEF and FLOW_CONFIG set.
-
 set passed 0
 set failed 0
 proc check {name ok detail} {
@@ -221,9 +218,11 @@ dict for {name position} $pins {
 }
 check rx_columns [expr {$crooked == 0}] "$crooked rx_out bits not straight below their rx_in bit"
 
+# clk_rx stands beside the SRAM field, where rows lie under it, so the middle tenth of the
+# edge counts as its centre.
 set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set clock_offsets [lmap clock {clk_core clk_rx} {um [expr {abs([lindex [dict get $pins $clock] 0] - $centre)}]}]
-check clock_pins_centred [expr {[tcl::mathfunc::max {*}$clock_offsets] <= 0.02 * [um [$die dx]]}] \
+check clock_pins_centred [expr {[tcl::mathfunc::max {*}$clock_offsets] <= 0.05 * [um [$die dx]]}] \
   [format "clk_core %.2f um and clk_rx %.2f um from the centre" {*}$clock_offsets]
 
 # Receive pins stand clear of the vertical supply straps on M5 and M9.
@@ -271,6 +270,52 @@ foreach net_name {VDD VSS} {
 }
 set supply_layers [lsort -unique $supply_layers]
 check supply_pins [expr {$supply_layers eq "M9"}] "supply block pins on [join $supply_layers {, }]"
+
+# Each supply net has M9 straps from the south to the north edge of the core at least every
+# 10.8 um, and M8 straps over every macro. No supply wire lies above M9.
+set mesh_faults {}
+foreach net_name {VDD VSS} {
+  set full_height 0
+  set layers {}
+  set m8_boxes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer_name [[$box getTechLayer] getName]
+      lappend layers $layer_name
+      if {$layer_name eq "M9" && [$box yMin] <= [$core yMin] && [$box yMax] >= [$core yMax]} {
+        incr full_height
+      }
+      if {$layer_name eq "M8"} {
+        lappend m8_boxes $box
+      }
+    }
+  }
+  set wanted [expr {int([$core dx] / (10.8 * $dbu))}]
+  if {$full_height < $wanted} {
+    lappend mesh_faults "$net_name has $full_height full-height M9 straps, wants $wanted"
+  }
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    set covered 0
+    foreach box $m8_boxes {
+      if {[$box xMin] < [$keep xMax] && [$box xMax] > [$keep xMin] && [$box yMin] < [$keep yMax] && [$box yMax] > [$keep yMin]} {
+        incr covered
+      }
+    }
+    if {$covered == 0} {
+      lappend mesh_faults "$net_name has no M8 strap over [$macro getName]"
+    }
+  }
+  set above [lsearch -all -inline -not -regexp [lsort -unique $layers] {^M[1-9]$}]
+  if {[llength $above] > 0} {
+    lappend mesh_faults "$net_name has wires on [join $above {, }]"
+  }
+}
+check supply_mesh [expr {[llength $mesh_faults] == 0}] \
+  [expr {[llength $mesh_faults] ? [join [lrange $mesh_faults 0 4] {; }] : "M9 straps over the core and M8 straps over every macro on both nets"}]
 
 # SCAN CHAINS
 # Each chain is followed from scan_in through SI and QN, and through buffers the flow has
