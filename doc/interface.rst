@@ -746,9 +746,9 @@ Conflicts and their outcomes
    * - A write to ``ECC_COUNTS`` and a memory error in the same cycle
      - The counts clear, and the error counts 1.
    * - A write to ``ECC_INJECT`` and a memory write that takes the old value
-     - The take clears that memory's two bits in the next cycle. A write
-       that lands in that cycle stands. A write that lands at the edge of the
-       take itself loses that memory's two bits.
+     - The write stands, also when it lands at the edge of the take. The
+       memory takes the new value at its first write from the second cycle
+       after the take.
    * - A read of ``ABORT_STATUS`` in the cycle in which an abort ends
      - The read returns the value from before. Bit 8 stays set for the next
        read.

@@ -311,7 +311,7 @@ figures are the edges at which each stage's registers load.
      - record registered at the east edge
    * - 1
      - tag map read
-     - entry lookup by QP, bank reads
+     - entry lookup by QP, slot masks, bank reads
    * - 2
      - SEC-DED decode of QP, PSN and entry
      - bank update and find-first, bank write
@@ -354,11 +354,29 @@ leave free.
 
 The loop stage runs from the macro's output register through the bypass
 mux, the update and the find-first into the write data and the candidate
-register. The window masks of the record (acknowledged range, SACK bits,
-candidate range, NAK slot) are computed in the same stage from registered
-entry fields, in parallel with the macro's access time. SACK blocks are
-aligned to 32 PSNs, so the SACK bits of a bank are a four-bit field placed by
-the block PSN's bits [7:5], with no barrel shifter.
+register. The window masks of the operation (acknowledged range, SACK bits,
+candidate ranges, the slot of a NAK or a sent update) are worked out in the
+lookup stage from the entry's fields and registered beside the bank read, so
+the loop stage starts from registers on both sides. Each bank gets its own
+copy of the range flags and its own bit of each bank number, so that no
+register fans out across the SRAM field. Only a timer's slot, the PSN after
+the cursor, is decoded in the loop stage, and it feeds the pick alone, not
+the search. SACK blocks are aligned to 32 PSNs, so the SACK bits
+of a bank are a four-bit field placed by the block PSN's bits [7:5], with no
+barrel shifter.
+
+The oldest candidate from the start lies in the allowed range whenever any
+candidate does, because every allowed range begins at the start. A bank's
+pick flag and its flag for candidates left over are therefore worked out
+beside the find-first, from the candidates in the allowed range and a count
+of the eligible slots up to two, and only the write data and the slot number
+wait for the find-first.
+
+An operation on the entry that the loop stage is updating takes the entry's
+new cursor and highest SACKed PSN from the loop stage. Its old candidate range
+then is the one that the loop operation registered, or the range of the loop
+operation's own SACK when that SACK moves the highest SACKed PSN, because
+both ranges end at that PSN minus the reorder distance.
 
 Clocks, resets and modes
 ------------------------

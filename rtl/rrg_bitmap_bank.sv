@@ -30,18 +30,20 @@ module rrg_bitmap_bank #(
   // SLOT VECTORS SHARED BY THE EIGHT BANKS
   input  logic [31:0] first_above,
   input  logic [31:0] first_at,
-  input  logic [2:0]  first_bank,
+  input  logic        first_bank_below,  // this bank's number is at least the position's
   input  logic [31:0] start_above,
   input  logic [31:0] start_at,
-  input  logic [2:0]  start_bank,
+  input  logic        start_bank_below,
   input  logic [31:0] old_above,
   input  logic [31:0] old_at,
-  input  logic [2:0]  old_bank,
+  input  logic        old_bank_above,    // this bank's number is at most the position's
   input  logic [31:0] sack_above,
   input  logic [31:0] sack_at,
-  input  logic [2:0]  sack_bank,
-  input  logic [31:0] single_at,
-  input  logic [2:0]  single_bank,
+  input  logic        sack_bank_above,
+  input  logic [31:0] single_at,         // a NAK's or a sent update's own PSN
+  input  logic        single_bank_here,
+  input  logic [31:0] timer_at,          // the PSN after the cursor
+  input  logic [2:0]  timer_bank,
   input  logic [7:0]  sack_block,
   input  logic [31:0] sack_raw,
   input  logic [31:0] sack_inside,
@@ -51,10 +53,6 @@ module rrg_bitmap_bank #(
   output logic [4:0]  pick_slot,
   output logic        leftover
 );
-
-  // Bit v is set when this bank's number is at least v, or at most v.
-  localparam logic [7:0] BANK_FROM = 8'((16'd2 << BANK) - 16'd1);
-  localparam logic [7:0] BANK_UPTO = ~8'((16'd1 << BANK) - 16'd1);
 
   // MACRO AND BYPASS
   logic [63:0] read_data;
@@ -94,18 +92,10 @@ module rrg_bitmap_bank #(
 
   assign word = bypass_select ? bypass_word : read_data;
 
-  // BANK POSITION AGAINST THE SHARED POSITIONS
-  logic first_bank_below;
-  logic start_bank_below;
-  logic old_bank_above;
-  logic sack_bank_above;
-  logic single_bank_here;
+  // TIMER SLOT BANK
+  logic timer_bank_here;
 
-  assign first_bank_below = BANK_FROM[first_bank];
-  assign start_bank_below = BANK_FROM[start_bank];
-  assign old_bank_above   = BANK_UPTO[old_bank];
-  assign sack_bank_above  = BANK_UPTO[sack_bank];
-  assign single_bank_here = single_bank == 3'(BANK);
+  assign timer_bank_here = timer_bank == 3'(BANK);
 
   // SLOT MASKS
   logic [31:0] acked;
@@ -118,6 +108,7 @@ module rrg_bitmap_bank #(
   logic [31:0] old_range;
   logic [31:0] sack_range;
   logic [31:0] single;
+  logic [31:0] timer_slot;
   logic [31:0] sacked_raw;
   logic [31:0] sacked;
   logic [31:0] allowed;
@@ -131,6 +122,7 @@ module rrg_bitmap_bank #(
       up_to_old[slot]  = ~old_above[slot] & (~old_at[slot] | old_bank_above);
       up_to_sack[slot] = ~sack_above[slot] & (~sack_at[slot] | sack_bank_above);
       single[slot]     = single_at[slot] & single_bank_here;
+      timer_slot[slot] = timer_at[slot] & timer_bank_here;
       sacked_raw[slot] = sack_block[slot/4] & sack_raw[8*(slot%4)+BANK];
       sacked[slot]     = sack_block[slot/4] & sack_inside[8*(slot%4)+BANK];
     end
@@ -165,8 +157,8 @@ module rrg_bitmap_bank #(
   logic [31:0] upper_before;
   logic [31:0] all_before;
   logic [31:0] found;
+  logic [31:0] picked_candidate;
   logic [31:0] picked;
-  logic [31:0] remaining;
 
   assign candidate = sent & ~acked & ~sacked_raw;
   assign upper     = candidate & from_start;
@@ -185,9 +177,8 @@ module rrg_bitmap_bank #(
       found = candidate & ~all_before;
   end
 
-  assign picked    = ({32{candidate_enable & pick_allowed}} & found & allowed)
-                   | ({32{timer_enable & pick_allowed}} & single);
-  assign remaining = {32{candidate_enable}} & sent & ~acked & ~sacked & allowed & ~picked;
+  assign picked_candidate = {32{candidate_enable & pick_allowed}} & found & allowed;
+  assign picked           = picked_candidate | ({32{timer_enable & pick_allowed}} & timer_slot);
 
   // NEW WORD
   always_comb begin
@@ -198,23 +189,79 @@ module rrg_bitmap_bank #(
   end
 
   // PICK REGISTERS
+  // The flags and the slot number are worked out beside the search, not from its result. Because the oldest candidate
+  // lies in the allowed range whenever any candidate does, a record picks exactly when some candidate is allowed, and
+  // it leaves work behind when two slots are eligible, or one is and nothing is picked. The slot number counts only
+  // in a bank that picks.
+  logic [31:0] eligible;
+  logic        pick_search;
+  logic        pick_timer;
+  logic [15:0] any_2;
+  logic [15:0] many_2;
+  logic [7:0]  any_4;
+  logic [7:0]  many_4;
+  logic [3:0]  any_8;
+  logic [3:0]  many_8;
+  logic [1:0]  any_16;
+  logic [1:0]  many_16;
+  logic        eligible_any;
+  logic        eligible_many;
+
+  assign eligible    = {32{candidate_enable}} & sent & ~acked & ~sacked & allowed;
+  assign pick_search = candidate_enable & pick_allowed & (|(candidate & allowed));
+  assign pick_timer  = timer_enable & pick_allowed & (|timer_slot);
+
+  // At least one and at least two eligible slots, by a tree of pairs
+  always_comb begin
+    for (int pair = 0; pair < 16; pair++) begin
+      any_2[pair]  = eligible[2*pair] | eligible[2*pair+1];
+      many_2[pair] = eligible[2*pair] & eligible[2*pair+1];
+    end
+    for (int quad = 0; quad < 8; quad++) begin
+      any_4[quad]  = any_2[2*quad] | any_2[2*quad+1];
+      many_4[quad] = many_2[2*quad] | many_2[2*quad+1] | (any_2[2*quad] & any_2[2*quad+1]);
+    end
+    for (int octet = 0; octet < 4; octet++) begin
+      any_8[octet]  = any_4[2*octet] | any_4[2*octet+1];
+      many_8[octet] = many_4[2*octet] | many_4[2*octet+1] | (any_4[2*octet] & any_4[2*octet+1]);
+    end
+    for (int half = 0; half < 2; half++) begin
+      any_16[half]  = any_8[2*half] | any_8[2*half+1];
+      many_16[half] = many_8[2*half] | many_8[2*half+1] | (any_8[2*half] & any_8[2*half+1]);
+    end
+    eligible_any  = any_16[0] | any_16[1];
+    eligible_many = many_16[0] | many_16[1] | (any_16[0] & any_16[1]);
+  end
+
+  // Slot numbers of the two searches and of the timer's slot
+  logic [4:0] upper_index;
+  logic [4:0] all_index;
+  logic [4:0] timer_index;
   logic [4:0] slot_index;
 
   always_comb begin
-    slot_index = '0;
+    upper_index = '0;
+    all_index   = '0;
+    timer_index = '0;
     for (int slot = 0; slot < 32; slot++) begin
-      if (picked[slot])
-        slot_index = slot_index | 5'(slot);
+      if (upper[slot] && !upper_before[slot])
+        upper_index = upper_index | 5'(slot);
+      if (candidate[slot] && !all_before[slot])
+        all_index = all_index | 5'(slot);
+      if (timer_slot[slot])
+        timer_index = timer_index | 5'(slot);
     end
   end
+
+  assign slot_index = timer_enable ? timer_index : ((|upper) ? upper_index : all_index);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
       leftover   <= 1'b0;
     end else begin
-      pick_valid <= |picked;
-      leftover   <= |remaining;
+      pick_valid <= pick_search | pick_timer;
+      leftover   <= eligible_many | (eligible_any & ~pick_search);
     end
   end
 

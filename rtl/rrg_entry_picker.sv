@@ -15,6 +15,7 @@ module rrg_entry_picker
 
   output logic                  chosen_valid,
   output logic [ENTRY_BITS-1:0] chosen_entry,
+  output logic [LR_ENTRIES-1:0] chosen_select,     // the same entry, one-hot
   output logic                  chosen_report,
   output logic                  chosen_timer        // else a scan
 );
@@ -72,6 +73,7 @@ module rrg_entry_picker
 
   always_ff @(posedge clk) begin
     chosen_entry  <= index;
+    chosen_select <= first;
     chosen_report <= |(first & report_request);
     chosen_timer  <= |(first & timer_request);
   end

@@ -13,9 +13,8 @@ module rrg_lr_table
   output logic [LR_ENTRIES-1:0]       match,             // the live entry of the key's QP
   input  logic [LR_ENTRIES-1:0]       select,            // one-hot, the lookup stage's entry
   output logic [23:0]                 read_first,
-  output logic [7:0]                  read_last,
+  output logic [8:0]                  read_end,
   output logic [5:0]                  read_beats,
-  output logic [7:0]                  read_qp,
   output logic [8:0]                  read_cursor,
   output logic                        read_done,
   output logic [7:0]                  read_high,
@@ -32,7 +31,7 @@ module rrg_lr_table
   input  logic                        allocate,          // takes the first free entry
   input  logic [7:0]                  allocate_qp,
   input  logic [23:0]                 allocate_first,
-  input  logic [7:0]                  allocate_last,
+  input  logic [8:0]                  allocate_end,      // low bits of the last PSN
   input  logic [5:0]                  allocate_beats,
   input  logic [9:0]                  allocate_reads,
   input  logic [15:0]                 deadline_value,
@@ -97,6 +96,26 @@ module rrg_lr_table
     end
   end
 
+  // PICKS OF THE MERGE STAGE
+  // Picks join their entry's count one cycle after the merge stage and stand in its idle test meanwhile, which keeps
+  // the count of the eight banks' pick flags off the path into the counters.
+  logic [LR_ENTRIES-1:0] pending_here;
+  logic [3:0]            pending_picks;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_here <= '0;
+    end else begin
+      for (int entry = 0; entry < LR_ENTRIES; entry++) begin
+        pending_here[entry] <= merge_here[entry] & (merge_picks != 4'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_picks <= merge_picks;
+  end
+
   // FIRST FREE ENTRY
   logic [LR_ENTRIES-1:0] free;
   logic [LR_ENTRIES-1:0] free_first;
@@ -121,7 +140,7 @@ module rrg_lr_table
 
   // ENTRIES
   logic [23:0] first      [LR_ENTRIES];
-  logic [7:0]  last       [LR_ENTRIES];
+  logic [8:0]  last_end   [LR_ENTRIES];
   logic [5:0]  beats      [LR_ENTRIES];
   logic [8:0]  cursor     [LR_ENTRIES];
   logic        done       [LR_ENTRIES];
@@ -151,14 +170,14 @@ module rrg_lr_table
 
     // FIELDS SET AT ALLOCATION
     rrg_gated_register #(
-      .WIDTH (46),
-      .SLICE (46)
+      .WIDTH (47),
+      .SLICE (47)
     ) u_static (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (allocate_here),
-      .d       ({allocate_qp, allocate_first, allocate_last, allocate_beats}),
-      .q       ({entry_qp[8*entry +: 8], first[entry], last[entry], beats[entry]})
+      .d       ({allocate_qp, allocate_first, allocate_end, allocate_beats}),
+      .q       ({entry_qp[8*entry +: 8], first[entry], last_end[entry], beats[entry]})
     );
 
     // CURSOR AND HIGHEST SACKED PSN
@@ -189,7 +208,7 @@ module rrg_lr_table
     logic [3:0] added;
     logic [1:0] ended;
 
-    assign added = merge_here[entry] ? merge_picks : 4'd0;
+    assign added = pending_here[entry] ? pending_picks : 4'd0;
     assign ended = {1'b0, cmp_here[entry]} + {1'b0, cancel_here[entry]};
 
     always_ff @(posedge clk) begin
@@ -208,7 +227,7 @@ module rrg_lr_table
         reads[entry] <= reads[entry] + {6'd0, added} - {8'd0, ended};
     end
 
-    assign idle[entry] = reads[entry] == 10'd0;
+    assign idle[entry] = (reads[entry] == 10'd0) & ~pending_here[entry];
 
     // FLAGS
     always_ff @(posedge clk) begin
@@ -256,9 +275,8 @@ module rrg_lr_table
   // FIELD READ
   always_comb begin
     read_first      = '0;
-    read_last       = '0;
+    read_end        = '0;
     read_beats      = '0;
-    read_qp         = '0;
     read_cursor     = '0;
     read_done       = 1'b0;
     read_high       = '0;
@@ -270,9 +288,8 @@ module rrg_lr_table
     read_idle       = 1'b0;
     for (int entry = 0; entry < LR_ENTRIES; entry++) begin
       read_first      = read_first | ({24{select[entry]}} & first[entry]);
-      read_last       = read_last | ({8{select[entry]}} & last[entry]);
+      read_end        = read_end | ({9{select[entry]}} & last_end[entry]);
       read_beats      = read_beats | ({6{select[entry]}} & beats[entry]);
-      read_qp         = read_qp | ({8{select[entry]}} & entry_qp[8*entry +: 8]);
       read_cursor     = read_cursor | ({9{select[entry]}} & cursor[entry]);
       read_done       = read_done | (select[entry] & done[entry]);
       read_high       = read_high | ({8{select[entry]}} & high[entry]);

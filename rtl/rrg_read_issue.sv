@@ -146,6 +146,14 @@ module rrg_read_issue
   logic [7:0]                 head_pick_banks;
   logic [39:0]                head_pick_slots;
 
+  logic [PICK_BITS-1:0]       pick_in;
+  logic [PICK_BITS-1:0]       pick_head;
+  logic [PICK_INDEX_BITS-1:0] pick_after_index;
+  logic [PICK_BITS-1:0]       pick_head_stays;
+  logic [PICK_BITS-1:0]       pick_head_moves;
+
+  assign pick_in = {pick_slots, pick_banks, pick_last_beats, pick_last_offset, pick_first_psn, pick_qp, pick_entry};
+
   for (genvar place = 0; place < PICK_PLACES; place++) begin : g_pick_place
     rrg_gated_register #(
       .WIDTH (PICK_BITS)
@@ -153,13 +161,31 @@ module rrg_read_issue
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (pick_valid && pick_write_index == PICK_INDEX_BITS'(place)),
-      .d       ({pick_slots, pick_banks, pick_last_beats, pick_last_offset, pick_first_psn, pick_qp, pick_entry}),
+      .d       (pick_in),
       .q       (pick_store[place])
     );
   end
 
+  // The head group is held in a register of its own, a copy of the place at the read index, so that the resend
+  // arithmetic starts beside it and not from a choice among places that placement spreads out. It is loaded with
+  // what that place holds after the edge, for the read index that holds after the edge. While the queue is empty
+  // it is not used, and the first group written takes it.
+  assign pick_after_index = pick_read_index + 1'b1;
+  assign pick_head_stays  = pick_valid && pick_write_index == pick_read_index ? pick_in : pick_head;
+  assign pick_head_moves  = pick_valid && pick_write_index == pick_after_index ? pick_in : pick_store[pick_after_index];
+
+  rrg_gated_register #(
+    .WIDTH (PICK_BITS)
+  ) u_pick_head (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (pick_present || pick_valid),
+    .d       (pick_end ? pick_head_moves : pick_head_stays),
+    .q       (pick_head)
+  );
+
   assign {head_pick_slots, head_pick_banks, head_pick_last_beats, head_pick_last_offset, head_pick_first_psn,
-          head_pick_qp, head_pick_entry} = pick_store[pick_read_index];
+          head_pick_qp, head_pick_entry} = pick_head;
   assign pick_present = pick_fill != '0;
 
   always_ff @(posedge clk) begin

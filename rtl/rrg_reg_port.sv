@@ -367,17 +367,24 @@ module rrg_reg_port
   end
 
   // ERROR INJECTION
-  // A write wins over a taken pulse of the same cycle, which belongs to the value before it.
+  // A taken pulse comes one cycle after the memory write that took the value. A pulse in the cycle of a register
+  // write, or in the cycle after it, belongs to the value from before the write, so it clears nothing.
+  logic ecc_inject_written;
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      ecc_inject <= '0;
-    end else if (write_ecc_inject) begin
-      ecc_inject <= held_wdata[3:0];
+      ecc_inject         <= '0;
+      ecc_inject_written <= 1'b0;
     end else begin
-      if (ecc_inject_ctx_taken)
-        ecc_inject[1:0] <= 2'b00;
-      if (ecc_inject_tag_taken)
-        ecc_inject[3:2] <= 2'b00;
+      ecc_inject_written <= write_ecc_inject;
+      if (write_ecc_inject) begin
+        ecc_inject <= held_wdata[3:0];
+      end else if (!ecc_inject_written) begin
+        if (ecc_inject_ctx_taken)
+          ecc_inject[1:0] <= 2'b00;
+        if (ecc_inject_tag_taken)
+          ecc_inject[3:2] <= 2'b00;
+      end
     end
   end
 

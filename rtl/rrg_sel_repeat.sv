@@ -212,7 +212,11 @@ module rrg_sel_repeat
     end
   end
 
-  assign deadline_value = tick_count + rto;
+  // The deadline that a write arms is registered with the count of the next cycle, so that no adder sits between the
+  // count and the 48 deadline registers. A new RTO value thus takes one cycle longer to reach it.
+  always_ff @(posedge clk) begin
+    deadline_value <= tick_count + {15'd0, tick} + rto;
+  end
 
   // SENT QUEUE
   logic [SENT_BITS-1:0] sent_slot [SENT_PLACES];
@@ -229,6 +233,8 @@ module rrg_sel_repeat
   logic                 issue_sent;       // the lookup stage takes the next sent update
   logic                 issue_chosen;     // the lookup stage takes the chosen entry's work
   logic [ENTRY_BITS-1:0] sent_next_entry;
+  logic [LR_ENTRIES-1:0] sent_next_select;   // the same entry, one-hot
+  logic [SENT_BITS-1:0]  sent_following;
   logic [7:0]           sent_next_qp;
   logic [23:0]          sent_next_psn;
 
@@ -276,11 +282,14 @@ module rrg_sel_repeat
       sent_ready <= sent_after > {3'd0, issue_sent};
   end
 
+  assign sent_following = sent_push && sent_write == sent_offer ? {sent_entry, sent_qp, sent_psn}
+                                                                : sent_slot[sent_offer];
+
   always_ff @(posedge clk) begin
-    if (sent_push && sent_write == sent_offer)
-      sent_next <= {sent_entry, sent_qp, sent_psn};
-    else
-      sent_next <= sent_slot[sent_offer];
+    sent_next <= sent_following;
+    for (int entry = 0; entry < LR_ENTRIES; entry++) begin
+      sent_next_select[entry] <= sent_following[SENT_BITS-1 -: ENTRY_BITS] == ENTRY_BITS'(entry);
+    end
   end
 
   assign {sent_next_entry, sent_next_qp, sent_next_psn} = sent_next;
@@ -344,7 +353,7 @@ module rrg_sel_repeat
   logic [7:0]            op_banks;
   logic                  op_pick_enable;
   logic [23:0]           op_first;
-  logic [7:0]            op_last;
+  logic [7:0]            op_end;            // entry's last PSN, low byte
   logic [5:0]            op_beats;
   logic [8:0]            op_cursor;
   logic                  op_done;
@@ -352,14 +361,9 @@ module rrg_sel_repeat
   logic                  op_high_valid;
   logic [3:0]            op_retry;
   logic                  op_expired;
-  logic [23:0]           op_psn;
-  logic [8:0]            op_start;
-  logic [15:0]           op_block_page;
   logic [2:0]            op_block_part;
   logic [31:0]           op_mask;
   logic [4:0]            op_top;
-  logic                  op_top_any;
-  logic [7:0]            op_sack_end;
   logic                  op_cancel;
   logic                  op_record;
   logic [7:0]            op_writes;
@@ -391,6 +395,7 @@ module rrg_sel_repeat
   // INTERNAL WORK
   logic                  chosen_valid;
   logic [ENTRY_BITS-1:0] chosen_entry;
+  logic [LR_ENTRIES-1:0] chosen_select;
   logic                  chosen_report;
   logic                  chosen_timer;
   logic                  chosen_reads;
@@ -423,6 +428,7 @@ module rrg_sel_repeat
 
   // LOOKUP STAGE
   logic                  lookup_cam;
+  logic                  index_sent;
   logic                  lookup_active;
   logic [7:0]            lookup_key;
   logic [ENTRY_BITS-1:0] lookup_index;
@@ -435,13 +441,12 @@ module rrg_sel_repeat
   assign lookup_cam    = record_valid | issue_abort;
   assign lookup_active = record_valid | issue_abort | issue_chosen | issue_sent;
   assign lookup_key    = record_valid ? record_qp : abort_pending_qp;
-  assign lookup_index  = issue_sent ? sent_next_entry : chosen_entry;
 
-  always_comb begin
-    for (int entry = 0; entry < LR_ENTRIES; entry++) begin
-      lookup_index_select[entry] = lookup_index == ENTRY_BITS'(entry);
-    end
-  end
+  // Internal work reads the table by index. The index is chosen ahead of the issue decision, from the same terms: the
+  // sent update goes when it is ready and either favoured or alone.
+  assign index_sent          = sent_ready & (favor_sent | ~chosen_can);
+  assign lookup_index        = index_sent ? sent_next_entry : chosen_entry;
+  assign lookup_index_select = index_sent ? sent_next_select : chosen_select;
 
   assign lookup_select = lookup_cam ? match : lookup_index_select;
   assign match_any     = |match;
@@ -456,9 +461,9 @@ module rrg_sel_repeat
 
   // ENTRY TABLE
   logic [23:0] read_first;
-  logic [7:0]  read_last;
+  logic [8:0]  read_end;
   logic [5:0]  read_beats;
-  logic [7:0]  read_qp;
+  logic [7:0]  index_qp;
   logic [8:0]  read_cursor;
   logic        read_done;
   logic [7:0]  read_high;
@@ -487,6 +492,7 @@ module rrg_sel_repeat
   logic        cursor_moved;
   logic [8:0]  cursor_next;
   logic        done_next;
+  logic [7:0]  high_offset;
   logic        high_moved;
   logic [7:0]  high_next;
   logic [3:0]  retry_next;
@@ -516,9 +522,8 @@ module rrg_sel_repeat
     .match             (match),
     .select            (lookup_select),
     .read_first        (read_first),
-    .read_last         (read_last),
+    .read_end          (read_end),
     .read_beats        (read_beats),
-    .read_qp           (read_qp),
     .read_cursor       (read_cursor),
     .read_done         (read_done),
     .read_high         (read_high),
@@ -533,7 +538,7 @@ module rrg_sel_repeat
     .allocate          (read_allocate),
     .allocate_qp       (record_qp),
     .allocate_first    (record_psn),
-    .allocate_last     (record_count),
+    .allocate_end      (record_psn[8:0] + {1'b0, record_count}),
     .allocate_beats    (record_last_beats),
     .allocate_reads    ({2'd0, record_count} + 10'd1),
     .deadline_value    (deadline_value),
@@ -568,6 +573,14 @@ module rrg_sel_repeat
     .entry_aborting    (entry_aborting),
     .entry_qp          (entry_qp)
   );
+
+  // Internal work takes its QP by index alone, which keeps the record's QP match off the path to the bank addresses.
+  always_comb begin
+    index_qp = '0;
+    for (int entry = 0; entry < LR_ENTRIES; entry++) begin
+      index_qp = index_qp | ({8{lookup_index_select[entry]}} & entry_qp[8*entry +: 8]);
+    end
+  end
 
   // The report frees an aborting entry once nothing of it is outstanding or in the pipeline.
   assign report_ok = issue_chosen & chosen_report & read_live & read_aborting & read_idle
@@ -625,6 +638,7 @@ module rrg_sel_repeat
     .taken          (issue_chosen),
     .chosen_valid   (chosen_fresh),
     .chosen_entry   (chosen_entry),
+    .chosen_select  (chosen_select),
     .chosen_report  (chosen_report),
     .chosen_timer   (chosen_timer)
   );
@@ -690,7 +704,7 @@ module rrg_sel_repeat
       lookup_reads = 8'h00;
       lookup_same  = 1'b0;
     end else if (issue_sent) begin
-      lookup_hit   = read_live & ~lookup_aborting & (read_qp == sent_next_qp);
+      lookup_hit   = read_live & ~lookup_aborting & (index_qp == sent_next_qp);
       lookup_entry = sent_next_entry;
       lookup_qp    = sent_next_qp;
       lookup_reads = 8'h01 << sent_bank;
@@ -698,7 +712,7 @@ module rrg_sel_repeat
     end else begin
       lookup_hit   = read_live & ~lookup_aborting & ~chosen_report;
       lookup_entry = chosen_entry;
-      lookup_qp    = read_qp;
+      lookup_qp    = index_qp;
       lookup_reads = {8{issue_chosen & chosen_reads}};
       lookup_same  = chosen_entry == op_entry;
     end
@@ -706,7 +720,153 @@ module rrg_sel_repeat
 
   assign pick_take = pick_place & ((record_advance & ~record_read) | (issue_chosen & ~chosen_report));
 
+  // SLOT MASKS
+  // Bit b tells whether bank b's number is at least, or at most, the given one.
+  function automatic logic [7:0] banks_from(input logic [2:0] bank_number);
+    for (int bank = 0; bank < 8; bank++) begin
+      banks_from[bank] = 3'(bank) >= bank_number;
+    end
+  endfunction
+
+  function automatic logic [7:0] banks_up_to(input logic [2:0] bank_number);
+    for (int bank = 0; bank < 8; bank++) begin
+      banks_up_to[bank] = 3'(bank) <= bank_number;
+    end
+  endfunction
+
+  // The masks of the operation are worked out here from the entry's fields and registered for the loop stage, so
+  // that the loop stage starts from registered vectors beside the bank data.
+  logic        mask_psn_inside;
+  logic        mask_psn_before_first;
+  logic [8:0]  mask_acked_count;
+  logic        mask_acked_all;
+  logic        mask_sack_high;
+  logic [7:0]  mask_top_offset;
+  logic        mask_ack_wrap;
+  logic        mask_old_nonempty;
+  logic        mask_old_wrap;
+  logic        mask_sack_nonempty;
+  logic        mask_sack_wrap;
+  logic [31:0] mask_first_above;
+  logic [31:0] mask_first_at;
+  logic [2:0]  mask_first_bank;
+  logic [31:0] mask_start_above;
+  logic [31:0] mask_start_at;
+  logic [2:0]  mask_start_bank;
+  logic [31:0] mask_old_above;
+  logic [31:0] mask_old_at;
+  logic [2:0]  mask_old_bank;
+  logic [31:0] mask_sack_above;
+  logic [31:0] mask_sack_at;
+  logic [2:0]  mask_sack_bank;
+  logic [7:0]  mask_sack_block;
+  logic [31:0] mask_sack_inside;
+
+  rrg_record_masks u_masks (
+    .record           (record_valid),
+    .sack             (record_valid & record_sack),
+    .first            (read_first),
+    .last_end         (read_end),
+    .high             (read_high),
+    .high_valid       (read_high_valid),
+    .psn              (lookup_psn),
+    .start            (record_start),
+    .block_page       (record_block[23:8]),
+    .block_part       (record_block[7:5]),
+    .mask             (record_mask),
+    .top              (record_top),
+    .top_any          (|record_mask),
+    .sack_end         (record_sack_end),
+    .cfg_reorder      (reorder),
+    .psn_inside       (mask_psn_inside),
+    .psn_before_first (mask_psn_before_first),
+    .acked_count      (mask_acked_count),
+    .acked_all        (mask_acked_all),
+    .sack_high        (mask_sack_high),
+    .top_offset       (mask_top_offset),
+    .ack_wrap         (mask_ack_wrap),
+    .old_nonempty     (mask_old_nonempty),
+    .old_wrap         (mask_old_wrap),
+    .sack_nonempty    (mask_sack_nonempty),
+    .sack_wrap        (mask_sack_wrap),
+    .first_above      (mask_first_above),
+    .first_at         (mask_first_at),
+    .first_bank       (mask_first_bank),
+    .start_above      (mask_start_above),
+    .start_at         (mask_start_at),
+    .start_bank       (mask_start_bank),
+    .old_above        (mask_old_above),
+    .old_at           (mask_old_at),
+    .old_bank         (mask_old_bank),
+    .sack_above       (mask_sack_above),
+    .sack_at          (mask_sack_at),
+    .sack_bank        (mask_sack_bank),
+    .sack_block       (mask_sack_block),
+    .sack_inside      (mask_sack_inside)
+  );
+
+  // OLD RANGE OF A FORWARDED ENTRY
+  // The old range follows the highest SACKed PSN that the loop stage leaves. When its SACK moves that PSN, the range
+  // that the SACK gave becomes the old range, since both end at the same PSN minus the reorder distance.
+  logic [7:0]  op_old_nonempty;
+  logic [7:0]  op_old_wrap;
+  logic [31:0] op_old_above;
+  logic [31:0] op_old_at;
+  logic [7:0]  op_old_bank_above;
+  logic [7:0]  op_sack_nonempty;
+  logic [7:0]  op_sack_wrap;
+  logic [31:0] op_sack_above;
+  logic [31:0] op_sack_at;
+  logic [7:0]  op_sack_bank_above;
+  logic [7:0]  lookup_old_nonempty;
+  logic [7:0]  lookup_old_wrap;
+  logic [31:0] lookup_old_above;
+  logic [31:0] lookup_old_at;
+  logic [7:0]  lookup_old_bank_above;
+
+  always_comb begin
+    if (same_entry && high_moved) begin
+      lookup_old_nonempty   = op_sack_nonempty;
+      lookup_old_wrap       = op_sack_wrap;
+      lookup_old_above      = op_sack_above;
+      lookup_old_at         = op_sack_at;
+      lookup_old_bank_above = op_sack_bank_above;
+    end else if (same_entry) begin
+      lookup_old_nonempty   = op_old_nonempty;
+      lookup_old_wrap       = op_old_wrap;
+      lookup_old_above      = op_old_above;
+      lookup_old_at         = op_old_at;
+      lookup_old_bank_above = op_old_bank_above;
+    end else begin
+      lookup_old_nonempty   = {8{mask_old_nonempty}};
+      lookup_old_wrap       = {8{mask_old_wrap}};
+      lookup_old_above      = mask_old_above;
+      lookup_old_at         = mask_old_at;
+      lookup_old_bank_above = banks_up_to(mask_old_bank);
+    end
+  end
+
   // LOOP STAGE REGISTERS
+  // Each bank gets its own copy of the range flags and its own bit of every bank number, so that no register fans
+  // out across the whole SRAM field.
+  logic        op_psn_inside;
+  logic        op_psn_before_first;
+  logic [8:0]  op_acked_count;
+  logic        op_acked_all;
+  logic        op_sack_high;
+  logic [7:0]  op_top_offset;
+  logic [7:0]  op_ack_wrap;
+  logic [31:0] op_first_above;
+  logic [31:0] op_first_at;
+  logic [7:0]  op_first_bank_below;
+  logic [31:0] op_start_above;
+  logic [31:0] op_start_at;
+  logic [7:0]  op_start_bank_below;
+  logic [7:0]  op_sack_block;
+  logic [31:0] op_sack_inside;
+  logic [31:0] op_single_at;
+  logic [7:0]  op_single_bank_here;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
@@ -731,7 +891,7 @@ module rrg_sel_repeat
     op_banks           <= record_valid & record_read ? 8'hFF : lookup_reads;
     op_pick_enable     <= pick_take;
     op_first           <= read_first;
-    op_last            <= read_last;
+    op_end             <= read_end[7:0];
     op_beats           <= read_beats;
     op_cursor          <= lookup_cursor;
     op_done            <= lookup_done;
@@ -739,101 +899,80 @@ module rrg_sel_repeat
     op_high_valid      <= lookup_high_valid;
     op_retry           <= lookup_retry;
     op_expired         <= lookup_expired;
-    op_psn             <= lookup_psn;
-    op_start           <= record_start;
-    op_block_page      <= record_block[23:8];
     op_block_part      <= record_block[7:5];
     op_mask            <= record_mask;
     op_top             <= record_top;
-    op_top_any         <= |record_mask;
-    op_sack_end        <= record_sack_end;
   end
 
-  // LOOP STAGE
-  logic        ack_wrap;
-  logic        old_nonempty;
-  logic        old_wrap;
-  logic        sack_nonempty;
-  logic        sack_wrap;
-  logic [31:0] first_above;
-  logic [31:0] first_at;
-  logic [2:0]  first_bank;
-  logic [31:0] start_above;
-  logic [31:0] start_at;
-  logic [2:0]  start_bank;
-  logic [31:0] old_above;
-  logic [31:0] old_at;
-  logic [2:0]  old_bank;
-  logic [31:0] sack_above;
-  logic [31:0] sack_at;
-  logic [2:0]  sack_bank;
-  logic [31:0] single_at;
-  logic [2:0]  single_bank;
-  logic [7:0]  sack_block;
-  logic [31:0] sack_raw;
-  logic [31:0] sack_inside;
-  logic        loop_ok;
-  logic        pick_allowed;
+  always_ff @(posedge clk) begin
+    op_psn_inside       <= mask_psn_inside;
+    op_psn_before_first <= mask_psn_before_first;
+    op_acked_count      <= mask_acked_count;
+    op_acked_all        <= mask_acked_all;
+    op_sack_high        <= mask_sack_high;
+    op_top_offset       <= mask_top_offset;
+    op_ack_wrap         <= {8{mask_ack_wrap}};
+    op_old_nonempty     <= lookup_old_nonempty;
+    op_old_wrap         <= lookup_old_wrap;
+    op_old_above        <= lookup_old_above;
+    op_old_at           <= lookup_old_at;
+    op_old_bank_above   <= lookup_old_bank_above;
+    op_sack_nonempty    <= {8{mask_sack_nonempty}};
+    op_sack_wrap        <= {8{mask_sack_wrap}};
+    op_sack_above       <= mask_sack_above;
+    op_sack_at          <= mask_sack_at;
+    op_sack_bank_above  <= banks_up_to(mask_sack_bank);
+    op_first_above      <= mask_first_above;
+    op_first_at         <= mask_first_at;
+    op_first_bank_below <= banks_from(mask_first_bank);
+    op_start_above      <= mask_start_above;
+    op_start_at         <= mask_start_at;
+    op_start_bank_below <= banks_from(mask_start_bank);
+    op_sack_block       <= mask_sack_block;
+    op_sack_inside      <= mask_sack_inside;
+    op_single_bank_here <= 8'd1 << lookup_psn[2:0];
+    for (int slot = 0; slot < 32; slot++) begin
+      op_single_at[slot] <= 5'(slot) == lookup_psn[7:3];
+    end
+  end
 
-  rrg_record_masks u_masks (
-    .op_ack             (op_ack),
-    .op_sack            (op_sack),
-    .op_nak             (op_nak),
-    .op_sent            (op_sent),
-    .op_scan            (op_scan),
-    .op_timer           (op_timer),
-    .op_hit             (op_hit),
-    .op_first           (op_first),
-    .op_last            (op_last),
-    .op_cursor          (op_cursor),
-    .op_done            (op_done),
-    .op_high            (op_high),
-    .op_high_valid      (op_high_valid),
-    .op_retry           (op_retry),
-    .op_expired         (op_expired),
-    .op_psn             (op_psn),
-    .op_start           (op_start),
-    .op_block_page      (op_block_page),
-    .op_block_part      (op_block_part),
-    .op_mask            (op_mask),
-    .op_top             (op_top),
-    .op_top_any         (op_top_any),
-    .op_sack_end        (op_sack_end),
-    .cfg_reorder        (reorder),
-    .cfg_retry          (retry_limit),
-    .record_ok          (record_ok),
-    .sent_ok            (sent_ok),
-    .timer_live         (timer_live),
-    .timer_abort        (timer_abort),
-    .cursor_moved       (cursor_moved),
-    .cursor_next        (cursor_next),
-    .done_next          (done_next),
-    .high_moved         (high_moved),
-    .high_next          (high_next),
-    .retry_next         (retry_next),
-    .ack_wrap           (ack_wrap),
-    .old_nonempty       (old_nonempty),
-    .old_wrap           (old_wrap),
-    .sack_nonempty      (sack_nonempty),
-    .sack_wrap          (sack_wrap),
-    .first_above        (first_above),
-    .first_at           (first_at),
-    .first_bank         (first_bank),
-    .start_above        (start_above),
-    .start_at           (start_at),
-    .start_bank         (start_bank),
-    .old_above          (old_above),
-    .old_at             (old_at),
-    .old_bank           (old_bank),
-    .sack_above         (sack_above),
-    .sack_at            (sack_at),
-    .sack_bank          (sack_bank),
-    .single_at          (single_at),
-    .single_bank        (single_bank),
-    .sack_block         (sack_block),
-    .sack_raw           (sack_raw),
-    .sack_inside        (sack_inside)
-  );
+  // LOOP STAGE CHECKS AND ENTRY UPDATE
+  assign record_ok = op_hit & ((op_nak & op_psn_inside) | ((op_ack | op_sack) & (op_psn_inside | op_psn_before_first)));
+  assign sent_ok   = op_hit & op_sent & op_psn_inside;
+
+  // The cursor counts the PSNs acknowledged in order, 0 to 256.
+  assign cursor_moved = record_ok & (op_acked_count > op_cursor);
+  assign cursor_next  = cursor_moved ? op_acked_count : op_cursor;
+  assign done_next    = op_done | (cursor_moved & op_acked_all);
+
+  // A SACK whose highest bit lies past the last PSN sets its other bits but leaves the highest SACKed PSN.
+  assign high_offset = op_high - op_first[7:0];
+  assign high_moved  = record_ok & op_sack_high & (~op_high_valid | (op_top_offset > high_offset));
+  assign high_next   = high_moved ? {op_block_part, op_top} : op_high;
+
+  assign timer_live  = op_timer & op_hit & op_expired & ~op_done;
+  assign timer_abort = timer_live & (op_retry >= retry_limit);
+  assign retry_next  = cursor_moved ? 4'd0 : op_retry + 4'd1;
+
+  // TIMER SLOT
+  // A timer reads the PSN after the cursor, which the loop stage holds.
+  logic [7:0]  timer_position;
+  logic [31:0] timer_at;
+  logic [2:0]  timer_bank;
+
+  assign timer_position = op_first[7:0] + op_cursor[7:0];
+
+  always_comb begin
+    for (int slot = 0; slot < 32; slot++) begin
+      timer_at[slot] = 5'(slot) == timer_position[7:3];
+    end
+  end
+
+  assign timer_bank = timer_position[2:0];
+
+  // LOOP STAGE
+  logic loop_ok;
+  logic pick_allowed;
 
   assign loop_ok      = op_read | op_scan | (op_record & record_ok) | sent_ok | timer_pick;
   assign pick_allowed = op_pick_enable & op_hit & ~op_cancel & loop_ok;
@@ -852,33 +991,35 @@ module rrg_sel_repeat
     .lookup_advance   (lookup_advance),
     .clear            (op_read),
     .ack_enable       (op_record),
-    .ack_wrap         (ack_wrap),
+    .ack_wrap         (op_ack_wrap),
     .candidate_enable (op_record | op_scan),
     .nak_enable       (op_nak),
     .timer_enable     (op_timer),
     .sent_enable      (op_sent),
     .pick_allowed     (pick_allowed),
-    .old_nonempty     (old_nonempty),
-    .old_wrap         (old_wrap),
-    .sack_nonempty    (sack_nonempty),
-    .sack_wrap        (sack_wrap),
-    .first_above      (first_above),
-    .first_at         (first_at),
-    .first_bank       (first_bank),
-    .start_above      (start_above),
-    .start_at         (start_at),
-    .start_bank       (start_bank),
-    .old_above        (old_above),
-    .old_at           (old_at),
-    .old_bank         (old_bank),
-    .sack_above       (sack_above),
-    .sack_at          (sack_at),
-    .sack_bank        (sack_bank),
-    .single_at        (single_at),
-    .single_bank      (single_bank),
-    .sack_block       (sack_block),
-    .sack_raw         (sack_raw),
-    .sack_inside      (sack_inside),
+    .old_nonempty     (op_old_nonempty),
+    .old_wrap         (op_old_wrap),
+    .sack_nonempty    (op_sack_nonempty),
+    .sack_wrap        (op_sack_wrap),
+    .first_above      (op_first_above),
+    .first_at         (op_first_at),
+    .first_bank_below (op_first_bank_below),
+    .start_above      (op_start_above),
+    .start_at         (op_start_at),
+    .start_bank_below (op_start_bank_below),
+    .old_above        (op_old_above),
+    .old_at           (op_old_at),
+    .old_bank_above   (op_old_bank_above),
+    .sack_above       (op_sack_above),
+    .sack_at          (op_sack_at),
+    .sack_bank_above  (op_sack_bank_above),
+    .single_at        (op_single_at),
+    .single_bank_here (op_single_bank_here),
+    .timer_at         (timer_at),
+    .timer_bank       (timer_bank),
+    .sack_block       (op_sack_block),
+    .sack_raw         (op_mask),
+    .sack_inside      (op_sack_inside),
     .pick_valid       (bank_picks),
     .pick_slots       (bank_slots),
     .leftover         (bank_leftover)
@@ -905,7 +1046,7 @@ module rrg_sel_repeat
     merge_entry <= op_entry;
     merge_qp    <= op_qp;
     merge_first <= op_first;
-    merge_last  <= op_last;
+    merge_last  <= op_end - op_first[7:0];
     merge_beats <= op_beats;
   end
 
@@ -984,7 +1125,7 @@ module rrg_sel_repeat
   end
 
   always_ff @(posedge clk) begin
-    abort_done_qp <= read_qp;
+    abort_done_qp <= index_qp;
   end
 
 endmodule

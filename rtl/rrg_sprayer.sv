@@ -124,10 +124,31 @@ module rrg_sprayer
     logic       accept;
     logic       picked;
     logic       refill;
+    logic [5:0] next_kept;
+    logic [5:0] next_taken;
 
     assign accept = echo_held && (echo_held_path == 4'(path)) && gap_now_small && (gap_now < outstanding[path]);
     assign picked = pick_request && grant[path];
     assign refill = tick && (outstanding[path] != '0) && !accept && (countdown[path][15:1] == '0);
+
+    // The count is worked out both ways ahead of the grant, which comes last and only selects. A refill never
+    // meets an accepted echo.
+    always_comb begin
+      case ({accept, refill})
+        2'b10: begin
+          next_kept  = gap_now;
+          next_taken = gap_now_plus;
+        end
+        2'b01: begin
+          next_kept  = 6'd0;
+          next_taken = 6'd1;
+        end
+        default: begin
+          next_kept  = outstanding[path];
+          next_taken = outstanding[path] + 6'd1;
+        end
+      endcase
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -138,14 +159,7 @@ module rrg_sprayer
         if (picked) begin
           sent[path] <= sent[path] + 16'd1;
         end
-        case ({accept, refill, picked})
-          3'b100:  outstanding[path] <= gap_now;
-          3'b101:  outstanding[path] <= gap_now_plus;
-          3'b010:  outstanding[path] <= 6'd0;
-          3'b011:  outstanding[path] <= 6'd1;
-          3'b001:  outstanding[path] <= outstanding[path] + 6'd1;
-          default: outstanding[path] <= outstanding[path];
-        endcase
+        outstanding[path] <= picked ? next_taken : next_kept;
         // The count restarts at each accepted echo and while nothing is outstanding, and runs on ticks.
         if (accept || refill || outstanding[path] == '0) begin
           countdown[path] <= cfg_rto;
