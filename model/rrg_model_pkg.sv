@@ -178,6 +178,7 @@ package rrg_model_pkg;
     int           highest;                // index of the highest SACKed PSN, -1 for none
     longint       armed;                  // earliest time the deadline was last armed
     int           expiries;
+    longint       timer_read_at;          // last read request counted as the timer's
     int           past_cursor[$];         // cursor values before recent moves
     longint       past_until[$];
     longint       past_armed[$];
@@ -222,6 +223,7 @@ package rrg_model_pkg;
       highest = -1;
       armed = now;
       expiries = 0;
+      timer_read_at = -1;
       closing_since = -1;
       abort_start = -1;
       abort_done = -1;
@@ -336,6 +338,7 @@ package rrg_model_pkg;
     int          last_set;                // set of the previous response, -1 after a reset
     int          last_path;
     int          round_robin_checks;
+    int          refills;                 // paths used again after a timeout without echo
 
     // error injection
     int          context_error[256];      // 0 none, 1 single, 2 double in the stored word
@@ -413,6 +416,7 @@ package rrg_model_pkg;
       last_set = -1;
       last_path = 0;
       round_robin_checks = 0;
+      refills = 0;
       ctx_qp_register = 0;
       for (int word = 0; word < 4; word++) ctx_data_register[word] = 0;
       foreach (entry_of[qp]) entry_of[qp].state = ENTRY_GONE;
@@ -488,8 +492,9 @@ package rrg_model_pkg;
       inject_context = 0;
     endfunction
 
+    // codes above 4 are taken as 4
     function int context_mtu(bit [7:0] qp);
-      return int'(context_word[qp][106:104]);
+      return (context_word[qp][106:104] > 4) ? 4 : int'(context_word[qp][106:104]);
     endfunction
 
     function int context_set(bit [7:0] qp);
@@ -602,13 +607,8 @@ package rrg_model_pkg;
       int low;
       int cumulative;
       entry = live_entry(qp);
-      if (data[110]) begin
-        longint keep;
-        keep = echo_time[int'(data[93:90])];
-        apply_echo(now, int'(data[93:90]), int'(data[109:94]));
-        // an ignored record may leave the path's timer running
-        if (entry == null || entry.surely_free(now, low_cycles)) echo_time[int'(data[93:90])] = keep;
-      end
+      // the echo counts even where the record is ignored for its QP
+      if (data[110]) apply_echo(now, int'(data[93:90]), int'(data[109:94]));
       if (entry != null && entry.surely_free(now, low_cycles)) entry = null;
       if (entry == null) begin
         record_drops++;
@@ -645,16 +645,20 @@ package rrg_model_pkg;
       end
       if (kind == KIND_SACK) begin
         int block_index;
+        int top_slot;
         block_index = entry.index_of({data[57:39], 5'b0});
+        top_slot = -1000;
         for (int bit_index = 0; bit_index < 32; bit_index++) begin
           int slot;
           slot = block_index + bit_index;
+          if (data[58 + bit_index]) top_slot = slot;
           if (data[58 + bit_index] && slot >= 0 && slot < entry.count) begin
             entry.acked[slot] = 1;
             entry.must[slot] = 0;
-            if (slot > entry.highest) entry.highest = slot;
           end
         end
+        // only the highest mask bit moves the highest SACKed PSN, and only from inside the entry
+        if (top_slot >= 0 && top_slot < entry.count && top_slot > entry.highest) entry.highest = top_slot;
       end
       if (kind == KIND_NAK && !entry.acked[index] && entry.sent[index]) entry.nak_mark[index] = 1;
       evaluate(entry, now);
@@ -770,6 +774,7 @@ package rrg_model_pkg;
         end else if (timer_allows(entry, index, now)) begin
           timer_resends++;
           entry.timer_resends[index]++;
+          entry.timer_read_at = now;
           entry.expiries++;
           entry.armed = now - TIMER_SLACK;
           if (entry.expiries >= retry) entry.retry_abort_possible = 1;
@@ -920,6 +925,7 @@ package rrg_model_pkg;
         if (now - base >= longint'(rto - 1) * longint'(tick + 1) - 8) begin
           echo[path] = (sequence_number - 1 + 65536) % 65536;
           echo_time[path] = now;
+          refills++;
         end else begin
           error($sformatf("egress at %0d path %0d used with %0d responses outstanding, limit %0d, last echo at %0d",
                           now, path, in_use, path_limit[path], echo_time[path]));

@@ -112,5 +112,15 @@ fi
 
 printf '%s\n' "${summary[@]}"
 grep -h "^FIGURE" "$build"/verilator/*.log 2>/dev/null | sort -u
+
+# review cases and the run that checked each
+for run in "${selected[@]}"; do
+  name=$(run_name "$run")
+  for simulator in verilator simulator; do
+    if [[ "$mode" == all || "$mode" == "$simulator" ]]; then
+      grep -h "^CASE" "$build/$simulator/$name.log" | sed "s|\$| in $simulator $name|"
+    fi
+  done
+done | sort -V
 echo "$failures runs failed"
 [[ $failures -eq 0 ]]

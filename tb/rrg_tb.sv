@@ -142,10 +142,14 @@ module rrg_tb;
   // record driver
   logic          ack_valid_next;
   logic [127:0]  ack_data_next;
-  int            ack_stall;
   bit [7:0]      last_record_qp;
   longint        last_record_cycle;
-  bit [1:0]      last_record_kind;
+  bit            record_since_reset;
+  longint        ready_cycle [2];              // last two cycles with ack_ready high, newest first
+  bit            ready_taken [2];              // a record was accepted in that cycle
+  bit            ready_switched [2];           // on a QP other than that of the record accepted before it
+  int            ack_ready_lows;
+  int            ack_ready_chained;            // lows that followed a record which had itself waited
   longint        ack_first_after_reset;
   int            records_accepted;
 
@@ -193,10 +197,11 @@ module rrg_tb;
     cmp_first_after_reset = -1;
     ack_valid_next = 0;
     ack_data_next = '0;
-    ack_stall = 0;
     last_record_qp = 0;
     last_record_cycle = -10;
-    last_record_kind = 0;
+    record_since_reset = 0;
+    ack_ready_lows = 0;
+    ack_ready_chained = 0;
     ack_first_after_reset = -1;
     records_accepted = 0;
     rdreq_ready_next = 1;
@@ -249,6 +254,13 @@ module rrg_tb;
       cmp_current.stale = 1;
     end
     if (ack_valid_next) ack_valid_next = 0;
+    record_since_reset = 0;
+    last_record_cycle = -10;
+    for (int age = 0; age < 2; age++) begin
+      ready_cycle[age] = -10;
+      ready_taken[age] = 0;
+      ready_switched[age] = 0;
+    end
     egress_open = 0;
     egr_waiting = 0;
     rdreq_waiting = 0;
@@ -276,11 +288,16 @@ module rrg_tb;
       if (release_count < 1000000) release_count++;
     end
     core_active = core_reset_seen && rst_core_n === 1'b1 && release_count >= 3;
-    if (held_low || (core_reset_seen && rst_core_n === 1'b1 && release_count <= 2)) begin
+    // the link outputs are low from the first edge with the reset low to the third edge after it rises
+    if (held_low || (core_reset_seen && rst_core_n === 1'b1 && release_count <= 3)) begin
       if (cmp_ready !== 1'b0 || ack_ready !== 1'b0 || rdreq_valid !== 1'b0 || egr_valid !== 1'b0) begin
         fail($sformatf("core reset at %0d: cmp_ready %b ack_ready %b rdreq_valid %b egr_valid %b, all must be low",
                        cycle, cmp_ready, ack_ready, rdreq_valid, egr_valid));
       end
+    end
+    if (core_reset_seen && rst_core_n === 1'b1 && release_count == 4 && (cmp_ready !== 1'b1 || ack_ready !== 1'b1)) begin
+      fail($sformatf("core reset: cmp_ready %b ack_ready %b at the fourth edge after the release, both must be high",
+                     cmp_ready, ack_ready));
     end
     if (core_active && $isunknown({cmp_ready, ack_ready, rdreq_valid, egr_valid})) begin
       fail($sformatf("control output unknown at %0d: cmp_ready %b ack_ready %b rdreq_valid %b egr_valid %b",
@@ -302,22 +319,32 @@ module rrg_tb;
       if (tracing() && egr_valid === 1'b1) begin
         $display("%0d egress sop %b eop %b hdr %h ready %b", cycle, egr_sop, egr_eop, egr_hdr, egr_ready_next);
       end
+      // ack_ready may be low for one cycle after records accepted in its last two high cycles, the first on a new QP
+      if (release_count >= 4 && ack_ready !== 1'b1) begin
+        ack_ready_lows++;
+        if (ready_cycle[1] != cycle - 2) ack_ready_chained++;
+        if (!(ready_cycle[0] == cycle - 1 && ready_taken[0] && ready_taken[1] && ready_switched[1])) begin
+          fail($sformatf("ack_ready %b at %0d, after ack_ready high at %0d (record %b, new QP %b) and %0d (record %b, new QP %b)",
+                         ack_ready, cycle, ready_cycle[0], ready_taken[0], ready_switched[0], ready_cycle[1],
+                         ready_taken[1], ready_switched[1]));
+        end
+      end
+      if (ack_ready === 1'b1) begin
+        ready_cycle[1] = ready_cycle[0];
+        ready_taken[1] = ready_taken[0];
+        ready_switched[1] = ready_switched[0];
+        ready_cycle[0] = cycle;
+        ready_taken[0] = ack_valid_next;
+        ready_switched[0] = ack_valid_next && record_since_reset && ack_data_next[9:2] != last_record_qp;
+      end
       if (ack_valid_next && ack_ready === 1'b1) begin
         model.record(cycle, ack_data_next);
         if (ack_first_after_reset < 0) ack_first_after_reset = cycle;
         last_record_qp = ack_data_next[9:2];
-        last_record_kind = ack_data_next[1:0];
         last_record_cycle = cycle;
+        record_since_reset = 1;
         records_accepted++;
         ack_valid_next = 0;
-        ack_stall = 0;
-      end else if (ack_valid_next) begin
-        ack_stall++;
-        if (ack_data_next[9:2] == last_record_qp && last_record_cycle == cycle - 1) begin
-          fail($sformatf("%s on QP %0d at %0d waited after a %s on the same QP", kind_name(ack_data_next[1:0]),
-                         ack_data_next[9:2], cycle, kind_name(last_record_kind)));
-        end
-        if (ack_stall > 1) fail($sformatf("record link waited %0d cycles at %0d", ack_stall, cycle));
       end
 
       // completions
@@ -784,8 +811,8 @@ module rrg_tb;
     endcase
     model.final_check();
     if (model.tentative.size() > 0) $display("%0d READ records were not taken", model.tentative.size());
-    $display("rrg_tb: %0d core cycles, %0d responses, %0d host reads, %0d records, %0d rx beats, %0d round-robin checks",
-             cycle, model.responses, reads_seen, records_accepted, rx_beats_out, model.round_robin_checks);
+    $display("rrg_tb: %0d core cycles, %0d responses, %0d host reads, %0d records (ack_ready low %0d times, %0d after a waiting record), %0d rx beats, %0d round-robin checks",
+             cycle, model.responses, reads_seen, records_accepted, ack_ready_lows, ack_ready_chained, rx_beats_out, model.round_robin_checks);
     if (bench_errors + model.errors == 0) begin
       $display("BENCH PASS");
     end else begin

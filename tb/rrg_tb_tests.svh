@@ -54,6 +54,34 @@ task automatic finish_run(string what, bit no_sent_drops);
   end
 endtask
 
+// REVIEW CASES
+// A case prints its line only when no error was found since it began.
+function automatic int errors_now();
+  return bench_errors + model.errors;
+endfunction
+
+function automatic void case_checked(string id, int errors_before);
+  if (errors_now() == errors_before) $display("CASE %s checked", id);
+endfunction
+
+// reads a context word through CTX_CMD
+task automatic read_context(bit [7:0] qp, output bit [119:0] word);
+  bit [31:0] data [4];
+  reg_write(REG_CTX_QP, {24'h0, qp});
+  reg_write(REG_CTX_CMD, 1);
+  for (int index = 0; index < 4; index++) reg_read(REG_CTX_DATA + 12'(4 * index), data[index]);
+  word = {data[3][23:0], data[2], data[1], data[0]};
+endtask
+
+// lets a held first read of a QP go
+function automatic void release_original(bit [7:0] qp, bit [47:0] address);
+  foreach (host.pending[position]) begin
+    if (host.pending[position].qp == qp && host.pending[position].address == address && !host.pending[position].resend) begin
+      host.pending[position].allowed = 1;
+    end
+  end
+endfunction
+
 function automatic int resends_of(bit [7:0] qp, int index);
   if (!model.entry_of.exists(qp)) return -1;
   return model.entry_of[qp].resends[index];
@@ -135,6 +163,9 @@ task automatic test_workload();
     bytes_per_cycle = 64.0 * real'(window_beats) / real'(window_stop - window_start);
     $display("workload: %0d beats in %0d cycles from cycle %0d", window_beats, window_stop - window_start, window_start);
     $display("FIGURE egress_bytes_per_cycle %0.2f", bytes_per_cycle);
+    if (bytes_per_cycle < 63.5) fail($sformatf("workload: %0.2f bytes per cycle, 64 are required", bytes_per_cycle));
+    else if (ack_ready_lows == 0) fail("workload: no record met another on a new QP, so records did not mix");
+    else if (bench_errors + model.errors == 0) $display("CASE R3 checked");
   end
 endtask
 
@@ -258,13 +289,15 @@ task automatic test_sack();
   bit [23:0] first;
   rrg_entry entry;
   bit [31:0] status;
-  for (int qp = 10; qp <= 14; qp++) set_context(8'(qp), 0, 0);
+  int case_start;
+  for (int qp = 10; qp <= 17; qp++) set_context(8'(qp), 0, 0);
   host.delay_min = 20;
   host.delay_max = 26;
   for (int path = 0; path < PATHS; path++) requester.path_delay[path] = 10 + 2 * path;
   configure(model.rto, model.tick, 16);
 
   // reordering alone gives no resend
+  case_start = errors_now();
   first = 24'h00_0100;
   read_when_free(10, first, 96, 4, random_address(0), random.next());
   drain(6000, "sack reorder");
@@ -282,8 +315,10 @@ task automatic test_sack();
     fail($sformatf("sack: one loss gave %0d resends of it and %0d in all, %0d by the timer",
                    entry.resends[40], resends_total(entry), model.timer_resends));
   end
+  case_checked("R1", case_start);
 
   // late original overtaken by its resend, resend completion after the ack
+  case_start = errors_now();
   configure(model.rto, model.tick, 4);
   host.delay_min = 20;
   host.delay_max = 20;
@@ -315,8 +350,11 @@ task automatic test_sack();
     fail($sformatf("sack: late original case read PSN 30 %0d times, PSN 20 %0d times, %0d in all",
                    entry.resends[30], entry.resends[20], resends_total(entry)));
   end
+  case_checked("R15", case_start);
 
-  // back-to-back records on one QP pick a lost PSN once
+  // three SACKs back to back make one lost PSN eligible, each adds acks of its own
+  case_start = errors_now();
+  configure(model.rto, model.tick, 8);
   first = 24'h00_7000;
   requester.manual[12] = 1;
   requester.lose(12, psn_add(first, 5), 1, 1);
@@ -325,19 +363,46 @@ task automatic test_sack();
   cycles(40);
   begin
     bit [31:0] mask;
+    longint taken [$];
+    longint seen;
+    // highest SACKed PSN 14 with REORDER 8 leaves only PSN 5 below the reorder distance
+    mask = 32'h0000_7fff;
+    mask[5] = 0;
+    mask[9] = 0;
+    mask[10] = 0;
+    send_record(ack_record(KIND_SACK, 12, psn_add(first, 4), first, mask, 0, 0, 0, 0));
+    mask[9] = 1;
+    send_record(ack_record(KIND_SACK, 12, psn_add(first, 4), first, mask, 0, 0, 0, 0));
+    mask[10] = 1;
+    send_record(ack_record(KIND_SACK, 12, psn_add(first, 4), first, mask, 0, 0, 0, 0));
+    seen = last_record_cycle;
+    while ((requester.records.size() > 0 || ack_valid_next || taken.size() < 3) && taken.size() < 3) begin
+      cycles(1);
+      if (last_record_cycle != seen) begin
+        seen = last_record_cycle;
+        taken.push_back(seen);
+      end
+    end
+    if (taken.size() != 3 || taken[2] - taken[0] != 2) begin
+      fail($sformatf("sack back to back: the three SACKs were not accepted in consecutive cycles (%p)", taken));
+    end
+    wait_delivered(12, psn_add(first, 5), 1, 1000, "sack back to back");
+    cycles(60);
+    // PSNs 9 and 10 would now be candidates if the later SACKs had lost their acks
     mask = 32'hffff_ffff;
     mask[5] = 0;
-    repeat (4) send_record(ack_record(KIND_SACK, 12, psn_add(first, 4), first, mask, 0, 0, 0, 0));
+    send_record(ack_record(KIND_SACK, 12, psn_add(first, 4), first, mask, 0, 0, 0, 0));
+    cycles(100);
   end
-  wait_delivered(12, psn_add(first, 5), 1, 1000, "sack back to back");
-  cycles(100);
+  entry = model.entry_of[12];
+  if (entry.resends[5] != 1 || entry.resends[9] != 0 || entry.resends[10] != 0 || resends_total(entry) != 1) begin
+    fail($sformatf("sack back to back: lost PSN read %0d times, PSNs 9 and 10 %0d and %0d times, %0d in all",
+                   entry.resends[5], entry.resends[9], entry.resends[10], resends_total(entry)));
+  end
   send_record(ack_record(KIND_ACK, 12, psn_add(first, 31), 0, 0, 0, 0, 0, 0));
   requester.manual[12] = 0;
   drain(3000, "sack back to back");
-  entry = model.entry_of[12];
-  if (entry.resends[5] != 1 || resends_total(entry) != 1) begin
-    fail($sformatf("sack: back-to-back records read the lost PSN %0d times, %0d in all", entry.resends[5], resends_total(entry)));
-  end
+  case_checked("C5", case_start);
 
   // records of an earlier READ on the QP are ignored
   configure(model.rto, model.tick, 8);
@@ -359,7 +424,126 @@ task automatic test_sack();
     if (resends_total(model.entry_of[13]) != 0) fail("sack: a stale record caused a resend");
   end
 
+  // records and mask bits outside the live entry across the PSN wrap
+  begin
+    int drops_before;
+    bit [31:0] drops_counted;
+    bit [31:0] drops_after;
+    bit [31:0] mask;
+    configure(model.rto, model.tick, 8);
+    first = 24'hff_ffe0;
+    requester.manual[15] = 1;
+    read_when_free(15, psn_add(first, -64), 32, 4, random_address(0), random.next());
+    wait_delivered(15, psn_add(first, -33), 1, 3000, "sack outside");
+    send_record(ack_record(KIND_ACK, 15, psn_add(first, -33), 0, 0, 0, 0, 0, 0));
+    requester.manual[15] = 0;
+    drain(3000, "sack outside");
+    requester.operation_of.delete(15);
+    requester.manual[15] = 1;
+    requester.lose(15, psn_add(first, 3), 1, 1);
+    read_when_free(15, first, 64, 4, random_address(0), random.next());
+    entry = model.entry_of[15];
+    wait_delivered(15, psn_add(first, 63), 1, 4000, "sack outside");
+    cycles(40);
+    case_start = errors_now();
+    drops_before = model.record_drops;
+    reg_read(REG_RECORD_DROPS, drops_counted);
+    // records whose PSN lies outside: counted and ignored
+    send_record(ack_record(KIND_NAK, 15, psn_add(first, -1), 0, 0, 0, 0, 0, 0));
+    send_record(ack_record(KIND_NAK, 15, psn_add(first, 64), 0, 0, 0, 0, 0, 0));
+    send_record(ack_record(KIND_ACK, 15, psn_add(first, 64), 0, 0, 0, 0, 0, 0));
+    send_record(ack_record(KIND_SACK, 15, psn_add(first, -2), first, 32'hffff_fff7, 0, 0, 0, 0));
+    send_record(ack_record(KIND_ACK, 15, psn_add(first, -40), 0, 0, 0, 0, 0, 0));
+    // inside, with every mask bit 256 PSNs back, on the same bank slots: nothing is acked
+    send_record(ack_record(KIND_SACK, 15, psn_add(first, 2), psn_add(first, -256), 32'hffff_ffff, 0, 0, 0, 0));
+    // inside, with the highest mask bit past the last PSN: the highest SACKed PSN stays
+    mask = 32'h8000_0001;
+    send_record(ack_record(KIND_SACK, 15, psn_add(first, 2), psn_add(first, 64), mask, 0, 0, 0, 0));
+    send_record(ack_record(KIND_ACK, 15, psn_add(first, 2), 0, 0, 0, 0, 0, 0));
+    cycles(100);
+    if (resends_total(entry) != 0) fail($sformatf("sack outside: records outside the entry read %0d PSNs again", resends_total(entry)));
+    reg_read(REG_RECORD_DROPS, drops_after);
+    if (model.record_drops - drops_before != 5 || drops_after - drops_counted != 5) begin
+      fail($sformatf("sack outside: RECORD_DROPS rose by %0d, the model by %0d, expected 5",
+                     drops_after - drops_counted, model.record_drops - drops_before));
+    end
+    // a SACK inside, over the wrap, makes the lost PSN a candidate, so its ack was not set by the mask 256 back
+    mask = 32'hffff_ffff;
+    mask[3] = 0;
+    send_record(ack_record(KIND_SACK, 15, psn_add(first, 2), first, mask, 0, 0, 0, 0));
+    mask = 32'h0000_ffff;
+    send_record(ack_record(KIND_SACK, 15, psn_add(first, 2), psn_add(first, 32), mask, 0, 0, 0, 0));
+    wait_delivered(15, psn_add(first, 3), 1, 1000, "sack outside");
+    if (entry.resends[3] != 1 || entry.timer_resends[3] != 0 || resends_total(entry) != 1) begin
+      fail($sformatf("sack outside: lost PSN read %0d times (%0d by the timer), %0d in all",
+                     entry.resends[3], entry.timer_resends[3], resends_total(entry)));
+    end
+    send_record(ack_record(KIND_ACK, 15, psn_add(first, 63), 0, 0, 0, 0, 0, 0));
+    requester.manual[15] = 0;
+    drain(3000, "sack outside");
+    case_checked("C2", case_start);
+  end
+
+  // late first sends meet ACKs under a highest SACKed PSN that moves up the whole window, in two entries that wrap
+  // the bank word, so that the last candidate falls on every position once
+  configure(model.rto, model.tick, 4);
+  for (int qp = 16; qp <= 17; qp++) begin
+    bit held [256];
+    bit [31:0] mask;
+    first = (qp == 16) ? 24'h12_34f9 : 24'h56_78f8;
+    host.hold(8'(qp), 0, 0);
+    requester.manual[qp] = 1;
+    for (int index = 0; index < 256; index++) begin
+      requester.lose(8'(qp), psn_add(first, index), 1, 1);
+      held[index] = 1;
+    end
+    read_when_free(8'(qp), first, 256, 4, random_address(0), random.next());
+    entry = model.entry_of[qp];
+    while (host.count_qp(8'(qp)) < 256) cycles(1);
+    for (int top = 6; top < 256; top += 2) begin
+      int boundary;
+      int below;
+      int chosen [4];
+      bit [23:0] top_psn;
+      top_psn = psn_add(first, top);
+      mask = 32'h1 << top_psn[4:0];
+      send_record(ack_record(KIND_SACK, 8'(qp), psn_add(first, -1), top_psn, mask, 0, 0, 0, 0));
+      held[top] = 0;
+      cycles(12);
+      // the last candidate, one further below, and the first slot above the candidates, with the next top sent
+      // ahead so that its ack must stick
+      boundary = top - 5;
+      below = random.range(0, boundary - 1);
+      chosen = '{boundary, below, top - 4, (top + 2) % 256};
+      foreach (chosen[position]) begin
+        if (held[chosen[position]]) begin
+          release_original(8'(qp), entry.address_of(chosen[position]));
+          held[chosen[position]] = 0;
+        end else begin
+          chosen[position] = -1;
+        end
+      end
+      foreach (chosen[position]) if (chosen[position] >= 0) while (entry.responses[chosen[position]] == 0) cycles(1);
+      cycles(SENT_SETTLE + 8);
+      send_record(ack_record(KIND_ACK, 8'(qp), psn_add(first, -1), 0, 0, 0, 0, 0, 0));
+      cycles(30);
+      foreach (chosen[position]) begin
+        if (chosen[position] >= 0 && position < 3 && entry.resends[chosen[position]] != int'(position < 2)) begin
+          fail($sformatf("late sends: QP %0d PSN index %0d read again %0d times under highest SACKed index %0d",
+                         qp, chosen[position], entry.resends[chosen[position]], top));
+        end
+      end
+    end
+    send_record(ack_record(KIND_ACK, 8'(qp), psn_add(first, 255), 0, 0, 0, 0, 0, 0));
+    cycles(20);
+    requester.manual[qp] = 0;
+    requester.operation_of.delete(qp);
+    host.release_qp(8'(qp));
+    drain(6000, "late sends");
+  end
+
   // a new READ finds no stale slot of the aborted one before it
+  case_start = errors_now();
   first = 24'h00_0020;
   requester.manual[14] = 1;
   read_when_free(14, first, 32, 4, random_address(0), random.next());
@@ -384,6 +568,7 @@ task automatic test_sack();
   requester.manual[14] = 0;
   host.release_qp(14);
   drain(4000, "sack stale slots");
+  case_checked("R7", case_start);
   finish_run("sack", 1);
 endtask
 
@@ -392,7 +577,9 @@ task automatic test_nak_timer();
   bit [23:0] first;
   rrg_entry entry;
   bit [31:0] status;
-  for (int qp = 20; qp <= 25; qp++) set_context(8'(qp), 0, 0);
+  int case_start;
+  rrg_entry other;
+  for (int qp = 20; qp <= 27; qp++) set_context(8'(qp), 0, 0);
   // in order, so that every resend comes from a loss
   host.delay_min = 20;
   host.delay_max = 20;
@@ -410,6 +597,7 @@ task automatic test_nak_timer();
   end
 
   // wrong byte count and host error are dropped, the timer recovers
+  case_start = errors_now();
   first = 24'hff_fff8;
   begin
     bit [47:0] address;
@@ -425,8 +613,18 @@ task automatic test_nak_timer();
     fail($sformatf("timer: dropped completions recovered by %0d and %0d timer reads", entry.timer_resends[3], entry.timer_resends[9]));
   end
   if (model.cmp_drops != 2) fail($sformatf("timer: model counted %0d dropped completions, expected 2", model.cmp_drops));
+  begin
+    bit [31:0] drops;
+    reg_read(REG_CMP_DROPS, drops);
+    if (drops != 2) fail($sformatf("timer: CMP_DROPS %0d after a wrong byte count and a host error", drops));
+  end
+  if (entry.responses[3] != 1 || entry.responses[9] != 1) begin
+    fail($sformatf("timer: PSNs of the dropped completions left %0d and %0d times", entry.responses[3], entry.responses[9]));
+  end
+  case_checked("R5", case_start);
 
   // slow original overtaken by a timer resend, then a READ on the same QP
+  case_start = errors_now();
   first = 24'h00_0028;
   begin
     bit [47:0] address;
@@ -452,8 +650,11 @@ task automatic test_nak_timer();
   end
   read_when_free(22, 24'h00_0064, 8, 4, random_address(0), random.next());
   drain(4000, "slow original");
+  if (model.entry_of[22].responses[0] != 1) fail("slow original: the READ after it sent nothing");
+  case_checked("R2", case_start);
 
   // no entry ends while one of its resends waits in the queue
+  case_start = errors_now();
   configure(model.rto, model.tick, 2);
   first = 24'h00_a000;
   requester.manual[23] = 1;
@@ -482,9 +683,18 @@ task automatic test_nak_timer();
   requester.manual[23] = 0;
   requester.operation_of.delete(23);
   drain(4000, "queued resend");
+  if (entry.responses[4] != 2) fail($sformatf("queued resend: PSN left %0d times, expected twice", entry.responses[4]));
+  // the QP takes a READ once the resend has ended
+  read_when_free(23, psn_add(first, 16), 8, 4, random_address(0), random.next());
+  drain(4000, "queued resend");
+  if (model.entry_of[23] == entry || model.entry_of[23].responses[7] != 1) fail("queued resend: the READ after it was not served");
+  case_checked("C1", case_start);
   configure(model.rto, model.tick, 8);
 
-  // requester gone: the retry limit ends the entry
+  // requester gone: the retry limit ends the entry, while QP 26 carries traffic
+  case_start = errors_now();
+  read_when_free(26, 24'h00_d000, 200, 4, random_address(0), random.next());
+  other = model.entry_of[26];
   reg_write(REG_RETRY, 2);
   requester.gone[24] = 1;
   first = 24'h00_b000;
@@ -494,7 +704,7 @@ task automatic test_nak_timer();
   wait_abort_status(60, status);
   if (status[7:0] != 24 || status[23:16] != 1) fail($sformatf("retry: ABORT_STATUS %h, expected QP 24 and one abort", status));
   model.retry_abort_seen(24, cycle);
-  if (entry.timer_resends[0] < 2 || entry.timer_resends[0] > 3 || resends_total(entry) != entry.timer_resends[0]) begin
+  if (entry.timer_resends[0] != 2 || resends_total(entry) != 2) begin
     fail($sformatf("retry: %0d timer reads before the abort with RETRY 2", entry.timer_resends[0]));
   end
   requester.gone[24] = 0;
@@ -506,11 +716,18 @@ task automatic test_nak_timer();
   read_when_free(24, psn_add(first, 2), 4, 4, random_address(0), random.next());
   drain(4000, "retry");
 
-  // ABORT register waits for the outstanding completions
+  // ABORT register waits for the outstanding completions, while QP 27 carries traffic
+  drain(6000, "retry");
+  if (resends_total(other) != 0 || other.responses[199] != 1) begin
+    fail($sformatf("retry: QP 26 beside the aborted entry read %0d PSNs again", resends_total(other)));
+  end
   first = 24'h00_c000;
   host.hold(25, 0, 2);
   read_when_free(25, first, 8, 4, random_address(0), random.next());
   while (host.count_qp(25) < 8) cycles(1);
+  read_when_free(27, 24'h00_e000, 200, 4, random_address(0), random.next());
+  other = model.entry_of[27];
+  cycles(100);
   abort_qp(25);
   reg_read(REG_ABORT_STATUS, status);
   if (status[8]) fail($sformatf("abort: ABORT_STATUS %h reports an ended abort while completions are outstanding", status));
@@ -521,6 +738,39 @@ task automatic test_nak_timer();
   cycles(100);
   read_when_free(25, psn_add(first, 8), 4, 4, random_address(0), random.next());
   drain(4000, "abort");
+  if (resends_total(other) != 0 || other.responses[199] != 1) begin
+    fail($sformatf("abort: QP 27 beside the aborted entry read %0d PSNs again", resends_total(other)));
+  end
+  if (model.entry_of[24].responses[3] != 1 || model.entry_of[25].responses[3] != 1) fail("abort: a READ on an aborted QP was not served");
+  case_checked("C3", case_start);
+
+  // every entry expires alone and is freed, twice over, with its only completion lost to a host error. The timeout
+  // outlasts placing all 32 READs, so every entry is live at once, and the READs are spaced so that each expiry
+  // finds no other work.
+  for (int qp = 160; qp < 192; qp++) set_context(8'(qp), 0, 0);
+  configure(1000, 3, 8);
+  host.delay_min = 20;
+  host.delay_max = 20;
+  for (int round = 0; round < 2; round++) begin
+    for (int qp = 160; qp < 192; qp++) begin
+      bit [47:0] address;
+      address = random_address(0);
+      host.fault(8'(qp), address, 2);
+      read_when_free(8'(qp), 24'(qp * 256 + round), 1, 4, address, random.next());
+      cycles(100);
+    end
+    if (cycle - model.entry_of[160].born >= 1000 * 4) fail("every entry: the first entry could expire before the last READ was placed");
+    drain(10000, "every entry");
+    for (int qp = 160; qp < 192; qp++) begin
+      longint waited;
+      entry = model.entry_of[qp];
+      waited = entry.timer_read_at - entry.born;
+      if (entry.timer_resends[0] != 1 || entry.responses[0] != 1 || waited < 1000 * 4 - 8 || waited > 1000 * 4 + 40) begin
+        fail($sformatf("every entry: QP %0d read its lost PSN %0d times by the timer, %0d cycles after the READ, and sent it %0d times",
+                       qp, entry.timer_resends[0], waited, entry.responses[0]));
+      end
+    end
+  end
   finish_run("nak_timer", 1);
 endtask
 
@@ -530,6 +780,7 @@ task automatic test_credit();
   longint exhausted;
   longint resumed;
   int timer_before;
+  int case_start;
   set_context(30, 0, 2);
   set_context(31, 0, 3);
   reg_write(REG_PATH_SET + 4 * 2, 32'h0000_0060);
@@ -541,6 +792,7 @@ task automatic test_credit();
   host.delay_max = 20;
 
   // a path whose packets are all lost is refilled after one timeout
+  case_start = errors_now();
   requester.path_loss[5] = 4;
   first = 24'h20_0000;
   read_when_free(30, first, 128, 4, random_address(0), random.next());
@@ -555,6 +807,54 @@ task automatic test_credit();
   if (resumed < 0) fail($sformatf("credit: path 5 not used again after its credits ran out at %0d", exhausted));
   else $display("credit: path 5 ran out at %0d and was used again at %0d", exhausted, resumed);
   drain(8000, "credit refill");
+  if (model.refills < 1) fail("credit: the model saw no path refilled after its timeout");
+
+  // every path loses its one credit, is refilled while idle, and then takes a response at once
+  begin
+    int used [PATHS];
+    longint start;
+    bit all_used;
+    int lost_before;
+    set_context(28, 0, 6);
+    for (int path = 0; path < PATHS; path++) reg_write(REG_PATH_LIMIT + 12'(4 * path), 1);
+    for (int path = 0; path < PATHS; path++) requester.path_loss[path] = 1;
+    lost_before = requester.lost;
+    requester.manual[28] = 1;
+    first = 24'h22_0000;
+    read_when_free(28, first, 16, 4, random_address(0), random.next());
+    for (int path = 0; path < PATHS; path++) used[path] = model.path_count[path];
+    start = cycle;
+    while (requester.lost < lost_before + 16 && cycle - start < 2000) cycles(1);
+    send_record(ack_record(KIND_ACK, 28, psn_add(first, 15), 0, 0, 0, 0, 0, 0));
+    requester.manual[28] = 0;
+    requester.operation_of.delete(28);
+    drain(2000, "credit idle refill");
+    cycles(64 * 4 + 100);
+    for (int path = 0; path < PATHS; path++) begin
+      if (requester.path_loss[path] != 0 || model.path_count[path] != used[path] + 1) fail($sformatf("credit: path %0d did not lose its one response", path));
+      used[path] = model.path_count[path];
+    end
+    model.worst_latency = 0;
+    model.measure_latency = 1;
+    read_when_free(28, psn_add(first, 16), 16, 4, random_address(0), random.next());
+    start = cycle;
+    all_used = 0;
+    while (!all_used && cycle - start < 400) begin
+      cycles(1);
+      all_used = 1;
+      for (int path = 0; path < PATHS; path++) if (model.path_count[path] == used[path]) all_used = 0;
+    end
+    model.measure_latency = 0;
+    for (int path = 0; path < PATHS; path++) begin
+      if (model.path_count[path] == used[path]) fail($sformatf("credit: path %0d was not used after its refill", path));
+    end
+    if (model.worst_latency > 9) fail($sformatf("credit: a response waited %0d cycles on refilled paths", model.worst_latency));
+    drain(4000, "credit idle refill");
+    for (int path = 0; path < PATHS; path++) reg_write(REG_PATH_LIMIT + 12'(4 * path), 32'h20);
+    reg_write(REG_PATH_LIMIT + 4 * 5, 4);
+    reg_write(REG_PATH_LIMIT + 4 * 9, 4);
+  end
+  case_checked("R4", case_start);
 
   // credits of lost responses come back with later echoes
   configure(4000, 3, 4);
@@ -566,7 +866,70 @@ task automatic test_credit();
   drain(8000, "credit echo");
   if (requester.path_drop_left[9] != 0) fail("credit: not every planned loss on path 9 happened");
   if (model.timer_resends != timer_before) fail($sformatf("credit: %0d timer reads where echoes should recover", model.timer_resends - timer_before));
-  finish_run("credit", 1);
+
+  // a long run with losses on four busy paths keeps its rate, since echoes return the credits of lost responses
+  case_start = errors_now();
+  begin
+    int refills_before;
+    int reads_sent;
+    longint start;
+    longint stop;
+    longint beats_before;
+    real bytes_per_cycle;
+    bit [23:0] next_psn [12];
+    for (int qp = 32; qp < 44; qp++) set_context(8'(qp), 0, 4);
+    reg_write(REG_PATH_SET + 4 * 4, 32'h0000_f000);
+    for (int path = 12; path < 16; path++) reg_write(REG_PATH_LIMIT + 12'(4 * path), 8);
+    configure(400, 3, 24);
+    host.delay_min = 30;
+    host.delay_max = 60;
+    for (int path = 12; path < 16; path++) requester.path_delay[path] = 24 + 2 * path;
+    requester.jitter = 3;
+    requester.sack_every = 4;
+    requester.loss_per_mille = 20;
+    refills_before = model.refills;
+    for (int qp = 0; qp < 12; qp++) next_psn[qp] = 24'(random.next());
+    reads_sent = 0;
+    start = -1;
+    // each READ goes to the next QP whose entry has ended, so a QP that waits for its timer holds up nothing
+    while (reads_sent < 40) begin
+      int qp;
+      longint waited;
+      qp = -1;
+      waited = cycle;
+      while (qp < 0) begin
+        for (int turn = 0; turn < 12 && qp < 0; turn++) begin
+          if (model.read_sure(8'(32 + (reads_sent + turn) % 12), cycle)) qp = 32 + (reads_sent + turn) % 12;
+        end
+        if (qp < 0) cycles(1);
+        if (cycle - waited > 20000) begin
+          fail("credit long run: no READ could be placed for 20000 cycles");
+          break;
+        end
+      end
+      if (qp < 0) break;
+      start_read(8'(qp), next_psn[qp - 32], 64, 4, random_address(0), random.next());
+      next_psn[qp - 32] = psn_add(next_psn[qp - 32], 64);
+      reads_sent++;
+      while (requester.records.size() > 0 || ack_valid_next) cycles(1);
+      cycles(1);
+      if (start < 0 && reads_sent == 12) begin
+        start = cycle;
+        beats_before = egress_beats;
+      end
+    end
+    stop = cycle;
+    bytes_per_cycle = 64.0 * real'(egress_beats - beats_before) / real'(stop - start);
+    $display("credit long run: %0d responses lost, %0.2f bytes per cycle over %0d cycles, %0d refills",
+             requester.lost, bytes_per_cycle, stop - start, model.refills - refills_before);
+    requester.loss_per_mille = 0;
+    drain(20000, "credit long run");
+    if (stop - start < 3000) fail($sformatf("credit long run: window of %0d cycles is too short", stop - start));
+    if (bytes_per_cycle < 56.0) fail($sformatf("credit long run: %0.2f bytes per cycle with losses", bytes_per_cycle));
+    if (model.refills != refills_before) fail($sformatf("credit long run: %0d paths waited for a refill", model.refills - refills_before));
+  end
+  case_checked("C6", case_start);
+  finish_run("credit", 0);
 endtask
 
 // BURST LOSS AND READ DROPS
@@ -575,6 +938,7 @@ task automatic test_burst();
   rrg_entry entry;
   int taken;
   int dropped;
+  int case_start;
   set_context(40, 0, 0);
   set_context(41, 0, 0);
   configure(model.rto, model.tick, 4);
@@ -582,6 +946,7 @@ task automatic test_burst();
   host.delay_max = 20;
 
   // burst loss while the host holds rdreq_ready low
+  case_start = errors_now();
   first = 24'h30_0000;
   for (int index = 10; index < 26; index++) requester.lose(40, psn_add(first, index), 1, 1);
   read_when_free(40, first, 64, 4, random_address(0), random.next());
@@ -599,6 +964,7 @@ task automatic test_burst();
   if (resends_total(entry) != 16 || model.timer_resends != 0) begin
     fail($sformatf("burst: %0d resends in all, %0d by the timer", resends_total(entry), model.timer_resends));
   end
+  case_checked("R16", case_start);
 
   // READs beyond the free places are dropped and counted
   for (int qp = 100; qp < 200; qp++) set_context(8'(qp), 0, 0);
@@ -617,7 +983,57 @@ task automatic test_burst();
   drain(10000, "read drops");
   read_when_free(41, 24'h31_0000, 8, 4, random_address(0), random.next());
   drain(4000, "read drops");
-  finish_run("burst", 1);
+
+  // single-beat completions hold the context while READs arrive, so READs find no job place
+  begin
+    bit [31:0] sent_drops;
+    reg_read(REG_SENT_DROPS, sent_drops);
+    if (sent_drops != 0) fail($sformatf("burst: SENT_DROPS %0d under light record traffic, so exact resend counts are not valid", sent_drops));
+  end
+  case_start = errors_now();
+  for (int qp = 120; qp < 128; qp++) read_when_free(8'(qp), 24'h00_0100, 2, 4, random_address(0), random.next());
+  drain(4000, "job places");
+  host.hold_all = 1;
+  host.delay_min = 10;
+  host.delay_max = 10;
+  for (int qp = 100; qp < 120; qp++) read_when_free(8'(qp), 24'h00_0200, 1, 1, random_address(0), random.next());
+  while (host.pending.size() < 20) cycles(1);
+  cycles(20);
+  begin
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    bit [119:0] word;
+    int served;
+    reg_read(REG_READ_DROPS, drops_before);
+    served = host.served;
+    host.hold_all = 0;
+    while (host.served < served + 2) cycles(1);
+    for (int qp = 120; qp < 128; qp++) start_read(8'(qp), 24'h00_0300, 4, 4, random_address(0), random.next());
+    while (requester.records.size() > 0 || ack_valid_next) cycles(1);
+    if (host.served - served >= 20) fail("job places: the READs came after the single-beat completions had ended");
+    cycles(600);
+    dropped = model.tentative.size();
+    reg_read(REG_READ_DROPS, drops_after);
+    $display("job places: %0d of 8 READs dropped beside single-beat completions", dropped);
+    if (dropped < 1 || dropped > 4) fail($sformatf("job places: %0d of 8 READs dropped, expected 1 to 4", dropped));
+    if (drops_after - drops_before != 32'(dropped)) fail($sformatf("job places: READ_DROPS rose by %0d for %0d dropped READs", drops_after - drops_before, dropped));
+    // a dropped READ leaves the context word as it was
+    foreach (model.tentative[position]) begin
+      bit [7:0] qp;
+      qp = model.tentative[position].qp;
+      read_context(qp, word);
+      if (word !== model.context_word[qp]) fail($sformatf("job places: dropped READ on QP %0d changed its context to %h from %h", qp, word, model.context_word[qp]));
+      requester.operation_of.delete(qp);
+    end
+    model.settle_tentative();
+  end
+  drain(6000, "job places");
+  for (int qp = 120; qp < 128; qp++) begin
+    if (model.entry_of[qp].first == 24'h00_0300 && model.entry_of[qp].responses[3] != 1) fail($sformatf("job places: READ on QP %0d was taken and not served", qp));
+  end
+  case_checked("C4", case_start);
+  // sent updates of the back-to-back completions on 20 QPs may overflow their queue here
+  finish_run("burst", 0);
 endtask
 
 // SEC-DED
@@ -659,6 +1075,22 @@ task automatic test_ecc();
   reg_read(REG_ECC_ADDRESS, address);
   if (counts[15:8] < 2 || counts[7:0] != 0) fail($sformatf("ecc: ECC_COUNTS %h after 2 completions over a double context error", counts));
   if (address[7:0] != 61) fail($sformatf("ecc: ECC_ADDRESS %h, expected context word 61", address));
+  // the timer's resend reads the bad word too and is cancelled before its read is issued
+  begin
+    bit [31:0] timeouts;
+    bit [31:0] later_counts;
+    int attempt;
+    timeouts = 0;
+    for (attempt = 0; attempt < 60 && timeouts == 0; attempt++) begin
+      cycles(40);
+      reg_read(REG_TIMEOUTS, timeouts);
+    end
+    cycles(40);
+    reg_read(REG_ECC_COUNTS, later_counts);
+    if (timeouts == 0) fail("ecc: no expiry while the context word was bad");
+    if (resends_total(entry) != 0) fail($sformatf("ecc: %0d resends issued with an uncorrectable context", resends_total(entry)));
+    if (later_counts[15:8] <= counts[15:8]) fail($sformatf("ecc: ECC_COUNTS %h after an expiry read the bad context, %h before", later_counts, counts));
+  end
   begin
     bit [119:0] word;
     word = model.context_word[61];
@@ -717,6 +1149,8 @@ task automatic test_core_reset();
   int stale_tags [$];
   int overlap;
   longint released;
+  int case_start;
+  int stale_drops;
   for (int qp = 50; qp <= 57; qp++) set_context(8'(qp), 0, 0);
   reg_write(REG_RTO, 200);
   host.delay_min = 40;
@@ -726,6 +1160,7 @@ task automatic test_core_reset();
   cycles(150);
 
   // an access in flight when the core resets ends with pslverr
+  case_start = errors_now();
   host.hold_stale = 1;
   fork
     reset_read(REG_VERSION);
@@ -762,6 +1197,9 @@ task automatic test_core_reset();
   cycles(20);
   reg_expect(REG_RTO, 32'h100, '1, "core reset");
   reg_expect(REG_VERSION, VERSION_VALUE, '1, "core reset");
+  if (apb_timeouts != 0) fail("core reset: a register access hung");
+  case_checked("R8", case_start);
+  case_start = errors_now();
 
   // new reads reuse the tags of reads lost in the reset
   for (int qp = 54; qp <= 57; qp++) read_when_free(8'(qp), 24'(qp * 4096), 32, 4, random_address(0), random.next());
@@ -777,7 +1215,11 @@ task automatic test_core_reset();
   $display("core reset: %0d stale completions, %0d of their tags outstanding again", stale_tags.size(), overlap);
   if (overlap == 0) fail("core reset: no new read reused a tag of a read lost in the reset");
   host.hold_stale = 0;
+  stale_drops = model.cmp_drops;
   drain(10000, "core reset");
+  stale_drops = model.cmp_drops - stale_drops;
+  if (stale_drops < stale_tags.size()) fail($sformatf("core reset: %0d of %0d stale completions were dropped", stale_drops, stale_tags.size()));
+  case_checked("R6", case_start);
   for (int qp = 50; qp <= 53; qp++) read_when_free(8'(qp), 24'(qp * 4096 + 100), 16, 4, random_address(0), random.next());
   drain(6000, "core reset");
   finish_run("core_reset", 0);
@@ -789,11 +1231,13 @@ task automatic test_side_reset();
   bit error_seen;
   bit abandoned;
   int beats_before;
+  int case_start;
   for (int qp = 70; qp <= 73; qp++) set_context(8'(qp), 0, 0);
   rx_per_mille = 800;
   cycles(200);
 
   // receive reset in mid-traffic, a beat in the first cycle after it
+  case_start = errors_now();
   @(negedge clk_rx);
   rst_rx_n = 0;
   repeat (2) @(negedge clk_rx);
@@ -804,6 +1248,7 @@ task automatic test_side_reset();
   rx_per_mille = 800;
   repeat (10) @(negedge clk_rx);
   if (rx_first_after_reset < 0) fail("receive reset: no beat followed the reset");
+  case_checked("R9", case_start);
 
   // register-port reset: the tag generation clears and traffic goes on
   read_when_free(73, 24'h00_0100, 1, 4, random_address(0), random.next());
@@ -974,6 +1419,12 @@ task automatic test_registers();
   reg_write(REG_PATH_SET + 4 * 4, 32'h0000_8001);
   read_when_free(5, 24'h00_0fff, 3, 2, random_address(1), random.next());
   drain(3000, "registers");
+
+  // MTU codes above 4 are taken as 4
+  set_context(6, 6, 0);
+  read_when_free(6, 24'h00_0040, 2, 3, random_address(4), random.next());
+  drain(3000, "registers");
+  if (model.entry_of[6].responses[1] != 1) fail("registers: READ with MTU code 6 was not served");
   finish_run("registers", 1);
 endtask
 
