@@ -92,9 +92,9 @@ signoff: $(SIGNOFF_BUILD)
 
 # CONTINUOUS INTEGRATION
 # Every step runs that can, and a step whose input failed counts as failed. Each passed step leaves a file in
-# CI_DIR, so the summary also counts the steps that never started. Mutants join CI_FUNCTION_CHECKS once the
-# testbench passes.
-CI_FUNCTION_CHECKS = lock,design,bench
+# CI_DIR, so the summary also counts the steps that never started. Mutants take about half an hour and run
+# beside the placement.
+CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 CI_STEPS = function synth place equivalence early floorplan
 CI_JOBS = 2
 
@@ -112,7 +112,7 @@ ci:
 
 .PHONY: $(CI_STEPS:%=ci-%)
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function -j 4
 	@touch $(CI_DIR)/function
 
 ci-synth: $(SYNTH_NETLIST)
