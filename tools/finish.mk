@@ -5,6 +5,10 @@
 CTS_TOOL_ARGS = -no_gate_clones -max_skew 0
 CLOCK_BALANCE_TCL = $(FINISH_ROOT)/tools/balance_clock_tree.tcl
 
+# ROUTED REPAIR
+# The router's own repair reroutes and extracts after each round of the ECO.
+ECO_REPAIR_TCL = $(FINISH_ROOT)/tools/eco_repair.tcl
+
 # OWN CHECKS IN THE LAYOUT TOOL
 # Each reads a layout in a fresh session: $(1) is the .odb or .def, $(2) the parasitics.
 CHECK_THREADS = 4
@@ -32,4 +36,18 @@ endef
 
 define run-four-state-reset
 poppy sim -f $(FINISH_CHECKS)/reset/files.f --top four_state_reset -nospecify --threads $(CHECK_THREADS)
+endef
+
+# ROUTING FIGURES
+# Overflow is read from the router's messages after its last global route (GRT-9010 gives
+# the edges over capacity), and the markers from the detailed router's last report.
+define run-routing-check
+awk '/^global_route( |$$)/ { seen = 1; edges = 0 } \
+  seen && /GRT-9010/ { edges = $$3 } \
+  END { if (!seen) { print "routing: FAIL: no global route in $(1)"; exit 1 } \
+        print "overflow " edges " gcell edges"; exit edges > 0 }' $(1); overflow=$$?; \
+test -f $(2) || { echo "routing: FAIL: no report $(2)"; exit 1; }; \
+markers=$$(grep -c "violation type" $(2)); \
+echo "router markers $$markers"; grep "violation type" $(2) | sort | uniq -c; \
+test $$overflow -eq 0 -a $$markers -eq 0 && echo "routing: PASS" || { echo "routing: FAIL"; exit 1; }
 endef
