@@ -11,10 +11,8 @@ set_routing_layers -clock M6-M7
 
 # TREE CELLS
 # Clock buffers are LVT, as the flops are, from BUFx4 up. The root takes the strongest,
-# since it drives the trunk from the pin at the south edge.
-# The SRAM clock pins stay on the clock net, where the builder gives each SRAM a leaf
-# buffer of its own in the register tree. Taken off and hung on the tree afterwards, they
-# came 20 to 30 ps after the flops and cost about 600 more hold buffers.
+# since it drives the trunk from the pin at the south edge. The SRAM clock pins stay on
+# the clock net, so that the builder balances them with the registers.
 set tree_buffers {}
 foreach cell [get_lib_cells *INVBUF_LVT*/BUFx*] {
   set name [get_name $cell]
@@ -38,8 +36,7 @@ set_cts_config -buf_list $tree_buffers -root_buf $root_buffer -distance_between_
 set_dont_use [get_lib_cells {*SEQ_RVT*/ICG* *SEQ_SLVT*/ICG*}]
 
 # CLOCK TRANSITION
-# The tree aims at 40 ps against the 50 ps limit at SS. Placement estimates miss the
-# detours of long trunk nets, which reached 90 ps once routed at a 50 ps aim. The
-# constraints set the limit back to 50 ps when they are read after the tree.
-set_max_transition 40 -clock_path [all_clocks]
-
+# The tree aims at 45 ps against the 50 ps limit at SS. Routing raised the worst slew at a
+# register from 35 to 44 ps. An aim of 40 ps took one more buffer level and about 50 ps
+# more insertion delay.
+set_max_transition 45 -clock_path [all_clocks]

@@ -3,7 +3,7 @@ FINISH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # CLOCK TREE AND ROUTING FLOW
 # These stages start from a copy of the placed database and keep their own work folder.
-FINISH_WORK := $(FINISH_ROOT)/build/flow_cts
+FINISH_WORK ?= $(FINISH_ROOT)/build/flow_cts
 FINISH_RESULTS = $(FINISH_WORK)/results/asap7/rrg/$(FLOW_VARIANT)
 FINISH_LOGS = $(FINISH_WORK)/logs/asap7/rrg/$(FLOW_VARIANT)
 FINISH_CHECKS = $(FINISH_WORK)/checks/$(FLOW_VARIANT)
@@ -14,16 +14,18 @@ FINISH_SETTINGS = \
   SKIP_CTS_REPAIR_TIMING=1 \
   CTS_ARGS="$(CTS_TOOL_ARGS)" \
   CLOCK_BALANCE_TCL=$(CLOCK_BALANCE_TCL) \
-  FUNC_SDC_FILE=$(FLOW_SDC) \
+  FUNC_SDC_FILE=$(abspath $(FLOW_SDC)) \
   MIN_CLK_ROUTING_LAYER=M6 \
   PRE_GLOBAL_ROUTE_TCL=$(FINISH_ROOT)/flow/route.tcl \
-  PRE_FINAL_REPORT_TCL=$(FINISH_ROOT)/flow/final.tcl
+  GLOBAL_ROUTE_ARGS='-congestion_iterations 100 -verbose' \
+  PRE_FINAL_REPORT_TCL=$(FINISH_ROOT)/flow/final.tcl \
+  ECO_REPAIR_TCL=$(ECO_REPAIR_TCL)
 
 FINISH_ORFS = $(MAKE) --no-print-directory -C $(FINISH_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FINISH_ROOT)/flow/config.mk WORK_HOME=$(FINISH_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-  SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) OPENROAD_EXE=$(PNR_EXE) $(FINISH_SETTINGS)
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(PNR_EXE) $(FINISH_SETTINGS)
 
-CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/post_cts.tcl \
+CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/post_cts.tcl $(FINISH_ROOT)/flow/scan_enable.tcl \
   $(wildcard $(FINISH_ROOT)/tools/finish.mk) $(CLOCK_BALANCE_TCL)
 
 FINAL_DEF = $(FINISH_RESULTS)/6_final.def
@@ -39,7 +41,10 @@ FINISH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: cts grt route final finish-checks
+.PHONY: finish cts grt route eco final views finish-checks
+
+# From the placed database to the sign-off files, the hand-off views and the own checks.
+finish: cts final views finish-checks
 
 # PLACED DATABASE
 $(FINISH_RESULTS)/3_place.odb: $(PLACED_DEF)
@@ -59,16 +64,16 @@ $(FINISH_RESULTS)/4_cts.odb: $(FINISH_RESULTS)/3_place.odb $(CTS_INPUTS)
 $(FINISH_CHECKS)/clock_skew_tree.txt: $(FINISH_RESULTS)/4_cts.odb
 	mkdir -p $(@D)
 	$(call run-clock-skew,$(FINISH_RESULTS)/4_1_tree.odb,placement) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	grep -E "^(sinks|insertion|skew|slew)" $@.log | tee $@
+	grep -E "^(sinks|insertion|skew|spread|derated|slew)" $@.log | tee $@
 
 $(FINISH_CHECKS)/clock_skew_cts.txt: $(FINISH_RESULTS)/4_cts.odb
 	mkdir -p $(@D)
 	$(call run-clock-skew,$<,placement) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	grep -E "^(sinks|insertion|skew|slew)" $@.log | tee $@
+	grep -E "^(sinks|insertion|skew|spread|derated|slew)" $@.log | tee $@
 
 # GLOBAL AND DETAILED ROUTING
-# Global routing stops on any overflow. Detailed routing is meant to start only once the
-# global routing report shows timing nearly met.
+# Overflow left by the last global route and the markers left by the detailed router are
+# checked with the other figures of the routed design.
 grt: $(FINISH_RESULTS)/5_1_grt.odb
 
 $(FINISH_RESULTS)/5_1_grt.odb: $(FINISH_RESULTS)/4_cts.odb $(FINISH_ROOT)/flow/route.tcl
@@ -79,24 +84,62 @@ route: $(FINISH_RESULTS)/5_route.odb
 $(FINISH_RESULTS)/5_route.odb: $(FINISH_RESULTS)/5_1_grt.odb
 	$(FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO ON THE ROUTED DATABASE
+# The last clock skew, setup, hold and transition violations are repaired on extracted
+# parasitics. The platform has no metal fill rules, so the flow's fill step would only copy
+# the routed database; the ECO's result takes its place.
+eco: $(FINISH_RESULTS)/6_1_fill.odb
+
+$(FINISH_RESULTS)/5_4_eco.odb: $(FINISH_RESULTS)/5_route.odb $(FINISH_ROOT)/flow/eco.tcl \
+  $(FINISH_ROOT)/flow/scan_enable.tcl $(ECO_REPAIR_TCL)
+	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(FINISH_RESULTS)/6_1_fill.odb: $(FINISH_RESULTS)/5_4_eco.odb
+	cp $(FINISH_RESULTS)/5_4_eco.sdc $(FINISH_RESULTS)/6_1_fill.sdc
+	cp $< $@
+
 # FINAL VIEWS
-# DEF, GDS, netlist and SDC for sign-off.
+# DEF, GDS, netlist, SPEF and SDC for sign-off.
 final: $(FINAL_GDS)
 
-$(FINAL_DEF) $(FINAL_NETLIST) &: $(FINISH_RESULTS)/5_route.odb $(FINISH_ROOT)/flow/final.tcl
-	$(FINISH_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(FINISH_RESULTS)/6_1_fill.odb $(FINISH_ROOT)/flow/final.tcl
+	$(FINISH_ORFS) do-6_final.sdc do-6_report
 
 $(FINAL_GDS): $(FINAL_DEF)
 	$(FINISH_ORFS) do-gds
 
+# HAND-OFF VIEWS
+# A LEF abstract and a Liberty view for each of the slow and fast corners, from the routed
+# design and its extracted parasitics.
+VIEWS_DIR = $(FINISH_RESULTS)/views
+FINISH_FAST_LIBS = $(wildcard $(foreach vt,LVT RVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*)) \
+  $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+
+views: $(VIEWS_DIR)/rrg_ss.lib $(VIEWS_DIR)/rrg_ff.lib
+
+$(VIEWS_DIR)/rrg_ss.lib: VIEW_SETTINGS = VIEW_LIBS="$(FINISH_SLOW_LIBS)" VIEW_ROLE=slow VIEW_CORNER=ss
+$(VIEWS_DIR)/rrg_ff.lib: VIEW_SETTINGS = VIEW_LIBS="$(FINISH_FAST_LIBS)" VIEW_ROLE=fast VIEW_CORNER=ff
+$(VIEWS_DIR)/rrg_%.lib: $(FINAL_DEF) $(FINISH_ROOT)/flow/views.tcl
+	mkdir -p $(@D)
+	$(VIEW_SETTINGS) VIEW_DB=$(FINISH_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(FLOW_SDC)) \
+	  VIEW_SPEF=$(FINISH_RESULTS)/6_final.spef VIEW_OUT=$(@D) \
+	  $(PNR_EXE) -threads $(CHECK_THREADS) -exit $(FINISH_ROOT)/flow/views.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
 # OWN CHECKS ON THE ROUTED DESIGN
-finish-checks: $(foreach check,clock_skew_routed trunk_layers slvt_share scan_shift four_state_reset, \
+finish-checks: $(foreach check,routing clock_skew_routed trunk_layers slvt_share scan_shift four_state_reset, \
   $(FINISH_CHECKS)/$(check).txt)
+
+$(FINISH_CHECKS)/routing.txt: $(FINAL_DEF)
+	mkdir -p $(@D)
+	{ $(call run-routing-check,$(FINISH_LOGS)/5_1_grt.log,$(FINISH_WORK)/reports/asap7/rrg/$(FLOW_VARIANT)/5_route_drc.rpt); } \
+	  > $@.log 2>&1 || { cat $@.log; exit 1; }
+	cp $@.log $@
 
 $(FINISH_CHECKS)/clock_skew_routed.txt: $(FINAL_DEF)
 	mkdir -p $(@D)
 	$(call run-clock-skew,$<,extraction) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
-	grep -E "^(sinks|insertion|skew|slew)" $@.log | tee $@
+	grep -E "^(sinks|insertion|skew|spread|derated|slew)" $@.log | tee $@
 
 $(FINISH_CHECKS)/trunk_layers.txt: $(FINAL_DEF)
 	mkdir -p $(@D)

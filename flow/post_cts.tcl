@@ -12,6 +12,12 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/4_1_tree.sdc
 # arrival of the built tree.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
+source [file join [file dirname [info script]] scan_enable.tcl]
+estimate_parasitics -placement
+
+# DESIGN REPAIR
+# The scan enable tree is repaired here for the first time.
+repair_design
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -1,3 +1,16 @@
 # ROUTING LAYERS
 # Signals on M2 to M7, clock trunks on M6 and M7. M8 and M9 carry the supply mesh.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+
+# TRUNK LAYER CAPACITY
+# The platform keeps a quarter of every layer in reserve for the detailed router. Over the
+# SRAM field that reserve, with the supply via stacks, filled M6, and the clock trunks, held
+# to M6 and M7, went round by up to three times their length (111 ps of skew on global
+# routes against 19 ps on the tree as built). M6 and M7 keep their full capacity.
+set_global_routing_layer_adjustment M6-M7 0.0
+
+# LOWER LAYER CAPACITY
+# The vertical layers in the channels between the bitmap banks kept 12 overflowing edges
+# with the full reserve. A reserve of a tenth leaves one at most, and the detailed router
+# routes the channels without a marker.
+set_global_routing_layer_adjustment M2-M5 0.1

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict, deque
@@ -137,6 +138,7 @@ def main():
     parser.add_argument("--clock", default="clk_core", help="clock port at the root of the trunk")
     parser.add_argument("--layers", default="M6,M7", help="trunk layers")
     parser.add_argument("--least", type=float, default=0.95, help="least share on the trunk layers")
+    parser.add_argument("--gates", default="ICG*", help="masters of the clock gates")
     args = parser.parse_args()
 
     cell_pins, via_layers = read_lefs(args.lef)
@@ -188,29 +190,35 @@ def main():
         directions = list(cell_pins.get(masters.get(inst, ""), {}).values())
         return directions.count("INPUT") == 1 and directions.count("OUTPUT") == 1
 
+    def is_gate(inst, pin):
+        return fnmatch.fnmatch(masters.get(inst, ""), args.gates) and pin == "CLK"
+
     # TRUNK
-    # From the port through buffers and inverters. A net whose loads are all buffers or
-    # inverters belongs to the trunk; a net that reaches a register, clock gate or macro is a leaf.
+    # From the port through buffers, inverters and clock gates. A net whose loads are all
+    # buffers or inverters belongs to the trunk, also behind a gate; a net that reaches a
+    # register, clock gate or macro is a leaf.
     trunk = []
     leaves = 0
+    gated = 0
     seen = {root}
-    queue = deque([root])
+    queue = deque([(root, False)])
     while queue:
-        net = queue.popleft()
+        net, behind_gate = queue.popleft()
         loads = [(inst, pin) for inst, pin in net_pins[net]
                  if inst != "PIN" and pin_direction(inst, pin) == "INPUT"]
         if loads and all(is_repeater(inst) for inst, _ in loads):
             trunk.append(net)
+            gated += behind_gate
         else:
             leaves += 1
-        for inst, _ in loads:
-            if not is_repeater(inst):
+        for inst, pin in loads:
+            if not is_repeater(inst) and not is_gate(inst, pin):
                 continue
-            for pin, direction in cell_pins[masters[inst]].items():
-                following = nets_of_pin.get((inst, pin))
+            for output, direction in cell_pins[masters[inst]].items():
+                following = nets_of_pin.get((inst, output))
                 if direction == "OUTPUT" and following and following not in seen:
                     seen.add(following)
-                    queue.append(following)
+                    queue.append((following, behind_gate or is_gate(inst, pin)))
 
     by_layer = defaultdict(float)
     unrouted = []
@@ -222,7 +230,7 @@ def main():
             by_layer[layer] += length / units
 
     total = sum(by_layer.values())
-    print(f"trunk nets {len(trunk)}, leaf nets {leaves}, from port {args.clock}")
+    print(f"trunk nets {len(trunk)} ({gated} behind clock gates), leaf nets {leaves}, from port {args.clock}")
     for layer in sorted(by_layer, key=lambda name: int(name[1:]) if name[1:].isdigit() else 0):
         share = by_layer[layer] / total if total else 0.0
         print(f"  {layer:4} {by_layer[layer]:10.1f} um  {100 * share:5.1f} %")
