@@ -15,12 +15,13 @@ PLACED_DEF = build/flow/results/asap7/$(TOP)/base/3_place.def
 PLACED_ODB = $(PLACED_DEF:.def=.odb)
 PLACED_NETLIST = $(PLACED_DEF:.def=.v)
 EARLY_DIR = build/signoff/$(TOP).early
-SIGNOFF_BUILD = synth equivalence
+SIGNOFF_BUILD = synth equivalence place finish
 CI_DIR = build/ci
 CLEAN_DIRS = $(SYNTH_DIR) build/eq build/signoff $(CI_DIR)
 
 include tools/tools.mk
 -include flow/place.mk
+-include flow/finish.mk
 
 .PHONY: all synth equivalence equivalence-placed early bench model signoff ci clean FORCE
 all: synth

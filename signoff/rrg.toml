@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/rrg.v"
-def = "build/flow/results/asap7/rrg/base/6_final.def"
-gds = "build/flow/results/asap7/rrg/base/6_final.gds"
+def = "build/flow_cts/results/asap7/rrg/base/6_final.def"
+gds = "build/flow_cts/results/asap7/rrg/base/6_final.gds"
 
 # MODES
 [[mode]]
