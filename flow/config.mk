@@ -26,10 +26,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # The platform bars every scan flop and clock gate, and its own list is set after this
 # file is read, so ours is forced. DFFHQx4 is barred because it has no scan twin. Flops
-# and clock gates stay LVT, as the stage budget assumes, because sizing at the floorplan
-# would otherwise move most flops to RVT.
+# and clock gates stay LVT, as the stage budget assumes. The floorplan's timing repair
+# does not read this list, so the scan swap takes every flop back to LVT.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN*_R DFFHQN*_SL \
-  SDFH*_R SDFH*_SL ICG*_R ICG*_SL
+  SDFH*_R SDFH*_SL DFFASRHQN*_R DFFASRHQN*_SL ICG*_R ICG*_SL
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -29,9 +29,9 @@ foreach inst [$block getInsts] {
 
 # CORE OUTLINE
 # The height is a multiple of 2.16 um, a common multiple of the row height and the M4
-# pitch, so that macros flush with the north edge have their pins on track. The width is
-# a multiple of the M9 strap pitch (10.8 um), so that the rows in the insets at both ends
-# of the SRAM field each hold a VDD and a VSS strap.
+# pitch, so that macros placed a multiple of it below the north edge have their pins on
+# track. The width is a multiple of the M9 strap pitch (10.8 um), so that the rows in the
+# insets at both ends of the SRAM field each hold a VDD and a VSS strap.
 set utilization 0.52
 set aspect_ratio 1.2
 set row_step 2.16

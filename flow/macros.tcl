@@ -28,12 +28,16 @@ set tag_map [lindex $tag_maps 0]
 set banks [lmap name [lsort -dictionary [lmap bank $banks {$bank getName}]] {$block findInst $name}]
 
 # FIELD OUTLINE
-# The field is flush with the north edge of the core and inset from west and east, so that
-# every port keeps its first register beside its pins.
+# The field is inset from west and east, so that every port keeps its first register beside
+# its pins. It stands below a band of rows along the north edge, where the receive inputs
+# are buffered beside their pins, because the port's driver cannot carry a pin wire over
+# the whole field within the transition limit. The band is a multiple of 2.16 um, so the
+# macro pins stay on the M4 tracks.
 set core [$block getCoreArea]
 set core_west [expr {[$core xMin] / $dbu}]
 set core_east [expr {[$core xMax] / $dbu}]
-set core_north [expr {[$core yMax] / $dbu}]
+set north_band 6.48
+set field_north [expr {[$core yMax] / $dbu - $north_band}]
 set inset 10.0
 set channel 16.0
 
@@ -50,10 +54,10 @@ proc macro_size {inst} {
 lassign [macro_size $context] context_width context_height
 lassign [macro_size $tag_map] tag_width tag_height
 set x [expr {$core_west + $inset}]
-place_macro -macro_name [$context getName] -location [list $x [expr {$core_north - $context_height}]] \
+place_macro -macro_name [$context getName] -location [list $x [expr {$field_north - $context_height}]] \
   -orientation MY
 set x [expr {$x + $context_width + $channel}]
-place_macro -macro_name [$tag_map getName] -location [list $x [expr {$core_north - $tag_height}]] \
+place_macro -macro_name [$tag_map getName] -location [list $x [expr {$field_north - $tag_height}]] \
   -orientation MY
 
 # BITMAP BANKS, EAST
@@ -62,7 +66,7 @@ place_macro -macro_name [$tag_map getName] -location [list $x [expr {$core_north
 set row 0
 foreach row_banks [list [lrange $banks 0 3] [lrange $banks 4 7]] {
   lassign [macro_size [lindex $row_banks 0]] bank_width bank_height
-  set y [expr {$core_north - ($row + 1) * $bank_height}]
+  set y [expr {$field_north - ($row + 1) * $bank_height}]
   set x [expr {$core_east - $inset - 4 * $bank_width - 2 * $channel}]
   foreach {west_bank east_bank} $row_banks {
     place_macro -macro_name [$west_bank getName] -location [list $x $y] -orientation MY

@@ -5,22 +5,29 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M9 carries the block pins. Each VDD strap has its VSS strap 1.4 um away, so that a row
-# segment of 9 um or more beside a macro still meets both. The rails meet the M9 straps
-# through stacked vias, kept to four cuts wide so that most of the vertical tracks under
-# a strap stay open.
+# M8 and M9 form the mesh over the whole core, M9 carries the block pins, and each VDD
+# strap has its VSS strap 1.4 um away, so that a row segment of 9 um or more beside a
+# macro still meets both. M8 runs along the rails, so a stack from a rail straight to M9
+# would have to pass through the M8 strap of the other net, and every rail under an M8
+# strap would be cut off. The rails are therefore joined by short vias to M3 straps right
+# under the M9 straps, and M3 stacks to M8 only where the two cross. Between those
+# crossings the columns under the M9 straps stay open on M4 to M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M3 -width 0.396 -spacing 2.604 -pitch 10.8 -offset 2.602
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
-# Short vertical M5 straps join each macro's M4 bars and stack to M8 straps over the macro,
-# so that no via array runs along a bar. M8 stays over the macros because over the rows it
-# would block the rail stacks of the other net. The grid has no halo, so that the straps
-# of abutting macros still reach the bars along their common edge.
+# Short vertical M5 straps join each macro's M4 bars and stack to the core's M8 straps
+# where they cross, so that no via array runs along a bar and the vertical tracks over
+# the macros stay open between the straps. The grid has no halo, so that the straps of
+# abutting macros still reach the bars along their common edge.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -31,7 +38,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -grid_over_boundary \
   -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 2.184 -pitch 4.8 -offset 1.2
-add_pdn_stripe -grid sram -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114

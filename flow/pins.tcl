@@ -22,9 +22,10 @@ foreach layer_name {M4 M5 M6 M7} {
 }
 
 # SUPPLY COLUMNS
-# Vertical supply wires on M5 (macro straps) and M9 (mesh straps, with the rail stacks below
-# them) close their columns to the receive bus on M5 and M7, so no north or south pin may
-# stand in one. The clearance keeps a pin clear of the via landings beside a strap.
+# Vertical supply wires on M5 (macro straps) and M9 (mesh straps, with the stacks from the
+# M3 straps below them at every M8 crossing) close their columns to the receive bus on M5
+# and M7, so no north or south pin may stand in one. The clearance keeps a pin clear of the
+# via landings beside a strap.
 set clearance [expr {round(0.2 * $dbu)}]
 set closed_columns {}
 foreach net_name {VDD VSS} {
@@ -150,15 +151,21 @@ place_edge_pins east [ports_matching egr_data* egr_hdr* egr_valid egr_ready egr_
 
 # RECEIVE BUS, NORTH TO SOUTH
 # The receive data pins stand only over the SRAMs of the north row, at least 3 um inside
-# their sides. A wire from there runs straight down over the macro to its register below
-# the field, where one from a pin over a channel or gap detours through the crowded rows and
-# breaks the transition limit. The open M5 and M7 tracks over the macros are shared out
-# evenly.
+# their sides. The wire from a pin's buffer in the north band runs straight down over the
+# macro to its register below the field, where one from a pin over a channel or gap detours
+# through the crowded rows and breaks the transition limit. The open M5 and M7 tracks over
+# the macros are shared out evenly.
 set side_margin [expr {round(3.0 * $dbu)}]
+set field_north [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set field_north [expr {max($field_north, [[$inst getBBox] yMax])}]
+  }
+}
 set macro_spans {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box yMax] == [$core yMax]} {
+  if {[[$inst getMaster] isBlock] && [$box yMax] == $field_north} {
     lappend macro_spans [list [$box xMin] [$box xMax]]
   }
 }

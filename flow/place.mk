@@ -49,7 +49,8 @@ $(LAYOUT_PICTURE): $(PLACED_DEF)
 
 # PLACEMENT REPORT
 # Instance counts, timing at SS with the 20 worst paths by unit, the scan_en tree, a density
-# map and a trial global route with the receive bus over the SRAM field.
+# map, and a trial global route with the receive bus over the SRAM field and the transition
+# on its wires.
 .PHONY: place-report
 place-report:
 	@test -f $(PLACED_DEF) || { echo "No placement in $(FLOW_RESULTS): run make place first"; exit 1; }

@@ -6,6 +6,7 @@ set core [$block getCoreArea]
 
 # INSTANCES
 set counts [dict create cells 0 flops 0 buffers 0 slvt 0 physical 0 macros 0]
+set flop_flavors [dict create]
 set cell_area 0.0
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -27,6 +28,8 @@ foreach inst [$block getInsts] {
   }
   if {[$master isSequential]} {
     dict incr counts flops
+    regexp {_([A-Z]+)$} $name -> flavor
+    dict incr flop_flavors $flavor
   } elseif {[regexp {^(BUF|INV|HB)} $name]} {
     dict incr counts buffers
   }
@@ -35,6 +38,7 @@ puts "PLACED instances [dict get $counts cells] (flops [dict get $counts flops],
   buffers and inverters [dict get $counts buffers]), taps and endcaps [dict get $counts physical],\
   macros [dict get $counts macros]"
 puts [format "PLACED SLVT share %.1f%% of the cells" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+puts "PLACED flops and clock gates by threshold (L LVT, R RVT, SL SLVT): $flop_flavors"
 report_design_area
 
 # TIMING AT SS
@@ -162,9 +166,43 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
 # GLOBAL ROUTE
 global_route -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt -allow_congestion
 
+# RECEIVE INPUT TRANSITIONS
+# Transition at SS with the trial route's parasitics, at each buffer of the north band (the
+# pin's own wire) and at the first-stage flops that the buffer drives over the field.
+estimate_parasitics -global_routing
+set limit 80.0
+set pin_slews {}
+set far_slews {}
+set offenders {}
+foreach inst [[$block findGroup rx_entry] getInsts] {
+  set name [$inst getName]
+  set slew [get_property [get_pins $name/A] slew_max]
+  lappend pin_slews $slew
+  if {$slew > $limit} {
+    lappend offenders "$name/A [format %.1f $slew]"
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      lappend far_slews $slew
+      if {$slew > $limit} {
+        lappend offenders "[$iterm getName] [format %.1f $slew]"
+      }
+    }
+  }
+}
+foreach {label slews} [list "pin wires" $pin_slews "wires over the field" $far_slews] {
+  set over [llength [lmap slew $slews {if {$slew <= $limit} continue; set slew}]]
+  puts [format "RX_TRANSITION %s: %d loads, worst %.1f ps, %d over %.0f ps" $label [llength $slews] \
+    [tcl::mathfunc::max {*}$slews] $over $limit]
+}
+foreach offender [lrange $offenders 0 19] {
+  puts "RX_TRANSITION over the limit: $offender"
+}
+
 # RECEIVE BUS OVER THE SRAM FIELD
-# The wire from each rx_in pin runs to the first cell in the band below the field. Its
-# guides over the macros should be vertical, on M5 or M7.
+# The wire from the north band buffer of each rx_in pin runs to the first stage in the band
+# below the field. Its guides over the macros should be vertical, on M5 or M7.
 set straight 0
 set bent 0
 set beside 0
@@ -174,6 +212,10 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] findITerm Y] ne "NULL"} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
   set low inf
   set high -inf
   foreach guide [$net getGuides] {

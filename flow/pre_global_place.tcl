@@ -59,3 +59,39 @@ foreach {name pattern low high} [list \
   }
   utl::report "Receive band $name holds [llength $flops] flops"
 }
+
+# PORT REGISTER BANDS
+# The registers of the west and east ports are held to a band along their edge, as wide as
+# the field's inset, so that each stands beside its pins. Left free, the placer pulls them
+# toward their loads, up to 120 um into the core, and the port wires then need repeaters.
+# A flop that a receive band already holds stays there.
+set inset [expr {round(10.0 * $dbu)}]
+foreach {name patterns low high} [list \
+    west_ports {cmp_* rdreq_*} [$core xMin] [expr {[$core xMin] + $inset}] \
+    east_ports {egr_* ack_*} [expr {[$core xMax] - $inset}] [$core xMax]] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $low [$core yMin] $high [$core yMax]
+  set group [odb::dbGroup_create $region $name]
+  set flops {}
+  foreach pattern $patterns {
+    lappend flops {*}[port_flops $pattern]
+  }
+  set held 0
+  foreach flop [lsort -unique $flops] {
+    if {[$flop getGroup] eq "NULL"} {
+      $group addInst $flop
+      incr held
+    }
+  }
+  utl::report "Port band $name holds $held flops"
+}
+
+# RECEIVE INPUT NETS
+# The receive inputs are buffered by hand in the north band once the cells are placed, so
+# the port buffering and the repairs of timed placement leave their nets alone.
+foreach bterm [$block getBTerms] {
+  if {[string match rx_in_data* [$bterm getName]] || [$bterm getName] in {rx_in_valid rst_rx_n}} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}

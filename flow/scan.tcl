@@ -5,16 +5,26 @@ set ::scan_chains {clk_core 16 clk_rx 2 clk_reg 1}
 # SCAN TWINS
 # The library's SDFH has no pin order in common with DFFHQN, so each flop is rebuilt under
 # its own name with D, CLK and QN on the same nets. Flops with an asynchronous reset
-# (the reset synchronizers) have no twin and stay as they are.
+# (the reset synchronizers) have no twin and only go back to LVT. Every flop is taken as
+# LVT, because the floorplan's timing repair runs before the list of cells not to use is
+# read and moves most flops to RVT.
 proc swap_scan_flops {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set swapped 0
   foreach inst [$block getInsts] {
-    if {![regexp {^DFFHQNx(\d)_(.*)$} [[$inst getMaster] getName] -> drive suffix]} {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^DFFASRHQNx\d_ASAP7_75t_} $master_name]} {
+      set lvt [$db findMaster [regsub {_[A-Z]+$} $master_name _L]]
+      if {$lvt ne "NULL" && $lvt ne [$inst getMaster]} {
+        $inst swapMaster $lvt
+      }
       continue
     }
-    set twin [$db findMaster SDFHx${drive}_$suffix]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_} $master_name -> drive]} {
+      continue
+    }
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_L]
     set name [$inst getName]
     set nets [dict create]
     foreach pin {CLK D QN} {

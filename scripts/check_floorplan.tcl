@@ -10,8 +10,9 @@ proc check {name ok detail} {
     puts "FAIL $name: $detail"
   }
 }
+# A tolerance is inclusive, and a value exactly on its bound must not fail by rounding.
 proc near {value target tolerance} {
-  return [expr {abs($value - $target) <= $tolerance}]
+  return [expr {abs($value - $target) <= $tolerance + 1e-9}]
 }
 
 # LIBRARY VIEWS
@@ -105,16 +106,31 @@ proc um {value} {
 set unfixed [lmap inst $macros {if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue; $inst getName}]
 check macro_fixed [expr {[llength $unfixed] == 0}] "[llength $unfixed] macros not fixed [join $unfixed {, }]"
 
+# The north row of the field stands 6.48 um below the north edge, under the band of rows
+# that holds the receive input buffers.
 set north_row [list $context $tag_map {*}[lrange $banks 0 3]]
-set off_edge [lmap inst $north_row {if {[[$inst getBBox] yMax] == [$core yMax]} continue; $inst getName}]
-check field_flush_north [expr {[llength $off_edge] == 0}] "[llength $off_edge] north-row macros off the edge [join $off_edge {, }]"
-
-set field_south [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set field_north [expr {[$core yMax] - round(6.48 * $dbu)}]
+set off_line [lmap inst $north_row {if {[[$inst getBBox] yMax] == $field_north} continue; $inst getName}]
+check field_under_north_band [expr {[llength $off_line] == 0}] \
+  "[llength $off_line] north-row macros not 6.48 um below the north edge [join $off_line {, }]"
 set field_west [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
 set field_east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+set entry_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $field_north && [$box xMin] <= $field_west && [$box xMax] >= $field_east} {
+    incr entry_rows
+  }
+}
+check north_band_rows [expr {$entry_rows > 0}] "$entry_rows rows across the whole field between it and the north edge"
+
+set field_south [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+# The field fills the north half of the core below the north band, so it may reach the band's
+# height below the middle, and 5% of the core height more.
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-check field_north_half [expr {$field_south >= $middle - 0.05 * [$core dy]}] \
-  [format "field from %.1f um, core middle at %.1f um" [um $field_south] [um $middle]]
+check field_north_half [expr {$field_south >= $middle - 0.05 * [$core dy] - ([$core yMax] - $field_north)}] \
+  [format "field from %.1f um, core middle at %.1f um, north band %.2f um" [um $field_south] [um $middle] \
+  [um [expr {[$core yMax] - $field_north}]]]
 set west_inset [um [expr {$field_west - [$core xMin]}]]
 set east_inset [um [expr {[$core xMax] - $field_east}]]
 check field_insets [expr {[near $west_inset 10 1] && [near $east_inset 10 1]}] \
@@ -251,6 +267,52 @@ dict for {name position} $pins {
 check rx_clear_of_straps [expr {$blocked == 0 && [llength $columns] > 0}] \
   "$blocked receive pins under one of [llength $columns] vertical supply straps"
 
+# Registers of the west and east ports stand within the 10 um band along their edge. They
+# are found from each port through buffers and inverters.
+proc port_registers {bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set found {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {!($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
+      }
+    }
+  }
+  return $found
+}
+set band [expr {round(10.0 * $dbu)}]
+set far {}
+set registers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(cmp_|rdreq_)} $name]} {
+    set edge west
+  } elseif {[regexp {^(egr_|ack_)} $name]} {
+    set edge east
+  } else {
+    continue
+  }
+  foreach flop [port_registers $bterm] {
+    incr registers
+    set box [$flop getBBox]
+    if {($edge eq "west" && [$box xMax] > [$core xMin] + $band) || ($edge eq "east" && [$box xMin] < [$core xMax] - $band)} {
+      lappend far "[$flop getName] ($name)"
+    }
+  }
+}
+check port_registers [expr {$registers > 0 && [llength $far] == 0}] \
+  "$registers registers of west and east ports; [llength $far] beyond 10 um of their edge[expr {[llength $far] ? ": [join [lrange $far 0 2] {, }]" : ""}]"
+
 # ROUTING LAYERS
 set config [read [open $::env(FLOW_CONFIG)]]
 regexp -line {^export MIN_ROUTING_LAYER\s*=\s*(\S+)} $config -> min_layer
@@ -271,11 +333,15 @@ foreach net_name {VDD VSS} {
 set supply_layers [lsort -unique $supply_layers]
 check supply_pins [expr {$supply_layers eq "M9"}] "supply block pins on [join $supply_layers {, }]"
 
-# Each supply net has M9 straps from the south to the north edge of the core at least every
-# 10.8 um, and M8 straps over every macro. No supply wire lies above M9.
+# Each supply net has M9 straps from the south to the north edge of the core, M8 straps
+# across the core from its first to its last M9 strap (within one 10.8 um pitch of the west
+# and east edges), each at least every 10.8 um, and M8 straps over every macro. No supply
+# wire lies above M9.
 set mesh_faults {}
+set pitch [expr {round(10.8 * $dbu)}]
 foreach net_name {VDD VSS} {
   set full_height 0
+  set full_width 0
   set layers {}
   set m8_boxes {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -290,12 +356,19 @@ foreach net_name {VDD VSS} {
       }
       if {$layer_name eq "M8"} {
         lappend m8_boxes $box
+        if {[$box xMin] <= [$core xMin] + $pitch && [$box xMax] >= [$core xMax] - $pitch} {
+          incr full_width
+        }
       }
     }
   }
   set wanted [expr {int([$core dx] / (10.8 * $dbu))}]
   if {$full_height < $wanted} {
     lappend mesh_faults "$net_name has $full_height full-height M9 straps, wants $wanted"
+  }
+  set wanted [expr {int([$core dy] / (10.8 * $dbu))}]
+  if {$full_width < $wanted} {
+    lappend mesh_faults "$net_name has $full_width full-width M8 straps, wants $wanted"
   }
   foreach macro $macros {
     set keep [$macro getBBox]
@@ -315,7 +388,7 @@ foreach net_name {VDD VSS} {
   }
 }
 check supply_mesh [expr {[llength $mesh_faults] == 0}] \
-  [expr {[llength $mesh_faults] ? [join [lrange $mesh_faults 0 4] {; }] : "M9 straps over the core and M8 straps over every macro on both nets"}]
+  [expr {[llength $mesh_faults] ? [join [lrange $mesh_faults 0 4] {; }] : "M9 and M8 straps across the whole core and M8 over every macro on both nets"}]
 
 # SCAN CHAINS
 # Each chain is followed from scan_in through SI and QN, and through buffers the flow has
