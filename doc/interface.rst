@@ -369,6 +369,13 @@ eight for a bank cycle that records leave free. When that queue is full the
 update is dropped and counted in ``SENT_DROPS``, and the PSN is then never a
 SACK candidate, only a timer one.
 
+A READ that takes an entry drops, without counting them, the sent updates
+still queued for that entry, because they belong to the entry's previous
+READ. A sent update of a READ that has ended or been aborted therefore never
+marks a slot of a later READ as sent, also when the later READ is on the same
+QP and covers the same PSNs. Each slot of the new READ reads {0, 0} until its
+own first send.
+
 Acknowledgements and resends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -387,12 +394,18 @@ whose PSN lies outside the entry is ignored alone.
 - After each ACK, SACK or NAK, a slot is a resend candidate when it reads
   {acked 0, sent 1}, lies above the cumulative cursor, and lies more than the
   reorder distance (``REORDER``) below the highest SACKed PSN.
-- A NAK also makes its own PSN a candidate when its slot reads {0, 1}.
+- A NAK also makes its own PSN a candidate when its slot reads {0, 1}. When
+  the NAK finds no free place in the resend queue, its PSN stays a
+  candidate. The entry is then scanned once a place is free, in a cycle that
+  no record uses, and the scan picks the PSN when its slot still reads
+  {0, 1}. The PSN stops being a candidate at that scan, when a record moves
+  the cursor, and at an expiry of the entry, which reads it anyway.
 - A record picks at most one candidate in each bank. A pick writes the slot
   {0, 0} and queues the PSN to be read again. A record picks only when the
   resend queue has a free place. Candidates that are not picked stay in
   their slots, and the entry is scanned again in a later cycle that no
-  record uses, until it has no candidate.
+  record uses, until it has no candidate. A scan finds the candidates of the
+  SACK rule and the PSN of a NAK that found no place.
 - Each pick is counted on its entry as outstanding from the moment it is
   made until its completion returns or its read is cancelled.
 
@@ -721,7 +734,19 @@ Conflicts and their outcomes
      - Both reads are issued, in a free order. Each completion leaves as a
        response, so the requester can see the PSN twice. When the first
        read's completion comes after the pick, its sent update sets the sent
-       bit again, so a later SACK or NAK can pick the PSN once more.
+       bit again, so a later SACK or NAK can pick the PSN once more. A PSN is
+       thus read at most three times for one loss: its first read, the read
+       of an expiry while the first read is outstanding, and one pick by a
+       SACK or NAK after the first read's completion. Every further expiry
+       at the PSN reads it once more.
+   * - A sent update of a READ that ended or was aborted, still queued when
+       a new READ on its QP takes the entry
+     - The new READ drops it, so it changes no slot of the new READ. A PSN of
+       the new READ is therefore never picked before its own first send.
+   * - A NAK that finds no free place in the resend queue
+     - The NAK's other effects take place at once. Its PSN is picked by a
+       scan of the entry once a place is free, unless the cursor moved or an
+       expiry read the PSN first.
    * - A completion after its entry began aborting
      - Dropped and counted. It still ends its read, which the entry waits
        for before it is freed.

@@ -378,6 +378,26 @@ then is the one that the loop operation registered, or the range of the loop
 operation's own SACK when that SACK moves the highest SACKed PSN, because
 both ranges end at that PSN minus the reorder distance.
 
+A NAK whose own slot reads {0, 1} but that holds no pick place sets a
+waiting flag on its entry in the merge stage, and the flag asks for a scan
+like the leftover flag does. The NAK's PSN is then the PSN after the cursor,
+so a scan that finds the flag set takes that PSN as its single slot, as a NAK
+does. The lookup stage adds the entry's first PSN and forwarded cursor for
+it. The slot is the oldest of the entry that is not acknowledged, so the
+rule that the oldest candidate lies in the allowed range still holds. The
+flag clears when the loop stage moves the cursor, runs an expiry, or runs a
+scan that carried it. A clear from the loop stage wins over a set from the
+merge stage at the same edge, because the loop operation is the newer one.
+
+Sent updates carry their entry index. A READ that allocates an entry marks
+every update still queued for that entry as stale, and the lookup stage drops
+a stale update as it drops one of a freed entry. Every update of the entry's
+previous READ is queued by then, because the completion pipeline gives the
+sent update in the same cycle as the pulse that ends its read, and the entry
+is freed at least two cycles after that pulse. The allocation reaches the
+queue one cycle late, through the job register, so the lookup stage also
+compares the next update's entry with that register.
+
 Clocks, resets and modes
 ------------------------
 
@@ -508,9 +528,11 @@ The core is sized from the synthesized cell area at 52% utilization. Each
 flop is counted at the area of its scan twin, because the flow swaps the
 flops only after the floorplan. The width is rounded to the 10.8 um pitch of
 the M9 straps, and the height to 2.16 um, a common multiple of the row
-height and the M4 pitch, so that macros flush with the north edge have
-their pins on track. The cell areas come from the synthesis runs of the
-record Loss-recovery entry count from the first synthesis.
+height and the M4 pitch, so that macros placed a multiple of it below the
+north edge have their pins on track. The 48-entry cell area comes from the
+synthesis runs of the record Loss-recovery entry count from the first
+synthesis, and the 32-entry one from the synthesis of the RTL with a
+registered window mask and per-bank copies in the bitmap loop.
 
 .. list-table::
    :header-rows: 1
@@ -520,31 +542,33 @@ record Loss-recovery entry count from the first synthesis.
      - 32 entries
    * - Cells, with scan flops (um2)
      - 10,302
-     - 9,309
+     - 9,733
    * - SRAMs, nine of 16.72 x 42 um and one of 16.72 x 84 um (um2)
      - 7,725
      - 7,725
    * - Core area at 52% (um2)
      - 34,667
-     - 32,758
+     - 33,573
    * - Core outline (um)
      - 205.20 x 168.48
-     - 194.40 x 168.48
+     - 205.20 x 164.16
    * - Aspect ratio
      - 1.22
-     - 1.15
+     - 1.25
    * - Utilization
      - 52.1%
-     - 52.0%
+     - 51.8%
 
 Note that the rounding to the strap pitch moves the aspect ratio by up to
-0.05 from 1.2. At 32 entries the next strap pitch would give 1.28, so 194.40
-um is the nearer width.
+0.05 from 1.2. At 32 entries the ratio is 1.25, on that bound, and the next
+narrower pitch would give 194.40 x 172.80 um, or 1.125, so 205.20 um is the
+nearer width.
 
-- The SRAM field is flush with the north edge and 84 um tall, two bank rows
-  or one context. The 512-bit datapath runs west to east in the south half
-  and never under a macro. The field is inset 10 um from the west and east
-  edges, so that every port keeps its first register beside its pins.
+- The SRAM field stands 6.48 um below the north edge and is 84 um tall, two
+  bank rows or one context. The 512-bit datapath runs west to east in the
+  south half and never under a macro. The field is inset 10 um from the
+  west and east edges, so that every port keeps its first register beside
+  its pins.
 - The context and the tag map stand in the west of the field with their pins
   facing east, 16 um apart.
 - The eight banks stand in the east as two rows of two facing pairs, the
@@ -553,7 +577,38 @@ um is the nearer width.
 - The receive bus runs straight north to south on M5 and M7 over the field.
   Stage 1 is held to a 5.4 um band just below the field and stage 2 to one
   along the south edge, and each ``rx_out`` pin stands below its ``rx_in``
-  pin. The logic units are left to the placer.
+  pin.
+- The registers of the west and east ports are held to a 10 um band along
+  their edge. Left free, the placer drew them up to 120 um toward their
+  loads, and the port wires then needed repeaters. The logic units are left
+  to the placer.
+- Each receive input has one BUFx10 in the band of rows between the north
+  edge and the field, straight below its pin, and the stage 1 flops it feeds
+  stand straight below it. The port's BUFx4 driver then sees only a few um
+  of wire, and the buffer drives the wire over the field.
+- The supply is a mesh of M8 and M9 straps over the whole core, in VDD and
+  VSS pairs of 1.6 um straps 1.4 um apart at a 10.8 um pitch, with block
+  pins on M9. The rails join M3 straps of 0.396 um right under the M9
+  straps, and M3 stacks to M8 only where the two cross. The macros' M4
+  supply bars are joined by vertical M5 straps at a 4.8 um pitch, which
+  stack to the M8 straps over the macro.
+
+The north band is there because of the specification's 80 ps data
+transition at SS. With the field flush with the north edge, the wire from
+each receive pin crossed about 90 um of field to its first cell, and at the
+global-route estimate of the first placement 405 of the 576 data inputs
+exceeded 80 ps at that cell. With a 6.48 um band (three times the 2.16 um
+step, so the macro pins stay on track), the pin wires reach at most
+18.8 ps and the wires over the field at most 71.4 ps. Both figures are
+at SS with the parasitics of the trial global route that ``make
+place-report`` runs on the 32-entry placement.
+
+The rails cannot be stacked straight to M9. M8 runs parallel to them, so
+the stack of a rail would pass through the M8 strap of the other net, and
+the rails under every M8 strap were left unconnected (the power grid
+generator reported them as channels it could not repair). The M3 straps
+carry the rails to the crossings instead, and between crossings the columns
+under the M9 straps stay open on M4 to M7.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -573,24 +628,24 @@ the M5 and M7 tracks open. The figures are for the 32-entry outline.
      - Tracks for each pin, on each layer
    * - West
      - 676
-     - 168.48
+     - 164.16
      - M4, M6
      - 10 on M4, 8 on M6
    * - East
      - 774
-     - 168.48
+     - 164.16
      - M4, M6
      - 9 on M4, 7 on M6
    * - North
      - 579
-     - 194.40
+     - 205.20
      - M5, M7
      - about 8 open on M5, 6 on M7
    * - South
      - 701
-     - 194.40
+     - 205.20
      - M5, M7
-     - about 6 open on M5, 5 on M7
+     - about 7 open on M5, 5 on M7
 
 The 2,730 pins are listed by edge in the integration notes.
 

@@ -18,7 +18,7 @@ module rrg_bitmap_bank #(
   input  logic        ack_enable,        // ACK, SACK and NAK
   input  logic        ack_wrap,
   input  logic        candidate_enable,  // records and scans
-  input  logic        nak_enable,
+  input  logic        nak_enable,        // a NAK, or a scan for the PSN that a NAK left
   input  logic        timer_enable,
   input  logic        sent_enable,
   input  logic        pick_allowed,
@@ -51,7 +51,8 @@ module rrg_bitmap_bank #(
   // PICK
   output logic        pick_valid,
   output logic [4:0]  pick_slot,
-  output logic        leftover
+  output logic        leftover,
+  output logic        nak_candidate      // a NAK's own slot read {0, 1}, valid after a NAK only
 );
 
   // MACRO AND BYPASS
@@ -257,11 +258,13 @@ module rrg_bitmap_bank #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
-      leftover   <= 1'b0;
+      pick_valid    <= 1'b0;
+      leftover      <= 1'b0;
+      nak_candidate <= 1'b0;
     end else begin
-      pick_valid <= pick_search | pick_timer;
-      leftover   <= eligible_many | (eligible_any & ~pick_search);
+      pick_valid    <= pick_search | pick_timer;
+      leftover      <= eligible_many | (eligible_any & ~pick_search);
+      nak_candidate <= |(candidate & single);
     end
   end
 

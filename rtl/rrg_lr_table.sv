@@ -22,6 +22,7 @@ module rrg_lr_table
   output logic [3:0]                  read_retry,
   output logic                        read_expired,
   output logic                        read_aborting,
+  output logic                        read_nak_waiting,
   output logic                        read_live,
   output logic                        read_idle,         // no read outstanding or queued
 
@@ -49,6 +50,7 @@ module rrg_lr_table
   input  logic [3:0]                  retry_value,
   input  logic                        clear_expired,
   input  logic                        set_aborting,
+  input  logic                        clear_nak_waiting,
 
   // MERGE STAGE
   input  logic                        merge_valid,
@@ -56,6 +58,7 @@ module rrg_lr_table
   input  logic [3:0]                  merge_picks,
   input  logic                        merge_scan_write,
   input  logic                        merge_scan_value,
+  input  logic                        merge_nak_waiting, // a NAK left its PSN a candidate without a pick place
 
   // READS ENDED
   input  logic                        done_cmp_valid,
@@ -151,6 +154,7 @@ module rrg_lr_table
   logic [9:0]  reads      [LR_ENTRIES];
   logic        expired    [LR_ENTRIES];
   logic        scan       [LR_ENTRIES];
+  logic        waiting    [LR_ENTRIES];     // a NAK's PSN waits for a pick place
   logic [LR_ENTRIES-1:0] idle;
 
   for (genvar entry = 0; entry < LR_ENTRIES; entry++) begin : g_entry
@@ -236,6 +240,7 @@ module rrg_lr_table
         entry_aborting[entry] <= 1'b0;
         expired[entry]        <= 1'b0;
         scan[entry]           <= 1'b0;
+        waiting[entry]        <= 1'b0;
       end else begin
         if (allocate_here)
           entry_live[entry] <= 1'b1;
@@ -257,11 +262,17 @@ module rrg_lr_table
           scan[entry] <= 1'b0;
         else if (merge_here[entry] && merge_scan_write)
           scan[entry] <= merge_scan_value;
+
+        // The loop stage's clear is the newer operation, so it wins over a set from the merge stage.
+        if (allocate_here || (write_here && clear_nak_waiting))
+          waiting[entry] <= 1'b0;
+        else if (merge_here[entry] && merge_nak_waiting)
+          waiting[entry] <= 1'b1;
       end
     end
 
     assign timer_request[entry]  = entry_live[entry] & ~entry_aborting[entry] & expired[entry];
-    assign scan_request[entry]   = entry_live[entry] & ~entry_aborting[entry] & scan[entry];
+    assign scan_request[entry]   = entry_live[entry] & ~entry_aborting[entry] & (scan[entry] | waiting[entry]);
     assign report_request[entry] = entry_live[entry] & entry_aborting[entry] & idle[entry];
   end
 
@@ -284,6 +295,7 @@ module rrg_lr_table
     read_retry      = '0;
     read_expired    = 1'b0;
     read_aborting   = 1'b0;
+    read_nak_waiting = 1'b0;
     read_live       = 1'b0;
     read_idle       = 1'b0;
     for (int entry = 0; entry < LR_ENTRIES; entry++) begin
@@ -297,6 +309,7 @@ module rrg_lr_table
       read_retry      = read_retry | ({4{select[entry]}} & retry[entry]);
       read_expired    = read_expired | (select[entry] & expired[entry]);
       read_aborting   = read_aborting | (select[entry] & entry_aborting[entry]);
+      read_nak_waiting = read_nak_waiting | (select[entry] & waiting[entry]);
       read_live       = read_live | (select[entry] & entry_live[entry]);
       read_idle       = read_idle | (select[entry] & idle[entry]);
     end

@@ -49,7 +49,8 @@ module rrg_psn_bitmap (
   // PICKS, ONE STAGE AFTER THE LOOP
   output logic [7:0]  pick_valid,
   output logic [39:0] pick_slots,        // bank b in [5b+4:5b]
-  output logic [7:0]  leftover
+  output logic [7:0]  leftover,
+  output logic [7:0]  nak_candidate
 );
 
   // A bank either takes the loop stage's write or the lookup stage's read. The conflict rules upstream leave both
@@ -111,7 +112,8 @@ module rrg_psn_bitmap (
       .sack_inside      (sack_inside),
       .pick_valid       (pick_valid[bank]),
       .pick_slot        (pick_slots[5*bank +: 5]),
-      .leftover         (leftover[bank])
+      .leftover         (leftover[bank]),
+      .nak_candidate    (nak_candidate[bank])
     );
   end
 

@@ -294,6 +294,36 @@ module rrg_sel_repeat
 
   assign {sent_next_entry, sent_next_qp, sent_next_psn} = sent_next;
 
+  // STALE SENT UPDATES
+  // A READ that takes an entry turns every update still queued for that entry stale, because they all belong to the
+  // entry's previous READ and would pass the range check when the new READ covers the same PSNs. The allocation is
+  // seen here a cycle late through the job register, so the lookup stage also compares the next update with it.
+  logic [SENT_PLACES-1:0] sent_stale;
+  logic [SENT_PLACES-1:0] sent_stale_now;
+  logic                   sent_incoming_stale;
+  logic                   sent_next_stale;
+  logic                   sent_next_allocated;
+
+  always_comb begin
+    for (int place = 0; place < SENT_PLACES; place++) begin
+      sent_stale_now[place] = sent_stale[place]
+                            | (job_valid & (sent_slot[place][SENT_BITS-1 -: ENTRY_BITS] == job_entry));
+    end
+  end
+
+  assign sent_incoming_stale = job_valid & (sent_entry == job_entry);
+  assign sent_next_allocated = job_valid & (sent_next_entry == job_entry);
+
+  always_ff @(posedge clk) begin
+    for (int place = 0; place < SENT_PLACES; place++) begin
+      if (sent_push && sent_write == 3'(place))
+        sent_stale[place] <= sent_incoming_stale;
+      else
+        sent_stale[place] <= sent_stale_now[place];
+    end
+    sent_next_stale <= sent_push && sent_write == sent_offer ? sent_incoming_stale : sent_stale_now[sent_offer];
+  end
+
   // ABORT REQUEST
   // An abort waits for a cycle without a record. A second ABORT write before then replaces it.
   logic       abort_pending;
@@ -345,6 +375,8 @@ module rrg_sel_repeat
   logic                  op_nak;
   logic                  op_sent;
   logic                  op_scan;
+  logic                  op_waiting;        // a scan that also picks the PSN that a NAK left
+  logic                  op_single_pick;    // a NAK's own PSN, or a waiting one, may be picked
   logic                  op_timer;
   logic                  op_abort;
   logic                  op_hit;
@@ -390,6 +422,8 @@ module rrg_sel_repeat
   logic [7:0]            bank_picks;
   logic [39:0]           bank_slots;
   logic [7:0]            bank_leftover;
+  logic [7:0]            bank_nak_candidate;
+  logic                  merge_nak_unpicked;
   logic [3:0]            pick_count;
 
   // INTERNAL WORK
@@ -471,6 +505,7 @@ module rrg_sel_repeat
   logic [3:0]  read_retry;
   logic        read_expired;
   logic        read_aborting;
+  logic        read_nak_waiting;
   logic        read_live;
   logic        read_idle;
   logic        free_any;
@@ -503,6 +538,7 @@ module rrg_sel_repeat
   logic        write_retry;
   logic        clear_expired;
   logic        set_aborting;
+  logic        clear_waiting;
 
   assign loop_commit    = op_valid & op_hit & ~op_cancel;
   assign timer_pick     = timer_live & ~timer_abort;
@@ -511,6 +547,10 @@ module rrg_sel_repeat
   assign write_retry    = write_deadline;
   assign clear_expired  = loop_commit & (cursor_moved | timer_live);
   assign set_aborting   = loop_commit & (op_abort | timer_abort);
+
+  // A NAK's PSN that waits for a pick place is the PSN after the cursor, so a moved cursor ends the wait, and so do a
+  // scan that took the slot and an expiry, which reads that PSN anyway.
+  assign clear_waiting  = loop_commit & (cursor_moved | (op_scan & op_waiting) | timer_live);
 
   rrg_lr_table #(
     .LR_ENTRIES (LR_ENTRIES)
@@ -531,6 +571,7 @@ module rrg_sel_repeat
     .read_retry        (read_retry),
     .read_expired      (read_expired),
     .read_aborting     (read_aborting),
+    .read_nak_waiting  (read_nak_waiting),
     .read_live         (read_live),
     .read_idle         (read_idle),
     .free_any          (free_any),
@@ -554,11 +595,13 @@ module rrg_sel_repeat
     .retry_value       (retry_next),
     .clear_expired     (clear_expired),
     .set_aborting      (set_aborting),
+    .clear_nak_waiting (clear_waiting),
     .merge_valid       (merge_valid),
     .merge_entry       (merge_entry),
     .merge_picks       (pick_count),
     .merge_scan_write  (merge_evaluates),
     .merge_scan_value  (|bank_leftover),
+    .merge_nak_waiting (merge_nak_unpicked & (|bank_nak_candidate)),
     .done_cmp_valid    (ended_cmp_valid),
     .done_cmp_entry    (ended_cmp_entry),
     .done_cancel_valid (ended_cancel_valid),
@@ -654,6 +697,7 @@ module rrg_sel_repeat
   logic [3:0] lookup_retry;
   logic       lookup_expired;
   logic       lookup_aborting;
+  logic       lookup_waiting;
 
   assign same_entry = loop_commit & (op_record | op_timer | op_abort)
                     & (lookup_cam ? (lookup_key == op_qp) : (lookup_index == op_entry));
@@ -676,6 +720,23 @@ module rrg_sel_repeat
       lookup_expired    = read_expired;
       lookup_aborting   = read_aborting;
     end
+  end
+
+  // Only scans read the waiting flag, so the clear is forwarded by index alone.
+  assign lookup_waiting = read_nak_waiting & ~(clear_waiting & ~lookup_cam & (lookup_index == op_entry));
+
+  // SINGLE SLOT
+  // A NAK and a sent update name their own PSN. A scan names the PSN after the cursor, which is the PSN of a waiting
+  // NAK, and it is the oldest slot of the entry not acknowledged, so the find-first of its bank returns it.
+  logic [7:0] lookup_position;
+
+  always_comb begin
+    if (record_valid)
+      lookup_position = record_psn[7:0];
+    else if (index_sent)
+      lookup_position = sent_next_psn[7:0];
+    else
+      lookup_position = read_first[7:0] + lookup_cursor[7:0];
   end
 
   // LOOKUP RESULT
@@ -704,7 +765,8 @@ module rrg_sel_repeat
       lookup_reads = 8'h00;
       lookup_same  = 1'b0;
     end else if (issue_sent) begin
-      lookup_hit   = read_live & ~lookup_aborting & (index_qp == sent_next_qp);
+      lookup_hit   = read_live & ~lookup_aborting & (index_qp == sent_next_qp)
+                   & ~sent_next_stale & ~sent_next_allocated;
       lookup_entry = sent_next_entry;
       lookup_qp    = sent_next_qp;
       lookup_reads = 8'h01 << sent_bank;
@@ -883,6 +945,8 @@ module rrg_sel_repeat
     op_nak             <= record_valid & record_nak;
     op_sent            <= ~record_valid & issue_sent;
     op_scan            <= ~record_valid & issue_chosen & ~chosen_report & ~chosen_timer;
+    op_waiting         <= ~record_valid & issue_chosen & ~chosen_report & ~chosen_timer & lookup_waiting;
+    op_single_pick     <= record_valid ? record_nak : issue_chosen & ~chosen_report & ~chosen_timer & lookup_waiting;
     op_timer           <= ~record_valid & issue_chosen & ~chosen_report & chosen_timer;
     op_abort           <= ~record_valid & issue_abort;
     op_hit             <= lookup_hit;
@@ -930,9 +994,9 @@ module rrg_sel_repeat
     op_start_bank_below <= banks_from(mask_start_bank);
     op_sack_block       <= mask_sack_block;
     op_sack_inside      <= mask_sack_inside;
-    op_single_bank_here <= 8'd1 << lookup_psn[2:0];
+    op_single_bank_here <= 8'd1 << lookup_position[2:0];
     for (int slot = 0; slot < 32; slot++) begin
-      op_single_at[slot] <= 5'(slot) == lookup_psn[7:3];
+      op_single_at[slot] <= 5'(slot) == lookup_position[7:3];
     end
   end
 
@@ -993,7 +1057,7 @@ module rrg_sel_repeat
     .ack_enable       (op_record),
     .ack_wrap         (op_ack_wrap),
     .candidate_enable (op_record | op_scan),
-    .nak_enable       (op_nak),
+    .nak_enable       (op_single_pick),
     .timer_enable     (op_timer),
     .sent_enable      (op_sent),
     .pick_allowed     (pick_allowed),
@@ -1022,7 +1086,8 @@ module rrg_sel_repeat
     .sack_inside      (op_sack_inside),
     .pick_valid       (bank_picks),
     .pick_slots       (bank_slots),
-    .leftover         (bank_leftover)
+    .leftover         (bank_leftover),
+    .nak_candidate    (bank_nak_candidate)
   );
 
   // MERGE STAGE REGISTERS
@@ -1031,12 +1096,14 @@ module rrg_sel_repeat
       merge_valid       <= 1'b0;
       merge_evaluates   <= 1'b0;
       merge_took_place  <= 1'b0;
+      merge_nak_unpicked <= 1'b0;
       event_record_drop <= 1'b0;
       event_timeout     <= 1'b0;
     end else begin
       merge_valid       <= loop_commit;
       merge_evaluates   <= loop_commit & ((op_record & record_ok) | op_scan);
       merge_took_place  <= op_valid & op_pick_enable;
+      merge_nak_unpicked <= loop_commit & op_nak & record_ok & ~op_pick_enable;
       event_record_drop <= op_valid & op_record & ~record_ok;
       event_timeout     <= loop_commit & timer_live;
     end
