@@ -1,4 +1,9 @@
 TOP = rrg
+
+# INSTALLED FLOW AND KITS
+# CI may start with a bare environment, so the install locations have defaults.
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 DESIGN_JSON = design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FUNC_SDC = constraints/rrg_func.sdc
