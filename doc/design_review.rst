@@ -23,7 +23,7 @@ or run that covers it. The protocol models added the rows marked M.
      - A SACK makes a slot a candidate only more than the reorder distance
        below the highest SACKed PSN. A pick writes the slot {0, 0}, and a
        resend's completion leaves it so.
-     - RUN_R1
+     - testbench run ``test=sack``, check R1
    * - R2
      - A timer resend overtakes a slow original read, the entry is freed,
        a new READ takes the QP, and the late original completion is sent
@@ -32,7 +32,7 @@ or run that covers it. The protocol models added the rows marked M.
      - The tag map holds the entry index. Each entry counts its reads and is
        freed only when none is outstanding. A completion that matches no
        live entry is dropped.
-     - RUN_R2
+     - testbench run ``test=nak_timer``, check R2
    * - R3
      - The context and tag map are single-port, and records read the
        context at a fixed cycle, so completions slip or records stall.
@@ -40,49 +40,49 @@ or run that covers it. The protocol models added the rows marked M.
      - Completions have fixed priority on both memories. Records use the
        context only for READs and resends, through a queue in the read
        issuer.
-     - RUN_R3
+     - testbench run ``test=workload``, check R3
    * - R4
      - A response lost on a path never returns its credit, so all paths
        empty and the slice deadlocks.
      - serious
      - A path with responses outstanding and no echo for one retransmit
        timeout is refilled. C6 adds sequence echoes.
-     - RUN_R4
+     - testbench run ``test=credit``, check R4
    * - R5
      - A read returned as several completions gives several responses with
        one PSN and offset.
      - serious
      - Each read returns as exactly one completion. A completion whose
        length differs from its read is dropped and counted.
-     - RUN_R5
+     - testbench run ``test=nak_timer``, check R5
    * - R6
      - After a core reset alone, an old completion matches a tag that a new
        read reused, and its data leaves under another QP's header.
      - serious
      - The host tag carries a generation that advances at each core reset,
        kept in the tag map. A mismatch is dropped and counted.
-     - RUN_R6
+     - testbench run ``test=core_reset``, check R6
    * - R7
      - A new READ finds slots written by an earlier READ or random after
        power-on, so a SACK re-reads PSNs that were never lost.
      - moderate
      - A READ clears its QP's word in all eight banks. Sent updates outside
        the live entry are dropped.
-     - RUN_R7
+     - testbench run ``test=sack``, check R7
    * - R8
      - A register access during a core reset hangs or returns corrupt data.
      - moderate
      - The core's reset state is synchronized into ``clk_reg``. An access
        that meets a core reset ends with ``reg_pslverr``. The read-data hold
        register has no reset.
-     - RUN_R8
+     - testbench run ``test=core_reset``, check R8
    * - R9
      - A synchronizer on the receive reset drops the beats of the two
        cycles after its release.
      - moderate
      - ``rst_rx_n`` is synchronous to ``clk_rx`` and clears only the valid
        flops, in the cycle it is sampled.
-     - RUN_R9
+     - testbench run ``test=side_reset``, check R9
    * - R10
      - Joining the SRAMs' M4 supply bars from M8 with via arrays blocks
        every vertical track over the macros, so the receive bus cannot
@@ -90,57 +90,57 @@ or run that covers it. The protocol models added the rows marked M.
      - serious
      - Short vertical M5 straps at a fixed pitch join the bars and stack to
        M8 where they cross. Receive pins stand clear of the straps.
-     - RUN_R10
+     - placement of commit 278f0e1: all 579 receive pins clear of the 108 vertical straps; run record Second placement
    * - R11
      - The instance budget left out about 7,000 physical buffers.
      - moderate
      - The size table counts them, and ``LR_ENTRIES`` is set from the first
        synthesis and placement.
-     - RUN_R11
+     - placement of commit 278f0e1: 21,735 buffers added to 56,149 cells; run record Second placement
    * - R12
      - The channels between facing bank pairs were too narrow for the bank
        slices and their pins.
      - moderate
      - Channels of about 16 um, and the header builder under the tag map.
-     - RUN_R12
+     - placement of commit 278f0e1: 16 um channels, rows 70% to 80% full; run record Second placement
    * - R13
      - The stage budget assumed SLVT flops and left out skew and clock
        derate.
      - moderate
      - LVT flops, and about 900 ps of logic per stage (730 ps into an SRAM).
-     - RUN_R13
+     - placement of commit 278f0e1: all flops LVT, WNS -53.2 ps at SS; run records Loss-recovery masks a stage early and Second placement
    * - R14
      - Gated branches under a hand-built trunk are not balanced, so skew
        misses 80 ps.
      - moderate
      - Each gated net gets its own balanced subtree, and skew is measured
        right after the tree.
-     - RUN_R14
+     - clock tree of the first routed layout: skew 16.6 ps after the tree, 42.4 ps routed; run record First routed layout
    * - R15
      - A late original completion overwrites an ack with {0, 1}, so every
        later record re-reads the PSN.
      - serious
      - A first send sets the sent bit and keeps the acked bit. A resend's
        completion leaves the slot alone.
-     - RUN_R15
+     - testbench run ``test=sack``, check R15
    * - R16
      - With ``rdreq_ready`` low, a burst loss overflows the resend queue
        and the dropped picks wait for the timer.
      - moderate
      - A record picks only with a queue place reserved, so a pick is never
        dropped. Leftover candidates stay and the entry is scanned later.
-     - RUN_R16
+     - testbench run ``test=burst``, check R16
    * - R17
      - The stage budget used half the flop's clock-to-output.
      - moderate
      - About 80 ps derated clock-to-output in the budget.
-     - RUN_R13
+     - placement of commit 278f0e1: all flops LVT, WNS -53.2 ps at SS; run records Loss-recovery masks a stage early and Second placement
    * - R18
      - The core was sized before the scan swap, which adds about 1,300
        um2.
      - moderate
      - The core is sized with scan flops counted.
-     - RUN_R18
+     - placement of commit 278f0e1: 52.1% utilization after the scan swap; run record Second placement
    * - C1
      - An entry is freed while a resend of it is still queued. A new READ
        on the QP rewrites the context, and the resend leaves with a wrong
@@ -148,7 +148,7 @@ or run that covers it. The protocol models added the rows marked M.
      - serious
      - A pick counts as outstanding from the cycle it is made until its
        completion or cancellation.
-     - RUN_C1
+     - testbench run ``test=nak_timer``, check C1
    * - C2
      - A delayed SACK or NAK of an earlier READ on the QP marks PSNs of the
        current READ as acked, or starts a read at a negative offset.
@@ -156,32 +156,57 @@ or run that covers it. The protocol models added the rows marked M.
      - Every record PSN is compared with the live entry's first and last
        PSN. Records outside are ignored and counted, and SACK mask bits
        outside are ignored alone.
-     - RUN_C2
+     - testbench run ``test=sack``, check C2
    * - C3
      - An entry whose requester has gone away is never freed, and after
        enough such QPs every READ is dropped.
      - serious
      - A retry limit and an abort register end the entry, and its QP is
        reported.
-     - RUN_C3
+     - testbench run ``test=nak_timer``, check C3
    * - C4
      - A READ allocates its entry but finds no place for its context write,
        so its responses use the previous READ's context.
      - serious
      - A READ reserves a job place before it changes any state, and is
        dropped and counted without one.
-     - RUN_C4
+     - testbench run ``test=burst``, check C4
    * - C5
      - Three back-to-back SACKs on one QP pick the same lost PSN three
        times, because the pick is written back late.
      - serious
      - A pick writes the slot {0, 0} in the loop cycle itself, with a queue
        place reserved, and the bypass carries that word to the next record.
-     - RUN_C5
+     - testbench run ``test=sack``, check C5
    * - C6
      - A busy path never goes silent for a whole timeout, so the credits of
        its lost responses never return and throughput decays.
      - serious
      - Responses carry a per-path sequence number that records echo, and
        outstanding credits count from the newest echo.
-     - RUN_C6
+     - testbench run ``test=credit``, check C6
+   * - M1
+     - A sent update of an ended or aborted READ waits in the queue until a
+       new READ takes the same entry on the same QP and PSNs, then marks an
+       unsent PSN as sent, so a SACK reads it again while its first read is
+       out.
+     - moderate
+     - A READ allocation marks the entry's queued sent updates stale, and
+       the lookup drops them.
+     - message model variant ``KEEP_STALE_SENT``; testbench run ``test=burst``, check M-KEEP_STALE_SENT
+   * - M2
+     - A NAK whose PSN finds no pick place is served only by the timer,
+       because the scan searches the SACK range alone.
+     - moderate
+     - The entry keeps a waiting flag that asks for a scan, and the scan
+       picks the PSN after the cursor.
+     - testbench run ``test=burst``, check NAK_NO_PLACE
+   * - M3
+     - A timer read while the first read is still out, then the first read's
+       completion, makes the PSN a SACK candidate again, so one loss can be
+       read three times.
+     - minor
+     - None. The bound of three reads per loss is stated in the interface.
+       A fourth slot state would fix it, at the cost of the loop's latest
+       signal in the acked bit's write data.
+     - open, listed

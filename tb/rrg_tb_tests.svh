@@ -94,6 +94,13 @@ function automatic int resends_total(rrg_entry entry);
   return total;
 endfunction
 
+function automatic int responses_total(rrg_entry entry);
+  int total;
+  total = 0;
+  for (int index = 0; index < entry.count; index++) total += entry.responses[index];
+  return total;
+endfunction
+
 // WORKLOAD
 // Back-to-back 256-byte completions with acknowledgements flowing, bursts of records on one QP
 // and context reads on the register port. Measures egress bytes per cycle over the steady part.
@@ -290,7 +297,7 @@ task automatic test_sack();
   rrg_entry entry;
   bit [31:0] status;
   int case_start;
-  for (int qp = 10; qp <= 17; qp++) set_context(8'(qp), 0, 0);
+  for (int qp = 10; qp <= 20; qp++) set_context(8'(qp), 0, 0);
   host.delay_min = 20;
   host.delay_max = 26;
   for (int path = 0; path < PATHS; path++) requester.path_delay[path] = 10 + 2 * path;
@@ -351,6 +358,7 @@ task automatic test_sack();
                    entry.resends[30], entry.resends[20], resends_total(entry)));
   end
   case_checked("R15", case_start);
+  case_checked("M-SENT_CLEARS_ACK", case_start);
 
   // three SACKs back to back make one lost PSN eligible, each adds acks of its own
   case_start = errors_now();
@@ -403,6 +411,7 @@ task automatic test_sack();
   requester.manual[12] = 0;
   drain(3000, "sack back to back");
   case_checked("C5", case_start);
+  case_checked("M-NO_BYPASS", case_start);
 
   // records of an earlier READ on the QP are ignored
   configure(model.rto, model.tick, 8);
@@ -569,7 +578,131 @@ task automatic test_sack();
   host.release_qp(14);
   drain(4000, "sack stale slots");
   case_checked("R7", case_start);
+
+  sack_alternating_qps();
+  sack_aliased_records();
   finish_run("sack", 1);
+endtask
+
+// Records alternating between two live entries in consecutive cycles. SACK k acks PSN k alone, so a record that
+// the bank port lost leaves its PSN unacked, and the last SACK then makes it a resend candidate.
+task automatic sack_alternating_qps();
+  bit [7:0] qp_of [2];
+  bit [23:0] first_of [2];
+  rrg_entry entries [2];
+  int case_start;
+  int lows_before;
+  int accepted_before;
+  int drops_before;
+  bit [31:0] drops_counted;
+  bit [31:0] drops_after;
+  case_start = errors_now();
+  configure(model.rto, model.tick, 2);
+  qp_of = '{8'd18, 8'd19};
+  first_of = '{24'h00_b000, 24'h00_b400};
+  for (int side = 0; side < 2; side++) begin
+    requester.manual[qp_of[side]] = 1;
+    read_when_free(qp_of[side], first_of[side], 24, 4, random_address(0), random.next());
+    entries[side] = model.entry_of[qp_of[side]];
+  end
+  for (int side = 0; side < 2; side++) wait_delivered(qp_of[side], psn_add(first_of[side], 23), 1, 3000, "alternating QPs");
+  cycles(SENT_SETTLE + 40);
+  drops_before = model.record_drops;
+  reg_read(REG_RECORD_DROPS, drops_counted);
+  lows_before = ack_ready_lows;
+  accepted_before = records_accepted;
+  for (int index = 0; index < 20; index++) begin
+    for (int side = 0; side < 2; side++) begin
+      send_record(ack_record(KIND_SACK, qp_of[side], psn_add(first_of[side], -1), first_of[side], 32'h1 << index, 0, 0, 0, 0));
+    end
+  end
+  while (requester.records.size() > 0 || ack_valid_next) cycles(1);
+  if (records_accepted - accepted_before != 40) fail($sformatf("alternating QPs: %0d of 40 records accepted", records_accepted - accepted_before));
+  if (ack_ready_lows == lows_before) fail("alternating QPs: ack_ready never fell, so the records did not meet at the bank port");
+  cycles(40);
+
+  // highest SACKed PSN 22 with REORDER 2 makes every PSN up to 19 a candidate unless its SACK was applied
+  for (int side = 0; side < 2; side++) begin
+    send_record(ack_record(KIND_SACK, qp_of[side], psn_add(first_of[side], -1), first_of[side], 32'h1 << 22, 0, 0, 0, 0));
+  end
+  cycles(100);
+  for (int side = 0; side < 2; side++) begin
+    if (resends_total(entries[side]) != 0) begin
+      fail($sformatf("alternating QPs: QP %0d read %0d PSNs again, so some SACKs were lost", qp_of[side], resends_total(entries[side])));
+    end
+  end
+  reg_read(REG_RECORD_DROPS, drops_after);
+  if (drops_after != drops_counted || model.record_drops != drops_before) begin
+    fail($sformatf("alternating QPs: RECORD_DROPS rose by %0d, the model by %0d, expected none",
+                   drops_after - drops_counted, model.record_drops - drops_before));
+  end
+  for (int side = 0; side < 2; side++) begin
+    send_record(ack_record(KIND_ACK, qp_of[side], psn_add(first_of[side], 23), 0, 0, 0, 0, 0, 0));
+    requester.manual[qp_of[side]] = 0;
+  end
+  drain(4000, "alternating QPs");
+  case_checked("M-NO_STALL", case_start);
+endtask
+
+// Records of the READ before, whose PSNs lie 256 below PSNs of the live READ and so share their bank slots
+task automatic sack_aliased_records();
+  bit [23:0] first;
+  bit [23:0] live_first;
+  rrg_entry entry;
+  int case_start;
+  int drops_before;
+  bit [31:0] drops_counted;
+  bit [31:0] drops_after;
+  bit [31:0] mask;
+  int lost [3];
+  case_start = errors_now();
+  configure(model.rto, model.tick, 4);
+  first = 24'h00_a100;
+  read_when_free(20, first, 32, 4, random_address(0), random.next());
+  drain(4000, "aliased records");
+
+  // the live READ covers PSNs first + 240 to first + 303, and loses the three that alias the stale records
+  live_first = psn_add(first, 240);
+  lost = '{24, 32, 36};
+  requester.manual[20] = 1;
+  foreach (lost[position]) requester.lose(20, psn_add(live_first, lost[position]), 1, 1);
+  read_when_free(20, live_first, 64, 4, random_address(0), random.next());
+  entry = model.entry_of[20];
+  wait_delivered(20, psn_add(live_first, 63), 1, 4000, "aliased records");
+  cycles(SENT_SETTLE + 40);
+  drops_before = model.record_drops;
+  reg_read(REG_RECORD_DROPS, drops_counted);
+  send_record(ack_record(KIND_NAK, 20, psn_add(first, 8), 0, 0, 0, 0, 0, 0));
+  send_record(ack_record(KIND_SACK, 20, psn_add(first, 16), first, 32'h0000_ffff, 0, 0, 0, 0));
+  send_record(ack_record(KIND_ACK, 20, psn_add(first, 20), 0, 0, 0, 0, 0, 0));
+  cycles(60);
+  reg_read(REG_RECORD_DROPS, drops_after);
+  if (model.record_drops - drops_before != 3 || drops_after - drops_counted != 3) begin
+    fail($sformatf("aliased records: RECORD_DROPS rose by %0d, the model by %0d, expected 3",
+                   drops_after - drops_counted, model.record_drops - drops_before));
+  end
+  if (resends_total(entry) != 0) fail($sformatf("aliased records: stale records read %0d PSNs again", resends_total(entry)));
+
+  // SACKs of the live READ leave exactly the lost PSNs as candidates, so the stale records set no acked bit
+  send_record(ack_record(KIND_SACK, 20, psn_add(live_first, -1), psn_add(first, 224), 32'hffff_0000, 0, 0, 0, 0));
+  mask = 32'hffff_ffff;
+  mask[8] = 0;
+  mask[16] = 0;
+  mask[20] = 0;
+  send_record(ack_record(KIND_SACK, 20, psn_add(live_first, -1), psn_add(first, 256), mask, 0, 0, 0, 0));
+  foreach (lost[position]) wait_delivered(20, psn_add(live_first, lost[position]), 1, 1000, "aliased records");
+  cycles(40);
+  foreach (lost[position]) begin
+    if (entry.resends[lost[position]] != 1 || entry.timer_resends[lost[position]] != 0) begin
+      fail($sformatf("aliased records: lost PSN %0d read again %0d times, %0d by the timer", entry.psn_of(lost[position]),
+                     entry.resends[lost[position]], entry.timer_resends[lost[position]]));
+    end
+  end
+  if (resends_total(entry) != 3) fail($sformatf("aliased records: %0d PSNs read again, expected the 3 lost", resends_total(entry)));
+  send_record(ack_record(KIND_ACK, 20, psn_add(live_first, 63), 0, 0, 0, 0, 0, 0));
+  requester.manual[20] = 0;
+  drain(4000, "aliased records");
+  case_checked("M-NO_RANGE_CHECK", case_start);
 endtask
 
 // NAK, TIMER, ENTRY END AND ABORT
@@ -579,7 +712,7 @@ task automatic test_nak_timer();
   bit [31:0] status;
   int case_start;
   rrg_entry other;
-  for (int qp = 20; qp <= 27; qp++) set_context(8'(qp), 0, 0);
+  for (int qp = 20; qp <= 29; qp++) set_context(8'(qp), 0, 0);
   // in order, so that every resend comes from a loss
   host.delay_min = 20;
   host.delay_max = 20;
@@ -652,6 +785,7 @@ task automatic test_nak_timer();
   drain(4000, "slow original");
   if (model.entry_of[22].responses[0] != 1) fail("slow original: the READ after it sent nothing");
   case_checked("R2", case_start);
+  case_checked("M-EARLY_RELEASE", case_start);
 
   // no entry ends while one of its resends waits in the queue
   case_start = errors_now();
@@ -689,6 +823,7 @@ task automatic test_nak_timer();
   drain(4000, "queued resend");
   if (model.entry_of[23] == entry || model.entry_of[23].responses[7] != 1) fail("queued resend: the READ after it was not served");
   case_checked("C1", case_start);
+  late_count();
   configure(model.rto, model.tick, 8);
 
   // requester gone: the retry limit ends the entry, while QP 26 carries traffic
@@ -715,6 +850,8 @@ task automatic test_nak_timer();
   cycles(100);
   read_when_free(24, psn_add(first, 2), 4, 4, random_address(0), random.next());
   drain(4000, "retry");
+  if (model.entry_of[24] == entry || model.entry_of[24].responses[3] != 1) fail("retry: the READ after the retry abort was not served");
+  case_checked("M-NO_RETRY_LIMIT", case_start);
 
   // ABORT register waits for the outstanding completions, while QP 27 carries traffic
   drain(6000, "retry");
@@ -771,7 +908,164 @@ task automatic test_nak_timer();
       end
     end
   end
+  timer_meets_ack();
+  timer_before_first();
   finish_run("nak_timer", 1);
+endtask
+
+// A pick, the final ACK and a new READ on one QP in consecutive cycles, with the pick's read held back
+task automatic late_count();
+  bit [23:0] first;
+  rrg_entry entry;
+  int case_start;
+  bit [31:0] drops_before;
+  bit [31:0] drops_after;
+  bit pending_read;
+  case_start = errors_now();
+  configure(model.rto, model.tick, 2);
+  first = 24'h00_a800;
+  requester.manual[28] = 1;
+  requester.lose(28, psn_add(first, 4), 1, 1);
+  read_when_free(28, first, 16, 4, random_address(0), random.next());
+  entry = model.entry_of[28];
+  wait_delivered(28, psn_add(first, 15), 1, 3000, "late count");
+  cycles(40);
+  reg_read(REG_READ_DROPS, drops_before);
+  rdreq_low_until = cycle + 400;
+  send_record(ack_record(KIND_SACK, 28, psn_add(first, 3), first, 32'h0000_ffe0, 0, 0, 0, 0));
+  send_record(ack_record(KIND_ACK, 28, psn_add(first, 15), 0, 0, 0, 0, 0, 0));
+  send_record(read_record(28, psn_add(first, 16), 8, 4, random_address(0), random.next()));
+  cycles(30);
+  rdreq_low_until = 0;
+  cycles(200);
+  if (entry.resends[4] != 1) fail($sformatf("late count: PSN read again %0d times", entry.resends[4]));
+  pending_read = 0;
+  foreach (model.tentative[position]) if (model.tentative[position].qp == 28) pending_read = 1;
+  if (!pending_read) fail("late count: a READ was taken right after the final ACK while a pick was queued");
+  model.settle_tentative();
+  reg_read(REG_READ_DROPS, drops_after);
+  if (drops_after - drops_before != 1) fail($sformatf("late count: READ_DROPS rose by %0d, expected 1", drops_after - drops_before));
+  requester.manual[28] = 0;
+  requester.operation_of.delete(28);
+  drain(4000, "late count");
+  if (entry.responses[4] != 2) fail($sformatf("late count: PSN left %0d times, expected twice", entry.responses[4]));
+  read_when_free(28, psn_add(first, 16), 8, 4, random_address(0), random.next());
+  drain(4000, "late count");
+  if (model.entry_of[28] == entry || model.entry_of[28].responses[7] != 1) fail("late count: the READ after it was not served");
+  case_checked("M-LATE_COUNT", case_start);
+endtask
+
+// An ACK that moves the cursor in the cycles around the deadline. TICK is 0, so the deadline falls on one cycle.
+// A reference READ without records gives the cycle of the timer's read, and a NAK gives the record latency. The
+// sweep then moves the ACK across the cycle in which the expiry would take the loop stage.
+task automatic timer_meets_ack();
+  bit [23:0] first;
+  rrg_entry entry;
+  int case_start;
+  longint accepted;
+  longint sent_at;
+  int reread_at;
+  int latency;
+  int outcome [int];
+  bit seen [2];
+  case_start = errors_now();
+  configure(120, 0, 8);
+  requester.manual[29] = 1;
+
+  // reference
+  first = 24'h01_0000;
+  read_when_free(29, first, 4, 4, random_address(0), random.next());
+  accepted = last_record_cycle;
+  entry = model.entry_of[29];
+  while (last_resend_cycle < accepted && cycle - accepted < 400) cycles(1);
+  if (last_resend_cycle < accepted) begin
+    fail("timer and ACK: the deadline gave no read");
+    return;
+  end
+  reread_at = int'(last_resend_cycle - accepted);
+  wait_delivered(29, first, 2, 1000, "timer and ACK");
+  wait_delivered(29, psn_add(first, 3), 1, 1000, "timer and ACK");
+  cycles(SENT_SETTLE + 8);
+  send_record(ack_record(KIND_NAK, 29, psn_add(first, 2), 0, 0, 0, 0, 0, 0));
+  while (ack_valid_next || requester.records.size() > 0) cycles(1);
+  sent_at = last_record_cycle;
+  while (last_resend_cycle < sent_at && cycle - sent_at < 100) cycles(1);
+  latency = int'(last_resend_cycle - sent_at);
+  if (last_resend_cycle < sent_at) begin
+    fail("timer and ACK: the NAK gave no resend");
+    return;
+  end
+  wait_delivered(29, psn_add(first, 2), 2, 1000, "timer and ACK");
+  send_record(ack_record(KIND_ACK, 29, psn_add(first, 3), 0, 0, 0, 0, 0, 0));
+  drain(2000, "timer and ACK");
+  $display("timer and ACK: timer read %0d cycles after the READ, NAK to resend %0d cycles", reread_at, latency);
+
+  // sweep
+  seen = '{0, 0};
+  for (int offset = reread_at - latency - 5; offset <= reread_at - latency + 5; offset++) begin
+    longint acked_at;
+    longint timer_read;
+    first = psn_add(first, 64);
+    read_when_free(29, first, 4, 4, random_address(0), random.next());
+    accepted = last_record_cycle;
+    entry = model.entry_of[29];
+    while (cycle < accepted + offset - 2) cycles(1);
+    send_record(ack_record(KIND_ACK, 29, psn_add(first, 1), 0, 0, 0, 0, 0, 0));
+    while (ack_valid_next || requester.records.size() > 0) cycles(1);
+    acked_at = last_record_cycle;
+    timer_read = (entry.resends[0] > 0) ? entry.timer_read_at : -1;
+    cycles(60);
+    if (entry.resends[0] > 0 && timer_read < 0) timer_read = entry.timer_read_at;
+    if (entry.resends[1] != 0 || entry.resends[2] != 0 || entry.resends[3] != 0 || entry.resends[0] > 1) begin
+      fail($sformatf("timer and ACK: ACK at %0d cycles after the READ, PSNs read again %0d %0d %0d %0d times",
+                     acked_at - accepted, entry.resends[0], entry.resends[1], entry.resends[2], entry.resends[3]));
+    end
+    // the expiry's read is allowed only when the expiry took the loop stage before the ACK did
+    if (entry.resends[0] == 1 && timer_read - latency >= acked_at) begin
+      fail($sformatf("timer and ACK: PSN below the cursor read at %0d, after the ACK at %0d moved the cursor", timer_read, acked_at));
+    end
+    outcome[int'(acked_at - accepted)] = entry.resends[0];
+    seen[entry.resends[0] > 0] = 1;
+    send_record(ack_record(KIND_ACK, 29, psn_add(first, 3), 0, 0, 0, 0, 0, 0));
+    drain(2000, "timer and ACK");
+  end
+  $display("timer and ACK: timer reads by ACK cycle after the READ: %p", outcome);
+  if (!seen[0] || !seen[1]) fail($sformatf("timer and ACK: the sweep did not cross the deadline (%p)", outcome));
+  begin
+    int previous;
+    previous = 0;
+    foreach (outcome[offset]) begin
+      if (outcome[offset] < previous) fail($sformatf("timer and ACK: an earlier ACK let the timer read where a later one did not (%p)", outcome));
+      previous = outcome[offset];
+    end
+  end
+  requester.manual[29] = 0;
+  requester.operation_of.delete(29);
+  case_checked("M-TIMER_IGNORES_ACK", case_start);
+endtask
+
+// First reads held past the deadline. The expiry reads the first PSN again ahead of its first read, and no PSN is
+// read more than twice, since the cursor moves before a second expiry.
+task automatic timer_before_first();
+  bit [23:0] first;
+  rrg_entry entry;
+  int case_start;
+  longint accepted;
+  case_start = errors_now();
+  configure(200, 0, 8);
+  first = 24'h01_8000;
+  rdreq_low_until = cycle + 1000000;
+  read_when_free(29, first, 8, 4, random_address(0), random.next());
+  accepted = last_record_cycle;
+  entry = model.entry_of[29];
+  while (cycle < accepted + 300) cycles(1);
+  rdreq_low_until = 0;
+  drain(3000, "timer before first");
+  if (entry.timer_resends[0] < 1) fail("timer before first: no expiry while the first reads waited");
+  for (int index = 0; index < 8; index++) begin
+    if (entry.resends[index] > 1) fail($sformatf("timer before first: PSN %0d read %0d times", entry.psn_of(index), entry.resends[index] + 1));
+  end
+  case_checked("M-TIMER_BEFORE_FIRST", case_start);
 endtask
 
 // PATH CREDITS
@@ -939,8 +1233,7 @@ task automatic test_burst();
   int taken;
   int dropped;
   int case_start;
-  set_context(40, 0, 0);
-  set_context(41, 0, 0);
+  for (int qp = 40; qp <= 46; qp++) set_context(8'(qp), 0, 0);
   configure(model.rto, model.tick, 4);
   host.delay_min = 20;
   host.delay_max = 20;
@@ -1032,8 +1325,236 @@ task automatic test_burst();
     if (model.entry_of[qp].first == 24'h00_0300 && model.entry_of[qp].responses[3] != 1) fail($sformatf("job places: READ on QP %0d was taken and not served", qp));
   end
   case_checked("C4", case_start);
+
+  begin
+    bit [31:0] sent_before;
+    bit [31:0] sent_after;
+    reg_read(REG_SENT_DROPS, sent_before);
+    picks_beyond_places();
+    nak_without_place();
+    stale_sent_updates();
+    reg_read(REG_SENT_DROPS, sent_after);
+    if (sent_after != sent_before) fail($sformatf("burst: SENT_DROPS rose by %0d in the pick place cases, so their resend counts are not valid", sent_after - sent_before));
+  end
   // sent updates of the back-to-back completions on 20 QPs may overflow their queue here
   finish_run("burst", 0);
+endtask
+
+// Six SACKs back to back with rdreq_ready low. Each record picks one PSN in every bank, so the first four fill the
+// pick places and the last two find none. Their candidates must wait for a scan, not be dropped.
+task automatic picks_beyond_places();
+  bit [23:0] first;
+  rrg_entry entry;
+  int case_start;
+  longint released;
+  case_start = errors_now();
+  configure(model.rto, model.tick, 4);
+  first = 24'h32_0000;
+  requester.manual[42] = 1;
+  for (int index = 8; index < 48; index++) requester.lose(42, psn_add(first, index), 1, 1);
+  read_when_free(42, first, 64, 4, random_address(0), random.next());
+  entry = model.entry_of[42];
+  wait_delivered(42, psn_add(first, 63), 1, 4000, "picks beyond places");
+  cycles(SENT_SETTLE + 40);
+  rdreq_low_until = cycle + 1000000;
+  repeat (6) send_record(ack_record(KIND_SACK, 42, psn_add(first, 7), psn_add(first, 32), 32'hffff_0000, 0, 0, 0, 0));
+  while (requester.records.size() > 0 || ack_valid_next) cycles(1);
+  cycles(200);
+  if (resends_total(entry) != 0) fail($sformatf("picks beyond places: %0d reads passed rdreq_ready low", resends_total(entry)));
+  rdreq_low_until = 0;
+  released = cycle;
+  while (resends_total(entry) < 40 && cycle - released < 2000) cycles(1);
+  cycles(40);
+  for (int index = 8; index < 48; index++) begin
+    if (entry.resends[index] != 1 || entry.timer_resends[index] != 0) begin
+      fail($sformatf("picks beyond places: lost PSN %0d read again %0d times, %0d by the timer", entry.psn_of(index),
+                     entry.resends[index], entry.timer_resends[index]));
+    end
+  end
+  if (resends_total(entry) != 40) fail($sformatf("picks beyond places: %0d PSNs read again, expected the 40 lost", resends_total(entry)));
+  send_record(ack_record(KIND_ACK, 42, psn_add(first, 63), 0, 0, 0, 0, 0, 0));
+  requester.manual[42] = 0;
+  drain(6000, "picks beyond places");
+  case_checked("M-NO_RESERVATION", case_start);
+endtask
+
+// Four SACKs on QP 43 fill the pick places with rdreq_ready low, then a NAK on QP 44 finds no place. The NAK's own
+// PSN must stay eligible and be read again once a place frees, before any deadline.
+task automatic nak_without_place();
+  bit [23:0] first_of [2];
+  rrg_entry filler;
+  rrg_entry entry;
+  int case_start;
+  longint released;
+  int timer_before;
+  case_start = errors_now();
+  timer_before = model.timer_resends;
+  configure(model.rto, model.tick, 4);
+  first_of = '{24'h33_0000, 24'h34_0000};
+  requester.manual[43] = 1;
+  requester.manual[44] = 1;
+  for (int index = 8; index < 40; index++) requester.lose(43, psn_add(first_of[0], index), 1, 1);
+  requester.lose(44, psn_add(first_of[1], 5), 1, 1);
+  read_when_free(43, first_of[0], 64, 4, random_address(0), random.next());
+  filler = model.entry_of[43];
+  read_when_free(44, first_of[1], 16, 4, random_address(0), random.next());
+  entry = model.entry_of[44];
+  wait_delivered(43, psn_add(first_of[0], 63), 1, 4000, "NAK without place");
+  wait_delivered(44, psn_add(first_of[1], 15), 1, 4000, "NAK without place");
+  cycles(SENT_SETTLE + 40);
+  rdreq_low_until = cycle + 1000000;
+  repeat (4) send_record(ack_record(KIND_SACK, 43, psn_add(first_of[0], 7), psn_add(first_of[0], 32), 32'hffff_ff00, 0, 0, 0, 0));
+  cycles(20);
+  send_record(ack_record(KIND_NAK, 44, psn_add(first_of[1], 5), 0, 0, 0, 0, 0, 0));
+  cycles(100);
+  rdreq_low_until = 0;
+  released = cycle;
+  while ((entry.resends[5] == 0 || resends_total(filler) < 32) && cycle - released < 1000) cycles(1);
+  cycles(40);
+  if (entry.resends[5] != 1 || entry.timer_resends[5] != 0 || resends_total(entry) != 1) begin
+    fail($sformatf("NAK without place: its PSN read again %0d times, %0d by the timer, %0d reads of the QP in all",
+                   entry.resends[5], entry.timer_resends[5], resends_total(entry)));
+  end
+  if (resends_total(filler) != 32 || model.timer_resends != timer_before) begin
+    fail($sformatf("NAK without place: %0d of 32 lost PSNs of QP 43 read again, %0d timer reads", resends_total(filler),
+                   model.timer_resends - timer_before));
+  end
+  send_record(ack_record(KIND_ACK, 43, psn_add(first_of[0], 63), 0, 0, 0, 0, 0, 0));
+  send_record(ack_record(KIND_ACK, 44, psn_add(first_of[1], 15), 0, 0, 0, 0, 0, 0));
+  requester.manual[43] = 0;
+  requester.manual[44] = 0;
+  drain(6000, "NAK without place");
+  case_checked("NAK_NO_PLACE", case_start);
+endtask
+
+// RECORD STREAM FOR THE STALE SENT UPDATES
+// Duplicate ACKs on one QP, one in every cycle, keep the banks busy so that sent updates wait. The test asks for single
+// idle cycles through stream_gaps and slips a record of its own in through stream_insert.
+bit           stream_on;
+bit [7:0]     stream_qp;
+bit [23:0]    stream_psn;
+int           stream_gaps;
+bit           stream_insert_valid;
+logic [127:0] stream_insert;
+
+task automatic record_stream();
+  int spacing;
+  spacing = 0;
+  while (stream_on) begin
+    cycles(1);
+    spacing++;
+    if (stream_gaps > 0 && spacing >= 12) begin
+      stream_gaps--;
+      spacing = 0;
+    end else if (requester.records.size() == 0) begin
+      if (stream_insert_valid) begin
+        send_record(stream_insert);
+        stream_insert_valid = 0;
+      end else begin
+        send_record(ack_record(KIND_ACK, stream_qp, stream_psn, 0, 0, 0, 0, 0, 0));
+      end
+    end
+  end
+endtask
+
+// An entry is aborted while the sent updates of its completions wait behind the record stream on another QP, and a
+// READ of the same PSNs on the same QP then takes the same entry. Its first reads are held, so no PSN of it is sent,
+// and a SACK must find no candidate.
+task automatic stale_sent_updates();
+  bit [23:0] first;
+  bit [23:0] stream_first;
+  rrg_entry entry;
+  rrg_entry old_entry;
+  int case_start;
+  bit [31:0] status;
+  int gaps_given;
+  longint start;
+  case_start = errors_now();
+  configure(4000, 3, 4);
+  first = 24'h35_0000;
+  stream_first = 24'h36_0000;
+
+  // the stream's QP and the QP to abort
+  requester.manual[45] = 1;
+  requester.manual[46] = 1;
+  read_when_free(45, stream_first, 4, 4, random_address(0), random.next());
+  host.hold(46, 0, 2);
+  read_when_free(46, first, 8, 4, random_address(0), random.next());
+  old_entry = model.entry_of[46];
+  while (host.count_qp(46) < 8) cycles(1);
+  wait_delivered(45, psn_add(stream_first, 3), 1, 2000, "stale sent updates");
+  cycles(SENT_SETTLE + 40);
+
+  stream_on = 1;
+  stream_qp = 45;
+  stream_psn = psn_add(stream_first, -1);
+  stream_gaps = 0;
+  stream_insert_valid = 0;
+  fork
+    record_stream();
+  join_none
+  cycles(10);
+  host.release_rule(46, 0, 2);
+  start = cycle;
+  while (responses_total(old_entry) < 8 && cycle - start < 2000) cycles(1);
+  cycles(SENT_SETTLE);
+  for (int index = 0; index < 8; index++) begin
+    if (old_entry.responses[index] != 1) fail($sformatf("stale sent updates: PSN %0d left %0d times before the abort", index, old_entry.responses[index]));
+  end
+
+  // the abort and its report each need a cycle without a record, so give them one gap at a time
+  abort_qp(46);
+  gaps_given = 0;
+  status = 0;
+  while (!status[8] && gaps_given < 12) begin
+    stream_gaps = 1;
+    gaps_given++;
+    while (stream_gaps > 0) cycles(1);
+    cycles(4);
+    reg_read(REG_ABORT_STATUS, status);
+  end
+  if (!status[8] || status[7:0] != 46) begin
+    fail($sformatf("stale sent updates: ABORT_STATUS %h after %0d idle record cycles", status, gaps_given));
+    stream_on = 0;
+    return;
+  end
+  $display("stale sent updates: the abort ended after %0d idle record cycles", gaps_given);
+
+  // the same PSNs again, inside the stream
+  requester.operation_of.delete(46);
+  host.hold(46, 0, 0);
+  requester.start(46, first, 16);
+  stream_insert = read_record(46, first, 16, 4, random_address(0), random.next());
+  stream_insert_valid = 1;
+  start = cycle;
+  while ((!model.entry_of.exists(46) || model.entry_of[46] == old_entry) && model.tentative.size() == 0 && cycle - start < 200) cycles(1);
+  cycles(40);
+  stream_on = 0;
+  cycles(60);
+  foreach (model.tentative[position]) begin
+    if (model.tentative[position].qp == 46) begin
+      fail("stale sent updates: the READ after the abort was not taken");
+      model.settle_tentative();
+      return;
+    end
+  end
+  entry = model.entry_of[46];
+
+  // no first read has completed, so nothing may be a candidate
+  send_record(ack_record(KIND_SACK, 46, psn_add(first, -1), first, 32'h1 << 15, 0, 0, 0, 0));
+  cycles(100);
+  if (resends_total(entry) != 0) begin
+    fail($sformatf("stale sent updates: %0d PSNs whose first read had not completed were read again, so updates of the aborted READ marked them sent",
+                   resends_total(entry)));
+  end
+  host.release_qp(46);
+  wait_delivered(46, psn_add(first, 15), 1, 3000, "stale sent updates");
+  send_record(ack_record(KIND_ACK, 46, psn_add(first, 15), 0, 0, 0, 0, 0, 0));
+  send_record(ack_record(KIND_ACK, 45, psn_add(stream_first, 3), 0, 0, 0, 0, 0, 0));
+  requester.manual[45] = 0;
+  requester.manual[46] = 0;
+  drain(6000, "stale sent updates");
+  case_checked("M-KEEP_STALE_SENT", case_start);
 endtask
 
 // SEC-DED
@@ -1130,7 +1651,103 @@ task automatic test_ecc();
   cycles(200);
   read_when_free(63, 24'h43_0002, 2, 4, random_address(0), random.next());
   drain(4000, "ecc after");
+  inject_meets_take();
   finish_run("ecc", 1);
+endtask
+
+// One ECC_INJECT write and a READ's context write, at a delay swept across the cycle in which both meet. The value
+// pending before is 1 (single error) and the write brings 2 (double error), so the port shows which came first. A
+// context word with a single error must leave 2 pending, and one with a double error must leave nothing pending.
+function automatic int inject_outcome(bit [31:0] inject, bit [31:0] counts);
+  if (counts[7:0] != 0 && counts[15:8] == 0 && inject[1:0] == 2'd2) return 1;
+  if (counts[15:8] != 0 && counts[7:0] == 0 && inject[1:0] == 2'd0) return 0;
+  return -1;
+endfunction
+
+task automatic inject_trial(int delay, bit [23:0] first, output int outcome);
+  bit [31:0] ignored;
+  bit error_seen;
+  bit abandoned;
+  bit [31:0] inject;
+  bit [31:0] counts;
+  bit [119:0] word;
+  longint start;
+  start = cycle;
+  while (!model.read_sure(64, cycle) && cycle - start < 4000) cycles(1);
+  reg_write(REG_ECC_COUNTS, 0);
+  reg_write(REG_ECC_INJECT, 1);
+  host.hold(64, 0, 2);
+
+  // the write lands in the core a fixed time after its setup phase, the READ a chosen number of cycles after it
+  @(negedge clk_reg);
+  fork
+    apb(1, REG_ECC_INJECT, 2, ignored, error_seen, abandoned, 1);
+  join_none
+  @(negedge clk_core);
+  cycles(delay);
+  start_read(64, first, 1, 4, random_address(0), random.next());
+  while (requester.records.size() > 0 || ack_valid_next) cycles(1);
+  cycles(40);
+  while (apb_busy) cycles(1);
+  if (error_seen || abandoned) fail($sformatf("ECC_INJECT take: the write ended with pslverr %b abandoned %b", error_seen, abandoned));
+
+  reg_read(REG_ECC_INJECT, inject);
+  reg_write(REG_CTX_CMD, 1);
+  reg_read(REG_ECC_COUNTS, counts);
+  outcome = inject_outcome(inject, counts);
+  if (outcome < 0) begin
+    fail($sformatf("ECC_INJECT take: READ %0d cycles after the write left ECC_INJECT %h and ECC_COUNTS %h", delay, inject, counts));
+  end
+
+  // repair the word before its completion reads it
+  reg_write(REG_ECC_INJECT, 0);
+  word = model.context_word[64];
+  reg_write(REG_CTX_DATA + 0, word[31:0]);
+  reg_write(REG_CTX_DATA + 4, word[63:32]);
+  reg_write(REG_CTX_DATA + 8, word[95:64]);
+  reg_write(REG_CTX_DATA + 12, {8'h0, word[119:96]});
+  reg_write(REG_CTX_CMD, 2);
+  host.release_qp(64);
+  drain(3000, "ECC_INJECT take");
+endtask
+
+task automatic inject_meets_take();
+  int case_start;
+  int outcome [int];
+  int result;
+  int flip;
+  bit [23:0] first;
+  case_start = errors_now();
+  set_context(64, 0, 0);
+  reg_write(REG_CTX_QP, 64);
+  first = 24'h44_0000;
+  flip = -1;
+  for (int delay = 0; delay <= 66 && flip < 0; delay += 6) begin
+    inject_trial(delay, first, result);
+    first = psn_add(first, 1);
+    outcome[delay] = result;
+    if (result == 0) flip = delay;
+  end
+  if (flip <= 0 || outcome[flip - 6] != 1) begin
+    fail($sformatf("ECC_INJECT take: the delays did not cross the take (%p)", outcome));
+    return;
+  end
+  for (int delay = flip - 5; delay < flip; delay++) begin
+    inject_trial(delay, first, result);
+    first = psn_add(first, 1);
+    outcome[delay] = result;
+  end
+  $display("ECC_INJECT take: outcome by delay, 1 when the write stood: %p", outcome);
+  begin
+    int previous;
+    previous = 1;
+    foreach (outcome[delay]) begin
+      if (outcome[delay] > previous) fail($sformatf("ECC_INJECT take: a later READ found the write standing where an earlier one did not (%p)", outcome));
+      previous = outcome[delay];
+    end
+  end
+  reg_write(REG_ECC_COUNTS, 0);
+  case_checked("ECC_INJECT", case_start);
 endtask
 
 // CORE RESET ALONE
