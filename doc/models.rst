@@ -146,9 +146,10 @@ We decided the following while writing it.
   The interface note says that the slot is written {0, 0}. The two agree
   only because the PSN after the cursor is never acked, which the model
   checks.
-- A NAK makes its own PSN a candidate only in its own loop cycle. When the
-  NAK has no pick place, the scan that follows does not see the NAK's PSN,
-  so it waits for the timer or a later SACK.
+- A NAK makes its own PSN a candidate in its own loop cycle. When the NAK
+  has no pick place, the entry keeps a waiting flag that asks for a scan,
+  and that scan picks the PSN after the cursor. The pipeline model does not
+  hold this flag, and the testbench check NAK_NO_PLACE covers it.
 - Internal work that a record on another QP meets in the loop stage is
   cancelled and repeated, so records never wait for it.
 - A deadline may expire while a NAK's or SACK's resend of the same PSN is
@@ -282,10 +283,11 @@ which is allowed, so the model counts resends per PSN.
 Open points
 -----------
 
-- ``rrg_sel_repeat`` does not drop queued sent updates when a READ
-  allocates, which the message model requires (``KEEP_STALE_SENT``). An
-  update of an aborted READ whose entry is reused by a READ of the same QP
-  and PSNs passes the lookup and range checks. The pipeline model does not
-  cover this case.
+- The message model requires that queued sent updates of an ended READ
+  never reach a new READ of the entry (``KEEP_STALE_SENT``). The RTL did
+  not drop them, and now marks them stale at READ allocation (review row
+  M1). The pipeline model does not cover this case, because its requester
+  never asks again after an abort, so the testbench check
+  M-KEEP_STALE_SENT stands in for it.
 - The minimum ``RTO`` that keeps an expiry behind a READ's first reads is
   not stated.
