@@ -1,6 +1,9 @@
 include = "signoff/rrg.limits.toml"
 design = "design.json"
 
+# CI runs the function checks beside the placement, which doubles their build times.
+patience = 2
+
 [files]
 synth = "build/synth/rrg.v"
 def = "build/flow_cts/results/asap7/rrg/base/6_final.def"
