@@ -3,8 +3,9 @@ Integration notes of the read response generator slice
 
 The slice ``rrg`` is one hard block in ASAP7, closed flat, and the NIC
 carries two of them, one for each 400G port. Sized from the 32-entry
-synthesis, its core is 194.40 x 168.48 um with a 2.16 um margin on every
-side, so the die of the block is 198.72 x 172.80 um. It holds ten SRAMs and uses every metal layer. Signals and clocks
+synthesis, its core is 205.20 x 164.16 um with a 2.16 um margin on every
+side, so the die of the block is 209.52 x 168.48 um. It holds ten SRAMs and
+uses every metal layer. Signals and clocks
 are routed on M1 to M7, and M8 and M9 carry the supply, so the top routes
 nothing over the block.
 
@@ -17,8 +18,8 @@ Hand-off views
 --------------
 
 The views are written from the routed database. Until sign-off passes they
-are delivered marked as not signed off. No view exists yet, because the
-block has not been routed.
+are delivered marked as not signed off. ``make finish`` writes them under
+the layout build folder (``views/`` beside the routed database).
 
 .. list-table::
    :header-rows: 1

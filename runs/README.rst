@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Times are
+at SS with the grade derates unless a row says otherwise. A record of each
+run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `synth-lr-entries <synth-lr-entries.rst>`_
+     - f841d2f
+     - synthesis
+     - estimate only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,715 (32 entries)
+   * - `place-48-first <place-48-first.rst>`_
+     - 9364424
+     - detailed placement
+     - -22.1
+     - -46.1
+     - n/a
+     - 439 edges (trial route)
+     - n/a
+     - 20,483
+   * - `rtl-loop-masks <rtl-loop-masks.rst>`_
+     - 4b984d3
+     - detailed placement
+     - -46.3
+     - -656
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `place-32-second <place-32-second.rst>`_
+     - 278f0e1
+     - detailed placement
+     - -53.2
+     - -219.2
+     - n/a
+     - 215 edges (trial route)
+     - n/a
+     - 19,500 (57.9%)
+   * - `route-48-first <route-48-first.rst>`_
+     - 055d220
+     - routed, slack and electrical sign-off
+     - +21.3
+     - 0
+     - +6.7 (FF)
+     - 1 edge
+     - 163
+     - n/a
+   * - `bench-first-pass <bench-first-pass.rst>`_
+     - b31420c
+     - testbench, mutants, coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
