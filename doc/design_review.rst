@@ -101,8 +101,10 @@ or run that covers it. The protocol models added the rows marked M.
      - The channels between facing bank pairs were too narrow for the bank
        slices and their pins.
      - moderate
-     - Channels of about 16 um, and the header builder under the tag map.
-     - placement of commit 278f0e1: 16 um channels, rows 70% to 80% full; run record Second placement
+     - Channels of 24 um, and the header builder under the tag map. The
+       plan's 16 um left the east channel, which also takes the slices of
+       banks 3 and 7, with 14,098 router faults.
+     - routed layouts at 32 entries, 16 um and 24 um channels; run record Routed layout at 32 entries
    * - R13
      - The stage budget assumed SLVT flops and left out skew and clock
        derate.

@@ -570,10 +570,14 @@ nearer width.
   west and east edges, so that every port keeps its first register beside
   its pins.
 - The context and the tag map stand in the west of the field with their pins
-  facing east, 16 um apart.
+  facing east, 24 um apart.
 - The eight banks stand in the east as two rows of two facing pairs, the
-  west bank of each pair mirrored, with a 16 um channel in each pair for
-  the bank slices.
+  west bank of each pair mirrored, with a 24 um channel in each pair for
+  the bank slices. The plan's 16 um left the east channel, which also
+  takes the slices of banks 3 and 7 with no room east of them, with 14,098
+  faults after detailed routing and 2,271 shorts that stopped extraction.
+  At 24 um the router ended with 39 (run record Routed layout at 32
+  entries).
 - The receive bus runs straight north to south on M5 and M7 over the field.
   Stage 1 is held to a 5.4 um band just below the field and stage 2 to one
   along the south edge, and each ``rx_out`` pin stands below its ``rx_in``

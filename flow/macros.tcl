@@ -39,7 +39,10 @@ set core_east [expr {[$core xMax] / $dbu}]
 set north_band 6.48
 set field_north [expr {[$core yMax] / $dbu - $north_band}]
 set inset 10.0
-set channel 16.0
+
+# The east pair's channel also takes the slices of banks 3 and 7, which have no room east of
+# them, and at 16 um it left 14,000 router faults there; 24 um routes clean.
+set channel 24.0
 
 proc macro_size {inst} {
   set master [$inst getMaster]

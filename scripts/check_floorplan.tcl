@@ -147,7 +147,7 @@ set detail {}
 foreach {west_bank east_bank} $banks {
   set channel [um [expr {[[$east_bank getBBox] xMin] - [[$west_bank getBBox] xMax]}]]
   set same_row [expr {[[$east_bank getBBox] yMin] == [[$west_bank getBBox] yMin]}]
-  if {[$west_bank getOrient] ne "MY" || [$east_bank getOrient] ne "R0" || !$same_row || ![near $channel 16 1]} {
+  if {[$west_bank getOrient] ne "MY" || [$east_bank getOrient] ne "R0" || !$same_row || ![near $channel 24 1]} {
     set pairs_ok 0
   }
   lappend detail [format "%s %s/%s %.2f um" [$west_bank getOrient] [$east_bank getOrient] \

@@ -4,10 +4,13 @@ design = "design.json"
 # CI runs the function checks beside the placement, which doubles their build times.
 patience = 2
 
+[vars]
+variant = "base"                   # the layout build's variant
+
 [files]
 synth = "build/synth/rrg.v"
-def = "build/flow_cts/results/asap7/rrg/base/6_final.def"
-gds = "build/flow_cts/results/asap7/rrg/base/6_final.gds"
+def = "build/flow_cts/results/asap7/rrg/$variant/6_final.def"
+gds = "build/flow_cts/results/asap7/rrg/$variant/6_final.gds"
 
 # MODES
 [[mode]]
