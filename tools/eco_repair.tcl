@@ -1,8 +1,7 @@
 # ROUTED CLOCK BALANCE
-# Rounds are kept only where the core clock's skew falls. The aim sits below the 80 ps
-# target because the final extraction moves arrivals by a few picoseconds.
+# Not run: on both routed layouts every round for the core clock was undone, and each
+# round costs a detailed route. The tree is balanced before timing repair instead.
 set extraction [list -ext_model_file $::env(RCX_RULES)]
-repair_clock_tree -no_timing -judge_by skew -max_skew 50 -extract_args $extraction
 
 # ROUTED TIMING REPAIR
 # Transitions are repaired 10% inside their limits, since sign-off's own extraction left
