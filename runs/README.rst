@@ -71,3 +71,21 @@ run is in the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - `route-32 <route-32.rst>`_, 16 um channels
+     - 4c79e9b
+     - routed, extraction refused
+     - -14.8 (placed)
+     - -54.8 (placed)
+     - n/a
+     - 1 edge
+     - 14,098
+     - 19,606 (58%)
+   * - `route-32 <route-32.rst>`_, 24 um channels
+     - 942572a
+     - routed
+     - +89.5 (before ECO, own timer)
+     - 0
+     - +4.6 core, about -24 receive (before ECO)
+     - 0
+     - 39
+     - n/a
