@@ -89,3 +89,12 @@ run is in the file named in the first column.
      - 0
      - 39
      - n/a
+   * - `rtl-freeze <rtl-freeze.rst>`_
+     - 4c79e9b
+     - RTL freeze
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
