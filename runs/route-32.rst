@@ -57,3 +57,26 @@ right after the tree.
 The routed clock rebalance of the ECO undid its rounds again, as on the
 first routed layout, at seven minutes a round, so it was left out.
 Committed as 942572a (channels) and 9395d77 (ECO).
+
+After the ECO the 24 um layout still had 30 shorts, so the flow's
+extraction refused it again (RCX-0577) and wrote no SPEF or timing views;
+the DEF, netlist and GDS were written. The own checks on that layout
+(``make finish-checks FLOW_VARIANT=wide``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through all 19 chains, final netlist
+     - 19 passed
+   * - four-state reset simulation
+     - 0 unknown in 2,297 samples
+   * - SLVT share
+     - 3.5% (limit 25%)
+   * - clock trunk on M6-M7
+     - 97.9% of 13,074 um (least 95%)
+   * - routed skew and insertion
+     - not measured, extraction refused
+   * - routing
+     - fails on the router's faults

@@ -63,11 +63,6 @@ names = [
 reason = "reserved bits of the read request are driven 0"
 
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "scan outputs are tied low until the chains are stitched in the layout"
-
-[[allow]]
 what = "unread_input"
 names = [
     "cmp_side[21]", "cmp_side[22]", "cmp_side[23]", "cmp_side[24]", "cmp_side[25]", "cmp_side[26]",
@@ -84,8 +79,3 @@ reason = "reserved bits of the completion sideband are ignored"
 what = "unread_input"
 names = ["reg_paddr[0]", "reg_paddr[1]"]
 reason = "register addresses are word aligned and their two low bits are ignored"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "scan inputs are read only once the chains are stitched in the layout"

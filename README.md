@@ -27,13 +27,13 @@ notes `doc/models.rst`.
 | Completion to header | at most 9 cycles | 9 (`test=latency`) | runs/bench-first-pass.rst |
 | Ack record to resend read | at most 8 cycles | 8 (`test=latency`) | runs/bench-first-pass.rst |
 | Size | about 50,000 instances, LR_ENTRIES 32 to 96 | LR_ENTRIES 32; 58,121 synthesized cells; 84,450 placed instances (78,894 cells, 5,556 taps) | runs/synth-lr-entries.rst, runs/route-32.rst |
-| Core clock skew, insertion | 80 ps, 350 ps | 30.4 ps, 287.1 ps right after the tree (32 entries); 42.4 ps, 302.7 ps routed (48 entries) | runs/route-32.rst, runs/route-48-first.rst |
-| Clock trunk on M6-M7 | at least 95% | 97.9% (48-entry routed layout) | runs/route-48-first.rst |
-| SLVT share | at most 25% | 4.8% of cells at placement | runs/route-32.rst |
+| Core clock skew, insertion | 80 ps, 350 ps | 30.4 ps, 287.1 ps right after the tree and 26.5 ps, 283.0 ps after timing repair (32 entries); 42.4 ps, 302.7 ps routed and extracted (48 entries); the 32-entry routed layout could not be extracted | runs/route-32.rst, runs/route-48-first.rst |
+| Clock trunk on M6-M7 | at least 95% | 97.9% of 13,074 um (32-entry routed layout) | runs/route-32.rst |
+| SLVT share | at most 25% | 3.5% of cells, routed | runs/route-32.rst |
 | Outline, utilization | 1.2:1, 52% | 205.20 x 164.16 um core (1.25:1), 51.8% at the floorplan | doc/spec.rst, runs/place-32-second.rst |
 | Edges, layers | as planned; signals M1-M7, M8-M9 supply | floorplan check 25 of 25; full M8-M9 mesh | runs/place-32-second.rst |
-| Scan | full scan, 19 chains | 19 chains (16 x 960, 2 x 577, 1 x 86); shift simulation 19 of 19 on the 48-entry netlist | runs/route-48-first.rst |
-| Routing | clean | 39 router faults (24 um channels) | runs/route-32.rst |
+| Scan | full scan, 19 chains | 19 chains (16 x 960, 2 x 577, 1 x 86); shift simulation 19 of 19 on the routed netlist; four-state reset simulation, 0 unknown of 2,297 samples | runs/route-32.rst |
+| Routing | clean | 39 router faults after detailed routing, 30 shorts after the ECO (24 um channels) | runs/route-32.rst |
 | Static IR drop | 2% a rail | not analysed | |
 | Verification | testbench, mutants, coverage | 12 of 12 runs; mutants 29 of 30 and 17 of 20; coverage 99.7% lines, 99.2% branches | runs/bench-first-pass.rst |
 | Equivalence | placed netlist equal to the RTL | proved (CI) | |
