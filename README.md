@@ -43,8 +43,11 @@ another run.
 
 ## Closed and open
 
-- **Sign-off has not passed.** The design is not signed off. The whole `signoff run` has not yet been
-  given a routed layout of the final RTL; only slack and electrical were judged, on the 48-entry layout.
+- **Sign-off has not passed.** The design is not signed off. A whole `signoff run` was started on the
+  24 um channel layout of the final RTL and had not ended when this commit was made. It had judged lock,
+  design, size and grid (passed), placement (278 hold buffers of the routed ECO outside their regions),
+  lvs (15 router shorts) and structure (two allowances for the unstitched scan ports, since removed). Slack
+  and electrical were judged only on the 48-entry layout (all corners met; receive-input slew since fixed).
 - **RTL freeze** is declared at commit 4c79e9b. Later RTL changes need a reason from a report, a review or a
   failing test.
 - **Closed:** specification, interface and integration notes; protocol models (`make model`); reference
