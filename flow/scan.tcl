@@ -174,9 +174,25 @@ proc build_enable_tree {pins name} {
   return [lindex $pins 0]
 }
 
-# CHAINS BY LOCATION
-# Each clock's flops are ordered in a serpentine over bands 5.4 um high and cut into
-# chains of equal length, so that every chain covers a compact patch of the core.
+# Serpentine order of items given as {item x y}: bands 5.4 um high, west to east in even
+# bands and east to west in odd ones.
+proc serpentine {entries band} {
+  set keyed [lmap entry $entries {
+    lassign $entry item x y
+    set row [expr {int($y / $band)}]
+    list $item $row [expr {$row % 2 ? -$x : $x}]
+  }]
+  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+}
+
+# CHAINS BY CLOCK BRANCH AND LOCATION
+# The flops of a clock are taken branch by branch: all flops on one clock net (one clock
+# gate's output, or the ungated clock) follow each other, in a serpentine over bands 5.4 um
+# high, and the branches follow each other in the serpentine order of their centres. The
+# list is cut into chains of equal length. Neighbours on a chain then share a clock branch,
+# whose subtree the tree builder balances on its own, so a shift needs a hold buffer only
+# where the chain passes from one branch to the next. Ordered by location alone, on the
+# 32-entry layout, 6,450 of the 10,555 hold buffers sat in front of scan inputs.
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -192,7 +208,11 @@ proc stitch_scan_chains {} {
       utl::error FLW 920 "Scan flop [$inst getName] is clocked from '$clock', which has no chain."
     }
     lassign [$inst getLocation] x y
-    dict lappend flops $clock [list $inst [expr {int($y / $band)}] $x]
+    set branch [[$inst findITerm CLK] getNet]
+    if {$branch eq "NULL"} {
+      utl::error FLW 921 "Scan flop [$inst getName] has no clock net."
+    }
+    dict lappend flops $clock [list $inst $x $y [$branch getName]]
   }
 
   # Each chain takes scan_en through its own tree, which follows the chain's order.
@@ -200,12 +220,28 @@ proc stitch_scan_chains {} {
   set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
   set chain 0
   dict for {clock count} $::scan_chains {
-    set ordered {}
+    set branches [dict create]
     foreach entry [dict get $flops $clock] {
-      lassign $entry inst row x
-      lappend ordered [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+      lassign $entry inst x y branch
+      dict lappend branches $branch [list $inst $x $y]
     }
-    set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $ordered]] {lindex $entry 0}]
+    set centres {}
+    dict for {branch members} $branches {
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member inst x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count_in [llength $members]
+      lappend centres [list $branch [expr {$sum_x / $count_in}] [expr {$sum_y / $count_in}]]
+    }
+    set ordered {}
+    foreach branch [serpentine $centres $band] {
+      lappend ordered {*}[serpentine [dict get $branches $branch] $band]
+    }
+    utl::report "Scan flops on $clock: [llength $ordered] on [dict size $branches] clock branches"
     set total [llength $ordered]
     for {set part 0} {$part < $count} {incr part} {
       set first [expr {$part * $total / $count}]
@@ -289,8 +325,7 @@ proc stitch_scan_chains {} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SE" && [string match ICG* $master] && !$inverted} {
         lassign [$inst getLocation] x y
-        set row [expr {int($y / $band)}]
-        lappend gates [list $iterm $row [expr {$row % 2 ? -$x : $x}]]
+        lappend gates [list $iterm $x $y]
       } elseif {[regexp {^(BUF|INV)} $master kind] && ![string match scan_en_* [$inst getName]]} {
         lappend placed_buffers $inst
         lappend nets [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
@@ -298,7 +333,7 @@ proc stitch_scan_chains {} {
     }
   }
   if {[llength $gates] > 0} {
-    set gates [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $gates]] {lindex $entry 0}]
+    set gates [serpentine $gates $band]
     foreach iterm $gates {
       $iterm disconnect
     }
