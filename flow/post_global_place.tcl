@@ -161,7 +161,11 @@ foreach inst [$block getInsts] {
 set halo [expr {round(2.0 * $dbu)}]
 set region [odb::dbRegion_create $block rx_entry]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [expr {$field_north + $halo}] [$core xMax] [$core yMax]
+# The band ends where the port bands begin, as the receive bands do, since no two regions
+# may overlap.
+set inset [expr {round(10.0 * $dbu)}]
+odb::dbBox_create $region [expr {[$core xMin] + $inset}] [expr {$field_north + $halo}] \
+  [expr {[$core xMax] - $inset}] [$core yMax]
 set entry_group [odb::dbGroup_create $region rx_entry]
 set entry_y [band_middle rx_entry]
 set first_group [$block findGroup rx_first]

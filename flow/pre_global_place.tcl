@@ -3,11 +3,17 @@
 # and the second to a band along the south edge, so that each end keeps its port budget
 # and the stages are a whole cycle apart. The stages are found from the rx ports through
 # buffers and inverters. The bands are inclusive, so other cells may share them.
+# No two regions overlap: a cell of one group that stands in another group's region fails
+# the placement check, and repair buffers join the group of the cell they serve. The
+# receive bands therefore end where the port bands begin; the receive pins lie between.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set band [expr {round(5.4 * $dbu)}]
 set halo [expr {round(2.0 * $dbu)}]
+set inset [expr {round(10.0 * $dbu)}]
+set bands_west [expr {[$core xMin] + $inset}]
+set bands_east [expr {[$core xMax] - $inset}]
 
 set field_south [$core yMax]
 foreach inst [$block getInsts] {
@@ -51,7 +57,7 @@ foreach {name pattern low high} [list \
     rx_second rx_out_data* [$core yMin] [expr {[$core yMin] + $band}]] {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$core xMin] $low [$core xMax] $high
+  odb::dbBox_create $region $bands_west $low $bands_east $high
   set group [odb::dbGroup_create $region $name]
   set flops [port_flops $pattern]
   foreach flop $flops {
@@ -65,7 +71,6 @@ foreach {name pattern low high} [list \
 # the field's inset, so that each stands beside its pins. Left free, the placer pulls them
 # toward their loads, up to 120 um into the core, and the port wires then need repeaters.
 # A flop that a receive band already holds stays there.
-set inset [expr {round(10.0 * $dbu)}]
 foreach {name patterns low high} [list \
     west_ports {cmp_* rdreq_*} [$core xMin] [expr {[$core xMin] + $inset}] \
     east_ports {egr_* ack_*} [expr {[$core xMax] - $inset}] [$core xMax]] {
