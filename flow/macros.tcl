@@ -66,16 +66,22 @@ place_macro -macro_name [$tag_map getName] -location [list $x [expr {$field_nort
 # BITMAP BANKS, EAST
 # Two rows of two facing pairs. The west bank of a pair is mirrored so that both face the
 # channel between them, where their bank slices are placed. Pairs stand back to back.
+# The rows stand 2.16 um apart, which keeps the pins on the M4 tracks: abutted, the pins at
+# the corners of the two rows left the router five M4 spacing faults where it reached them
+# from the channel. The pairs stand 2.16 um apart too: back to back, the router warned that
+# the two banks' pins and obstructions meet (DRT-9957).
+set row_gap 2.16
+set pair_gap 2.16
 set row 0
 foreach row_banks [list [lrange $banks 0 3] [lrange $banks 4 7]] {
   lassign [macro_size [lindex $row_banks 0]] bank_width bank_height
-  set y [expr {$field_north - ($row + 1) * $bank_height}]
-  set x [expr {$core_east - $inset - 4 * $bank_width - 2 * $channel}]
+  set y [expr {$field_north - ($row + 1) * $bank_height - $row * $row_gap}]
+  set x [expr {$core_east - $inset - 4 * $bank_width - 2 * $channel - $pair_gap}]
   foreach {west_bank east_bank} $row_banks {
     place_macro -macro_name [$west_bank getName] -location [list $x $y] -orientation MY
     set x [expr {$x + $bank_width + $channel}]
     place_macro -macro_name [$east_bank getName] -location [list $x $y] -orientation R0
-    set x [expr {$x + $bank_width}]
+    set x [expr {$x + $bank_width + $pair_gap}]
   }
   incr row
 }
