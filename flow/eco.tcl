@@ -6,6 +6,22 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 source [file join [file dirname [info script]] scan_enable.tcl]
 
+source [file join [file dirname [info script]] padding.tcl]
+
+# RECEIVE FIRST-STAGE WIRES
+# The wires from the receive input buffers to the first register stage are kept from
+# repair until the routed ECO, whose extracted parasitics price them by their real layers.
+# Their flops are clocked behind clock gates, later than the mean arrival that the input
+# budget counts from, and only a hold buffer at the flop can take that up.
+set freed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match rx_in_buffered* [$net getName]] && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+utl::report "Receive first-stage wires open to the routed repair: $freed"
+
 # FILLERS OUT
 # Repairs need the free sites back. The fillers are placed again at the end.
 remove_fillers
