@@ -1,3 +1,57 @@
+# LEAF BUFFERS OF THE PLACEMENT BANDS
+# The tree builder keeps its cells out of the placement bands, so a leaf buffer whose
+# registers all stand in a port band was put outside it: the ack skid registers east of
+# the SRAM field got their leaf buffers west of the last bank, 23 to 27 um away, and their
+# clock slew reached 62 ps against the 50 ps limit at SS. Such a buffer joins the band's
+# group and moves to the centre of its registers before the leaves are balanced.
+set block [ord::get_db_block]
+set banded 0
+foreach net [$block getNets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf* [$driver getName]] || [llength $loads] == 0} {
+    continue
+  }
+  set group [[lindex $loads 0] getInst]
+  set group [$group getGroup]
+  if {$group eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set same 1
+  foreach iterm $loads {
+    set load [$iterm getInst]
+    if {[$load getGroup] ne $group || ![[$load getMaster] isSequential]} {
+      set same 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {!$same} {
+    continue
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) > 10 * [$block getDbUnitsPerMicron]} {
+    $group addInst $driver
+    $driver setLocation $x $y
+    incr banded
+  }
+}
+detailed_placement
+utl::report "Leaf buffers moved into their registers' placement band: $banded"
+
 # LEAF BALANCE
 # The leaves are evened out on the legalized tree, before any timing repair. The tree is
 # saved here for the skew and insertion figures right after it is built.
@@ -21,6 +75,22 @@ repair_design
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# The wires from the receive input buffers to the first register stage are open to this
+# repair alone: their flops are clocked behind clock gates, later than the mean arrival
+# that the input budget counts from, so they need hold buffers at the flop. Design repair
+# stays off them, since it would price them by the average layer and put repeaters in the
+# channels beside their columns.
+set rx_wires [lmap net [[ord::get_db_block] getNets] {
+  if {![string match rx_in_buffered* [$net getName]] || ![$net isDoNotTouch]} continue
+  set net
+}]
+foreach net $rx_wires {
+  $net setDoNotTouch 0
+}
 repair_timing_helper
+foreach net $rx_wires {
+  $net setDoNotTouch 1
+}
+utl::report "Receive first-stage wires open to the timing repair: [llength $rx_wires]"
 detailed_placement
 check_placement -verbose
