@@ -5,6 +5,11 @@
 CTS_TOOL_ARGS = -no_gate_clones -max_skew 0
 CLOCK_BALANCE_TCL = $(FINISH_ROOT)/tools/balance_clock_tree.tcl
 
+# ROUTER CLOSING PASS
+# After detailed routing and after the routed ECO, the router's closing pass mends the
+# markers left, and the marker report is written again.
+ROUTE_FINISH_TCL = $(FINISH_ROOT)/tools/route_finish.tcl
+
 # ROUTED REPAIR
 # The router's own repair reroutes and extracts after each round of the ECO.
 ECO_REPAIR_TCL = $(FINISH_ROOT)/tools/eco_repair.tcl
