@@ -17,6 +17,8 @@ FINISH_SETTINGS = \
   FUNC_SDC_FILE=$(abspath $(FLOW_SDC)) \
   MIN_CLK_ROUTING_LAYER=M6 \
   PRE_GLOBAL_ROUTE_TCL=$(FINISH_ROOT)/flow/route.tcl \
+  POST_DETAIL_ROUTE_TCL=$(ROUTE_FINISH_TCL) \
+  ROUTE_FINISH_TCL=$(ROUTE_FINISH_TCL) \
   GLOBAL_ROUTE_ARGS='-congestion_iterations 100 -verbose' \
   PRE_FINAL_REPORT_TCL=$(FINISH_ROOT)/flow/final.tcl \
   ECO_REPAIR_TCL=$(ECO_REPAIR_TCL)
@@ -25,9 +27,13 @@ FINISH_ORFS = $(MAKE) --no-print-directory -C $(FINISH_WORK) -f $(FLOW_HOME)/Mak
   DESIGN_CONFIG=$(FINISH_ROOT)/flow/config.mk WORK_HOME=$(FINISH_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(PNR_EXE) $(FINISH_SETTINGS)
 
-CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/post_cts.tcl $(FINISH_ROOT)/flow/scan_enable.tcl \
+CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/padding.tcl $(FINISH_ROOT)/flow/post_cts.tcl $(FINISH_ROOT)/flow/scan_enable.tcl \
   $(wildcard $(FINISH_ROOT)/tools/finish.mk) $(CLOCK_BALANCE_TCL)
 
+FINISH_REPORTS = $(FINISH_WORK)/reports/asap7/rrg/$(FLOW_VARIANT)
+ROUTE_DRC = $(FINISH_REPORTS)/5_route_drc.rpt
+ECO_DRC = $(FINISH_REPORTS)/5_4_eco_drc.rpt
+MEND_DRC = $(FINISH_REPORTS)/5_5_mend_drc.rpt
 FINAL_DEF = $(FINISH_RESULTS)/6_final.def
 FINAL_GDS = $(FINISH_RESULTS)/6_final.gds
 FINAL_NETLIST = $(FINISH_RESULTS)/6_final.v
@@ -81,8 +87,8 @@ $(FINISH_RESULTS)/5_1_grt.odb: $(FINISH_RESULTS)/4_cts.odb $(FINISH_ROOT)/flow/r
 
 route: $(FINISH_RESULTS)/5_route.odb
 
-$(FINISH_RESULTS)/5_route.odb: $(FINISH_RESULTS)/5_1_grt.odb
-	$(FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FINISH_RESULTS)/5_route.odb: $(FINISH_RESULTS)/5_1_grt.odb $(ROUTE_FINISH_TCL)
+	$(FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc ROUTE_DRC_REPORT=$(ROUTE_DRC)
 
 # ECO ON THE ROUTED DATABASE
 # The last clock skew, setup, hold and transition violations are repaired on extracted
@@ -91,11 +97,18 @@ $(FINISH_RESULTS)/5_route.odb: $(FINISH_RESULTS)/5_1_grt.odb
 eco: $(FINISH_RESULTS)/6_1_fill.odb
 
 $(FINISH_RESULTS)/5_4_eco.odb: $(FINISH_RESULTS)/5_route.odb $(FINISH_ROOT)/flow/eco.tcl \
-  $(FINISH_ROOT)/flow/scan_enable.tcl $(ECO_REPAIR_TCL)
-	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+  $(FINISH_ROOT)/flow/scan_enable.tcl $(FINISH_ROOT)/flow/padding.tcl $(ECO_REPAIR_TCL) $(ROUTE_FINISH_TCL)
+	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ROUTE_DRC_REPORT=$(ECO_DRC)
 
-$(FINISH_RESULTS)/6_1_fill.odb: $(FINISH_RESULTS)/5_4_eco.odb
-	cp $(FINISH_RESULTS)/5_4_eco.sdc $(FINISH_RESULTS)/6_1_fill.sdc
+# ROUTE MEND
+# Cells under the markers that the ECO left are legalized with room around them and their
+# nets routed again.
+$(FINISH_RESULTS)/5_5_mend.odb: $(FINISH_RESULTS)/5_4_eco.odb $(FINISH_ROOT)/flow/mend.tcl $(ROUTE_FINISH_TCL)
+	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/mend.tcl RUN_LOG_NAME_STEM=5_5_mend \
+	  MEND_DRC_REPORT=$(ECO_DRC) ROUTE_DRC_REPORT=$(MEND_DRC)
+
+$(FINISH_RESULTS)/6_1_fill.odb: $(FINISH_RESULTS)/5_5_mend.odb
+	cp $(FINISH_RESULTS)/5_5_mend.sdc $(FINISH_RESULTS)/6_1_fill.sdc
 	cp $< $@
 
 # FINAL VIEWS
@@ -132,7 +145,7 @@ finish-checks: $(foreach check,routing clock_skew_routed trunk_layers slvt_share
 
 $(FINISH_CHECKS)/routing.txt: $(FINAL_DEF)
 	mkdir -p $(@D)
-	{ $(call run-routing-check,$(FINISH_LOGS)/5_1_grt.log,$(FINISH_WORK)/reports/asap7/rrg/$(FLOW_VARIANT)/5_route_drc.rpt); } \
+	{ $(call run-routing-check,$(FINISH_LOGS)/5_1_grt.log,$(MEND_DRC)); } \
 	  > $@.log 2>&1 || { cat $@.log; exit 1; }
 	cp $@.log $@
 
