@@ -17,6 +17,10 @@ set_dont_use {
     DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 }
 
+# The x1 and-or and or-and cells of three-by-three inputs put eight or nine pins on M1 within a few
+# tracks, and the router left its last M2 shorts over them. Their x2 twins stay.
+set_dont_use {AO331x1* AO332x1* AO333x1* OA331x1* OA332x1* OA333x1*}
+
 # Scan flops are kept out of synthesis so that the swap after the floorplan finds only plain flops.
 set_dont_use SDFH*
 
