@@ -27,9 +27,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # The platform bars every scan flop and clock gate, and its own list is set after this
 # file is read, so ours is forced. DFFHQx4 is barred because it has no scan twin. Flops
 # and clock gates stay LVT, as the stage budget assumes. The floorplan's timing repair
-# does not read this list, so the scan swap takes every flop back to LVT.
+# does not read this list, so the scan swap takes every flop back to LVT. The x1 and-or and
+# or-and cells of three-by-three inputs are barred as in synthesis: the detailed router left
+# its last M2 shorts over their pins (11 of 13 on the 32-entry layout of this flow).
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN*_R DFFHQN*_SL \
-  SDFH*_R SDFH*_SL DFFASRHQN*_R DFFASRHQN*_SL ICG*_R ICG*_SL
+  SDFH*_R SDFH*_SL DFFASRHQN*_R DFFASRHQN*_SL ICG*_R ICG*_SL \
+  AO331x1_* AO332x1_* AO333x1_* OA331x1_* OA332x1_* OA333x1_*
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -52,4 +55,3 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl

@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] padding.tcl]
-
 # CLOCK WIRE ESTIMATES
 # Trunk nets are priced on the layers they will be routed on. Leaf nets stay on the
 # middle layers, so their estimate takes M5 (19 ohm/um) in place of the platform's

@@ -6,8 +6,6 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 source [file join [file dirname [info script]] scan_enable.tcl]
 
-source [file join [file dirname [info script]] padding.tcl]
-
 # RECEIVE FIRST-STAGE WIRES
 # The wires from the receive input buffers to the first register stage are kept from
 # repair until the routed ECO, whose extracted parasitics price them by their real layers.

@@ -27,7 +27,7 @@ FINISH_ORFS = $(MAKE) --no-print-directory -C $(FINISH_WORK) -f $(FLOW_HOME)/Mak
   DESIGN_CONFIG=$(FINISH_ROOT)/flow/config.mk WORK_HOME=$(FINISH_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(PNR_EXE) $(FINISH_SETTINGS)
 
-CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/padding.tcl $(FINISH_ROOT)/flow/post_cts.tcl $(FINISH_ROOT)/flow/scan_enable.tcl \
+CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/post_cts.tcl $(FINISH_ROOT)/flow/scan_enable.tcl \
   $(wildcard $(FINISH_ROOT)/tools/finish.mk) $(CLOCK_BALANCE_TCL)
 
 FINISH_REPORTS = $(FINISH_WORK)/reports/asap7/rrg/$(FLOW_VARIANT)
@@ -97,7 +97,7 @@ $(FINISH_RESULTS)/5_route.odb: $(FINISH_RESULTS)/5_1_grt.odb $(ROUTE_FINISH_TCL)
 eco: $(FINISH_RESULTS)/6_1_fill.odb
 
 $(FINISH_RESULTS)/5_4_eco.odb: $(FINISH_RESULTS)/5_route.odb $(FINISH_ROOT)/flow/eco.tcl \
-  $(FINISH_ROOT)/flow/scan_enable.tcl $(FINISH_ROOT)/flow/padding.tcl $(ECO_REPAIR_TCL) $(ROUTE_FINISH_TCL)
+  $(FINISH_ROOT)/flow/scan_enable.tcl $(ECO_REPAIR_TCL) $(ROUTE_FINISH_TCL)
 	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ROUTE_DRC_REPORT=$(ECO_DRC)
 
 # ROUTE MEND

@@ -10,7 +10,7 @@ FLOW_SDC ?= $(or $(FUNC_SDC),$(PROJECT_ROOT)/constraints/rrg_func.sdc)
 FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rrg/$(FLOW_VARIANT)
 FLOW_INPUTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl post_floorplan.tcl scan.tcl \
-  flow_checks.tcl macros.tcl pdn.tcl pins.tcl pre_global_place.tcl post_global_place.tcl padding.tcl write_def.tcl)
+  flow_checks.tcl macros.tcl pdn.tcl pins.tcl pre_global_place.tcl post_global_place.tcl write_def.tcl)
 
 # The flow drops SDC_FILE after its first stage, so the checks in the hooks find the
 # constraints under FLOW_CONSTRAINTS.
