@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] padding.tcl]
-
 # ROUTING LAYERS
 # Signals on M2 to M7, clock trunks on M6 and M7. M8 and M9 carry the supply mesh.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
@@ -13,6 +11,11 @@ set_global_routing_layer_adjustment M6-M7 0.0
 
 # LOWER LAYER CAPACITY
 # The vertical layers in the channels between the bitmap banks kept 12 overflowing edges
-# with the full reserve. A reserve of a tenth leaves one at most, and the detailed router
-# routes the channels without a marker.
-set_global_routing_layer_adjustment M2-M5 0.1
+# with the full reserve. With a reserve of a tenth the global route of the repaired design
+# still ended with one or two edges one track over, at places that changed from route to
+# route (north edge above bank 3, east of the bank 6 channel), each with free tracks: the
+# router's last rounds trade single tracks between neighbouring edges. Routed again alone,
+# that design had no edge over with a reserve of 12%, and one and six with 15% and 20%.
+# With 12% the flow's global route, repairs included, still ends with one edge one track
+# over, with free tracks, and detailed routing closes without a marker.
+set_global_routing_layer_adjustment M2-M5 0.12
