@@ -24,23 +24,23 @@ SIGNOFF_BUILD = synth equivalence place finish
 CI_DIR = build/ci
 CLEAN_DIRS = $(SYNTH_DIR) build/eq build/signoff $(CI_DIR)
 
+# CONTENT STAMPS
+# Synthesis, equivalence and each stage of the layout run again when the content of their inputs changes, not
+# their dates. Each stamp holds the hashes of a stage's inputs and settings, and is rewritten only when they
+# differ. Inputs that other stages make are built before they are hashed. Settings are written without quotes.
+define stamp-rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(subst ',,$(subst ",,$(3)))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 include tools/tools.mk
 -include flow/place.mk
 -include flow/finish.mk
 
 .PHONY: all synth equivalence equivalence-placed early bench model signoff ci clean FORCE
 all: synth
-
-# CONTENT STAMPS
-# A stage runs again when the content of its inputs changes, not their dates. Each stamp holds the hashes of
-# a stage's inputs and settings, and is rewritten only when they differ. Inputs that other stages make are
-# built before they are hashed.
-define stamp-rule
-$(1): $(2) FORCE
-	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
 
 # SYNTHESIS
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(GRADE) $(SYNTH_LIBS) tools/synth.tcl tools/tools.mk

@@ -7,6 +7,8 @@ FINISH_WORK ?= $(FINISH_ROOT)/build/flow_cts
 FINISH_RESULTS = $(FINISH_WORK)/results/asap7/rrg/$(FLOW_VARIANT)
 FINISH_LOGS = $(FINISH_WORK)/logs/asap7/rrg/$(FLOW_VARIANT)
 FINISH_CHECKS = $(FINISH_WORK)/checks/$(FLOW_VARIANT)
+FINISH_STAMPS = $(FINISH_RESULTS)/stamps
+FINISH_CONFIG = $(FINISH_ROOT)/flow/config.mk
 
 FINISH_SETTINGS = \
   PRE_CTS_TCL=$(FINISH_ROOT)/flow/cts.tcl \
@@ -63,7 +65,8 @@ $(FINISH_RESULTS)/3_place.odb: $(PLACED_DEF)
 # timing is repaired.
 cts: $(FINISH_CHECKS)/clock_skew_tree.txt $(FINISH_CHECKS)/clock_skew_cts.txt
 
-$(FINISH_RESULTS)/4_cts.odb: $(FINISH_RESULTS)/3_place.odb $(CTS_INPUTS)
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/cts.sha,$(FINISH_RESULTS)/3_place.odb $(CTS_INPUTS) $(FINISH_CONFIG),$(FINISH_SETTINGS)))
+$(FINISH_RESULTS)/4_cts.odb: $(FINISH_STAMPS)/cts.sha
 	rm -f $(FINISH_RESULTS)/4_1_tree.odb
 	$(FINISH_ORFS) do-4_1_cts do-4_cts
 
@@ -82,12 +85,14 @@ $(FINISH_CHECKS)/clock_skew_cts.txt: $(FINISH_RESULTS)/4_cts.odb
 # checked with the other figures of the routed design.
 grt: $(FINISH_RESULTS)/5_1_grt.odb
 
-$(FINISH_RESULTS)/5_1_grt.odb: $(FINISH_RESULTS)/4_cts.odb $(FINISH_ROOT)/flow/route.tcl
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/grt.sha,$(FINISH_RESULTS)/4_cts.odb $(FINISH_ROOT)/flow/route.tcl $(FINISH_CONFIG),$(FINISH_SETTINGS)))
+$(FINISH_RESULTS)/5_1_grt.odb: $(FINISH_STAMPS)/grt.sha
 	$(FINISH_ORFS) do-5_1_grt
 
 route: $(FINISH_RESULTS)/5_route.odb
 
-$(FINISH_RESULTS)/5_route.odb: $(FINISH_RESULTS)/5_1_grt.odb $(ROUTE_FINISH_TCL)
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/route.sha,$(FINISH_RESULTS)/5_1_grt.odb $(ROUTE_FINISH_TCL) $(FINISH_CONFIG),$(FINISH_SETTINGS)))
+$(FINISH_RESULTS)/5_route.odb: $(FINISH_STAMPS)/route.sha
 	$(FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc ROUTE_DRC_REPORT=$(ROUTE_DRC)
 
 # ECO ON THE ROUTED DATABASE
@@ -96,30 +101,46 @@ $(FINISH_RESULTS)/5_route.odb: $(FINISH_RESULTS)/5_1_grt.odb $(ROUTE_FINISH_TCL)
 # the routed database; the ECO's result takes its place.
 eco: $(FINISH_RESULTS)/6_1_fill.odb
 
-$(FINISH_RESULTS)/5_4_eco.odb: $(FINISH_RESULTS)/5_route.odb $(FINISH_ROOT)/flow/eco.tcl \
-  $(FINISH_ROOT)/flow/scan_enable.tcl $(ECO_REPAIR_TCL) $(ROUTE_FINISH_TCL)
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/eco.sha,$(FINISH_RESULTS)/5_route.odb $(FINISH_ROOT)/flow/eco.tcl \
+  $(FINISH_ROOT)/flow/scan_enable.tcl $(ECO_REPAIR_TCL) $(ROUTE_FINISH_TCL) $(FINISH_CONFIG),$(FINISH_SETTINGS)))
+$(FINISH_RESULTS)/5_4_eco.odb: $(FINISH_STAMPS)/eco.sha
 	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ROUTE_DRC_REPORT=$(ECO_DRC)
 
 # ROUTE MEND
 # Cells under the markers that the ECO left are legalized with room around them and their
 # nets routed again.
-$(FINISH_RESULTS)/5_5_mend.odb: $(FINISH_RESULTS)/5_4_eco.odb $(FINISH_ROOT)/flow/mend.tcl $(ROUTE_FINISH_TCL)
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/mend.sha,$(FINISH_RESULTS)/5_4_eco.odb $(FINISH_ROOT)/flow/mend.tcl \
+  $(ROUTE_FINISH_TCL) $(FINISH_CONFIG),$(FINISH_SETTINGS)))
+$(FINISH_RESULTS)/5_5_mend.odb: $(FINISH_STAMPS)/mend.sha
 	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/mend.tcl RUN_LOG_NAME_STEM=5_5_mend \
 	  MEND_DRC_REPORT=$(ECO_DRC) ROUTE_DRC_REPORT=$(MEND_DRC)
 
 $(FINISH_RESULTS)/6_1_fill.odb: $(FINISH_RESULTS)/5_5_mend.odb
 	cp $(FINISH_RESULTS)/5_5_mend.sdc $(FINISH_RESULTS)/6_1_fill.sdc
-	cp $< $@
+	cp $(FINISH_RESULTS)/5_5_mend.odb $@
 
 # FINAL VIEWS
 # DEF, GDS, netlist, SPEF and SDC for sign-off.
 final: $(FINAL_GDS)
 
-$(FINAL_DEF) $(FINAL_NETLIST) &: $(FINISH_RESULTS)/6_1_fill.odb $(FINISH_ROOT)/flow/final.tcl
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/final.sha,$(FINISH_RESULTS)/6_1_fill.odb $(FINISH_ROOT)/flow/final.tcl $(FINISH_CONFIG),$(FINISH_SETTINGS)))
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(FINISH_STAMPS)/final.sha
 	$(FINISH_ORFS) do-6_final.sdc do-6_report
 
 $(FINAL_GDS): $(FINAL_DEF)
 	$(FINISH_ORFS) do-gds
+
+# ROUTED PICTURE
+# The routed layout with the M8-M9 mesh hidden, drawn at 1000 pixels and scaled down as
+# the placement picture is.
+ROUTED_PICTURE = $(FINISH_RESULTS)/6_final.png
+.PHONY: routed-picture
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL_DEF) $(FINISH_ROOT)/flow/picture.tcl
+	FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(@:.png=_full.png) PICTURE_HIDDEN="M8 M9 V7 V8" \
+	  openroad -exit -no_init $(FINISH_ROOT)/flow/picture.tcl
+	convert $(@:.png=_full.png) -resize 600x -colors 64 $@
 
 # HAND-OFF VIEWS
 # A LEF abstract and a Liberty view for each of the slow and fast corners, from the routed

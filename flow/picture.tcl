@@ -8,11 +8,16 @@ read_lef $platform/fakeram_256x64.lef
 read_lef $platform/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
-# PLACEMENT VIEW
-# The rails and the M8 and M9 mesh are hidden, so that cells, macros, pins and the macro
-# straps show.
+# VIEW
+# For the placement the rails and the M8 and M9 mesh are hidden, so that cells, macros,
+# pins and the macro straps show. PICTURE_HIDDEN names other layers to hide: the routed
+# view hides only the mesh, so that the signal and clock wires show.
+set hidden_layers {M1 M2 M3 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_HIDDEN)]} {
+  set hidden_layers $::env(PICTURE_HIDDEN)
+}
 set hidden {}
-foreach layer {M1 M2 M3 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden_layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -width 1000 {*}$hidden $::env(PICTURE_PNG)

@@ -30,7 +30,9 @@ layout-picture: $(LAYOUT_PICTURE)
 # The netlist goes straight into the flow's results, so that its own synthesis step is
 # never run. The constraints are sourced from where they stand, because they read files
 # beside them.
-$(PLACED_DEF): $(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_INPUTS)
+$(eval $(call stamp-rule,$(FLOW_RESULTS)/stamps/place.sha,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_INPUTS),$(FLOW_VARIANT)))
+
+$(PLACED_DEF): $(FLOW_RESULTS)/stamps/place.sha
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_RESULTS)/1_2_yosys.sdc
