@@ -20,7 +20,7 @@ PLACED_DEF = build/flow/results/asap7/$(TOP)/base/3_place.def
 PLACED_ODB = $(PLACED_DEF:.def=.odb)
 PLACED_NETLIST = $(PLACED_DEF:.def=.v)
 EARLY_DIR = build/signoff/$(TOP).early
-SIGNOFF_BUILD = synth equivalence place finish
+SIGNOFF_BUILD = synth equivalence place cts final views
 CI_DIR = build/ci
 CLEAN_DIRS = $(SYNTH_DIR) build/eq build/signoff $(CI_DIR)
 
@@ -93,8 +93,11 @@ model:
 endif
 
 # SIGN-OFF
+# The own layout checks run after the command whatever its verdict, and a miss in either fails the target.
 signoff: $(SIGNOFF_BUILD)
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory -k finish-checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs that can, and a step whose input failed counts as failed. Each passed step leaves a file in

@@ -98,3 +98,12 @@ run is in the file named in the first column.
      - n/a
      - n/a
      - n/a
+   * - `route-32-third <route-32-third.rst>`_
+     - 3a95768
+     - routed, whole sign-off run
+     - +49.9 (sign-off, func SS)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 1 edge
+     - 0
+     - 17,802 (53%)
