@@ -20,7 +20,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M8} -cut_pitch 0.114
+# Each cut of the stacks from M3 to M8 stands alone on M4 to M7. A stack of whole via
+# arrays left a plate the size of the crossing, 0.39 x 1.53 um, on M4 and M6 at every M3
+# and M8 crossing, over those layers' maximum widths of 480 nm and 640 nm (sign-off drc
+# rules M4.W.2 and M6.W.2). Single cuts keep about three quarters of the cuts.
+add_pdn_connect -grid core -layers {M3 M8} -cut_pitch 0.114 -split_cuts {M4 0.114 M5 0.114 M6 0.114 M7 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
@@ -39,4 +43,6 @@ define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -gr
   -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 2.184 -pitch 4.8 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+# The stacks from M5 to M8 stand in single cuts on M6 and M7 for the same reason: their M6
+# plates were 0.17 x 1.54 um.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -split_cuts {M6 0.114 M7 0.114}
