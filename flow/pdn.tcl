@@ -6,8 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M8 and M9 form the mesh over the whole core, M9 carries the block pins, and each VDD
-# strap has its VSS strap 1.4 um away, so that a row segment of 9 um or more beside a
-# macro still meets both. M8 runs along the rails, so a stack from a rail straight to M9
+# strap has its VSS strap close by (1.4 um on M9, 1.0 um on M8), so that a row segment of
+# 9 um or more beside a macro still meets both. M8 runs along the rails, so a stack from a rail straight to M9
 # would have to pass through the M8 strap of the other net, and every rail under an M8
 # strap would be cut off. The rails are therefore joined by short vias to M3 straps right
 # under the M9 straps, and M3 stacks to M8 only where the two cross. Between those
@@ -16,15 +16,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.396 -spacing 2.604 -pitch 10.8 -offset 2.602
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 10.8 -offset 2.0
+# M8 runs at half the M9 pitch, so that the stacks from M3, limited below, are twice as
+# many.
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
-# Each cut of the stacks from M3 to M8 stands alone on M4 to M7. A stack of whole via
-# arrays left a plate the size of the crossing, 0.39 x 1.53 um, on M4 and M6 at every M3
-# and M8 crossing, over those layers' maximum widths of 480 nm and 640 nm (sign-off drc
-# rules M4.W.2 and M6.W.2). Single cuts keep about three quarters of the cuts.
-add_pdn_connect -grid core -layers {M3 M8} -cut_pitch 0.114 -split_cuts {M4 0.114 M5 0.114 M6 0.114 M7 0.114}
+# A stack as tall as the whole crossing left a 0.39 x 1.53 um plate on M4 and M6 at every
+# M3 and M8 crossing, over those layers' maximum widths of 480 nm and 640 nm (sign-off drc
+# rules M4.W.2 and M6.W.2). Four rows of cuts keep the plates 0.39 um tall.
+add_pdn_connect -grid core -layers {M3 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
@@ -43,6 +44,6 @@ define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -gr
   -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 2.184 -pitch 4.8 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
-# The stacks from M5 to M8 stand in single cuts on M6 and M7 for the same reason: their M6
-# plates were 0.17 x 1.54 um.
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -split_cuts {M6 0.114 M7 0.114}
+# Five rows of cuts keep the M6 plates of these stacks under 640 nm; the whole crossing
+# gave 1.54 um.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
