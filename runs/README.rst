@@ -1,7 +1,10 @@
 Runs
 ====
 
-One row for each run that reached a stage and decided something. Times are
+One row for each run that reached a stage and decided something.
+``signoff.csv`` is generated: ``signoff run signoff/rrg.toml --record``
+writes the main figures of a whole sign-off run there (the run of
+``route-32-fourth``). Times are
 at SS with the grade derates unless a row says otherwise. A record of each
 run is in the file named in the first column.
 
@@ -106,4 +109,13 @@ run is in the file named in the first column.
      - +7.5 (sign-off, FF)
      - 1 edge
      - 0
-     - 17,802 (53%)
+     - 19,678 (58%)
+   * - `route-32-fourth <route-32-fourth.rst>`_
+     - 373caf9
+     - routed, whole sign-off run with ``--record``
+     - +89.5 (sign-off, func SS)
+     - 0
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0
+     - 19,675 (58%)
