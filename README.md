@@ -12,10 +12,11 @@ derates, with ten SRAMs and 32 loss-recovery entries.
 `doc/layout_routed.png` and `doc/layout.png` (placement) are generated: `make routed-picture` and
 `make layout-picture` draw them from the routed and placed DEF of the layout in `runs/route-32-fourth.rst`.
 
-**Status: not signed off, all checks met.** The whole `signoff run` on the routed layout (`runs/route-32-fourth.rst`)
-passed 27 checks and failed drc and record only on three rows of `signoff/pending` under which nothing failed
-any more; those rows are removed, and drc run alone after that (`--only drc`) passed 3 of 3. A whole run after that
-change, which alone can print SIGNOFF PASS, has not been made. The figures below come from the runs named in each row; `runs/` holds their
+**Status: not signed off.** The whole `signoff run` on the routed layout (`runs/route-32-fourth.rst`) passed
+27 checks and failed drc and record only on three rows of `signoff/pending` under which nothing failed any
+more; those rows are removed, and drc run alone after that (`--only drc`) passed 3 of 3. A whole run after
+that change, which alone can print SIGNOFF PASS, has not been made; two own items stay open in
+`signoff/pending`. The figures below come from the runs named in each row; `runs/` holds their
 records. The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst`, the
 integration notes `doc/integration.rst`, the review table `doc/design_review.rst` and the protocol models'
 notes `doc/models.rst`.
