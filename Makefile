@@ -94,18 +94,24 @@ endif
 
 # SIGN-OFF
 # The own layout checks run after the command whatever its verdict, and a miss in either fails the target.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
+
 signoff: $(SIGNOFF_BUILD)
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k finish-checks || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs that can, and a step whose input failed counts as failed. Each passed step leaves a file in
-# CI_DIR, so the summary also counts the steps that never started. Mutants take about half an hour and run
-# beside the placement.
+# CI_DIR, so the summary also counts the steps that never started. The function checks, whose mutants are the
+# longest step, run beside synthesis and placement with ten jobs, and the three checks of the placed design
+# run side by side once it is placed.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
+CI_FUNCTION_JOBS = 10
 CI_STEPS = function synth place equivalence early floorplan
-CI_JOBS = 2
+CI_JOBS = 4
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -121,7 +127,7 @@ ci:
 
 .PHONY: $(CI_STEPS:%=ci-%)
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function -j 4
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function -j $(CI_FUNCTION_JOBS)
 	@touch $(CI_DIR)/function
 
 ci-synth: $(SYNTH_NETLIST)

@@ -28,18 +28,16 @@ foreach inst [$block getInsts] {
 }
 
 # CORE OUTLINE
-# The height is a multiple of 2.16 um, a common multiple of the row height and the M4
-# pitch, so that macros placed a multiple of it below the north edge have their pins on
-# track. The width is a multiple of the M9 strap pitch (10.8 um), so that the rows in the
-# insets at both ends of the SRAM field each hold a VDD and a VSS strap.
+# The height is rounded up to an even number of rows and the width to the nearest site at
+# 1.2:1, which leaves utilization a little under target.
 set utilization 0.52
 set aspect_ratio 1.2
-set row_step 2.16
-set strap_pitch 10.8
+set row_pair 0.54
+set site 0.054
 set margin 2.16
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {$strap_pitch * round(sqrt($core_area * $aspect_ratio) / $strap_pitch)}]
-set core_height [expr {$row_step * round($core_area / $core_width / $row_step)}]
+set core_height [expr {$row_pair * ceil(sqrt($core_area / $aspect_ratio) / $row_pair - 1e-6)}]
+set core_width [expr {$site * round($aspect_ratio * $core_height / $site)}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

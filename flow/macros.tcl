@@ -31,13 +31,15 @@ set banks [lmap name [lsort -dictionary [lmap bank $banks {$bank getName}]] {$bl
 # The field is inset from west and east, so that every port keeps its first register beside
 # its pins. It stands below a band of rows along the north edge, where the receive inputs
 # are buffered beside their pins, because the port's driver cannot carry a pin wire over
-# the whole field within the transition limit. The band is a multiple of 2.16 um, so the
-# macro pins stay on the M4 tracks.
+# the whole field within the transition limit. The band is at least 6.48 um, and the field's
+# top stands a multiple of 2.16 um above the core's south edge, so the macro pins stay on
+# the M4 tracks.
 set core [$block getCoreArea]
 set core_west [expr {[$core xMin] / $dbu}]
 set core_east [expr {[$core xMax] / $dbu}]
+set core_south [expr {[$core yMin] / $dbu}]
 set north_band 6.48
-set field_north [expr {[$core yMax] / $dbu - $north_band}]
+set field_north [expr {$core_south + 2.16 * floor(([$core yMax] / $dbu - $north_band - $core_south) / 2.16 + 1e-6)}]
 set inset 10.0
 
 # The east pair's channel also takes the slices of banks 3 and 7, which have no room east of
@@ -66,11 +68,12 @@ place_macro -macro_name [$tag_map getName] -location [list $x [expr {$field_nort
 # BITMAP BANKS, EAST
 # Two rows of two facing pairs. The west bank of a pair is mirrored so that both face the
 # channel between them, where their bank slices are placed. Pairs stand back to back.
-# The rows stand 2.16 um apart, which keeps the pins on the M4 tracks: abutted, the pins at
-# the corners of the two rows left the router five M4 spacing faults where it reached them
-# from the channel. The pairs stand 2.16 um apart too: back to back, the router warned that
-# the two banks' pins and obstructions meet (DRT-9957).
-set row_gap 2.16
+# The rows stand 6.48 um apart, a multiple of 2.16 um that keeps the pins on the M4 tracks,
+# so that rows run between them across the field. The write data of all eight banks comes
+# from one cone in the bitmap, and with the rows 2.16 um apart its buffers between the two
+# channels had no site nearer than the field's south edge. The pairs stand 2.16 um apart:
+# back to back, the router warned that the two banks' pins and obstructions meet (DRT-9957).
+set row_gap 6.48
 set pair_gap 2.16
 set row 0
 foreach row_banks [list [lrange $banks 0 3] [lrange $banks 4 7]] {

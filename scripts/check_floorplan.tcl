@@ -50,10 +50,10 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-check outline [near $aspect 1.2 0.05] [format "core %.1f x %.1f um, %.3f:1" \
+check outline [near $aspect 1.2 0.01] [format "core %.2f x %.2f um, %.3f:1, within 1.19 to 1.21" \
   [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $aspect]
 set floorplan_utilization [utilization $block 0]
-check floorplan_utilization [near $floorplan_utilization 52.0 1.5] \
+check floorplan_utilization [near $floorplan_utilization 52.0 0.5] \
   [format "%.1f%% of the core with scan flops and macros, before taps" $floorplan_utilization]
 set unswapped 0
 foreach inst [$block getInsts] {
@@ -106,13 +106,17 @@ proc um {value} {
 set unfixed [lmap inst $macros {if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue; $inst getName}]
 check macro_fixed [expr {[llength $unfixed] == 0}] "[llength $unfixed] macros not fixed [join $unfixed {, }]"
 
-# The north row of the field stands 6.48 um below the north edge, under the band of rows
-# that holds the receive input buffers.
+# The north row of the field stands 6.48 to 8.64 um below the north edge, under the band of
+# rows that holds the receive input buffers, and a multiple of 2.16 um above the south edge.
 set north_row [list $context $tag_map {*}[lrange $banks 0 3]]
-set field_north [expr {[$core yMax] - round(6.48 * $dbu)}]
+set field_north [tcl::mathfunc::max {*}[lmap inst $north_row {[$inst getBBox] yMax}]]
+set band [um [expr {[$core yMax] - $field_north}]]
+set grid [expr {round(2.16 * $dbu)}]
 set off_line [lmap inst $north_row {if {[[$inst getBBox] yMax] == $field_north} continue; $inst getName}]
-check field_under_north_band [expr {[llength $off_line] == 0}] \
-  "[llength $off_line] north-row macros not 6.48 um below the north edge [join $off_line {, }]"
+set on_grid [expr {($field_north - [$core yMin]) % $grid == 0}]
+check field_under_north_band [expr {[llength $off_line] == 0 && $on_grid && $band >= 6.48 - 1e-9 && $band < 8.64}] \
+  [format "north band %.2f um, field top %s the 2.16 um grid; %d north-row macros off its line %s" $band \
+  [expr {$on_grid ? "on" : "off"}] [llength $off_line] [join $off_line {, }]]
 set field_west [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
 set field_east [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
 set entry_rows 0
@@ -154,6 +158,8 @@ foreach {west_bank east_bank} $banks {
     [expr {$same_row ? "level" : "offset"}] $channel]
 }
 check bank_pairs $pairs_ok [join $detail {; }]
+set row_gap [um [expr {[[[lindex $banks 0] getBBox] yMin] - [[[lindex $banks 4] getBBox] yMax]}]]
+check bank_row_gap [near $row_gap 6.48 0] [format "%.2f um between the two rows of banks, wants 6.48" $row_gap]
 
 # KEEP-OUTS
 # No cell within 1 um of a macro's side or 2 um of its top and bottom.
@@ -389,6 +395,46 @@ foreach net_name {VDD VSS} {
 }
 check supply_mesh [expr {[llength $mesh_faults] == 0}] \
   [expr {[llength $mesh_faults] ? [join [lrange $mesh_faults 0 4] {; }] : "M9 and M8 straps across the whole core and M8 over every macro on both nets"}]
+
+# Every row in the insets west and east of the field, beside the macros, meets an M3 strap of
+# each supply net, which joins its rails to the mesh.
+set m3_straps [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M3" && [$box getDY] > [$box getDX]} {
+        dict lappend m3_straps $net_name $box
+      }
+    }
+  }
+}
+set inset_rows 0
+set unfed {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $field_south || [$box yMax] > $field_north} {
+    continue
+  }
+  if {[$box xMax] > $field_west && [$box xMin] < $field_east} {
+    continue
+  }
+  incr inset_rows
+  foreach net_name {VDD VSS} {
+    set met 0
+    foreach strap [dict get $m3_straps $net_name] {
+      if {[$strap xMin] >= [$box xMin] && [$strap xMax] <= [$box xMax]
+          && [$strap yMin] <= [$box yMin] && [$strap yMax] >= [$box yMax]} {
+        set met 1
+        break
+      }
+    }
+    if {!$met} {
+      lappend unfed "[$row getName] $net_name"
+    }
+  }
+}
+check inset_straps [expr {$inset_rows > 0 && [llength $unfed] == 0}] \
+  "$inset_rows inset rows beside the field; [llength $unfed] without an M3 strap of a net[expr {[llength $unfed] ? ": [join [lrange $unfed 0 3] {, }]" : ""}]"
 
 # SCAN CHAINS
 # Each chain is followed from scan_in through SI and QN, and through buffers the flow has
