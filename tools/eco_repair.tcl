@@ -8,7 +8,7 @@ set extraction [list -ext_model_file $::env(RCX_RULES)]
 # two pins a few picoseconds over 80 ps where the repair had them just under.
 repair_routed_timing -extract_args $extraction -hold_margin 5 -design_args {-slew_margin 10}
 
-write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+write_db $::env(RESULTS_DIR)/5_5_eco_repaired.odb
 
 # The rounds of repair reroute what they change; the closing pass mends what they left.
 source $::env(ROUTE_FINISH_TCL)
