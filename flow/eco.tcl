@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_4_mend.odb 5_4_mend.sdc
 
 # CONSTRAINTS OF THE BUILT TREE
 set ::clock_tree_built 1
@@ -33,7 +33,7 @@ source $::env(ECO_REPAIR_TCL)
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+write_db $::env(RESULTS_DIR)/5_5_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_eco.sdc

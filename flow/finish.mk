@@ -19,6 +19,7 @@ FINISH_SETTINGS = \
   FUNC_SDC_FILE=$(abspath $(FLOW_SDC)) \
   MIN_CLK_ROUTING_LAYER=M6 \
   PRE_GLOBAL_ROUTE_TCL=$(FINISH_ROOT)/flow/route.tcl \
+  POST_GLOBAL_ROUTE_TCL=$(FINISH_ROOT)/flow/grt_final.tcl \
   POST_DETAIL_ROUTE_TCL=$(ROUTE_FINISH_TCL) \
   ROUTE_FINISH_TCL=$(ROUTE_FINISH_TCL) \
   GLOBAL_ROUTE_ARGS='-congestion_iterations 100 -verbose' \
@@ -34,8 +35,9 @@ CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/post_cts.tcl $(FIN
 
 FINISH_REPORTS = $(FINISH_WORK)/reports/asap7/rrg/$(FLOW_VARIANT)
 ROUTE_DRC = $(FINISH_REPORTS)/5_route_drc.rpt
-ECO_DRC = $(FINISH_REPORTS)/5_4_eco_drc.rpt
-MEND_DRC = $(FINISH_REPORTS)/5_5_mend_drc.rpt
+ROUTE_MEND_DRC = $(FINISH_REPORTS)/5_4_mend_drc.rpt
+ECO_DRC = $(FINISH_REPORTS)/5_5_eco_drc.rpt
+MEND_DRC = $(FINISH_REPORTS)/5_6_mend_drc.rpt
 FINAL_DEF = $(FINISH_RESULTS)/6_final.def
 FINAL_GDS = $(FINISH_RESULTS)/6_final.gds
 FINAL_NETLIST = $(FINISH_RESULTS)/6_final.v
@@ -85,7 +87,8 @@ $(FINISH_CHECKS)/clock_skew_cts.txt: $(FINISH_RESULTS)/4_cts.odb
 # checked with the other figures of the routed design.
 grt: $(FINISH_RESULTS)/5_1_grt.odb
 
-$(eval $(call stamp-rule,$(FINISH_STAMPS)/grt.sha,$(FINISH_RESULTS)/4_cts.odb $(FINISH_ROOT)/flow/route.tcl $(FINISH_CONFIG),$(FINISH_SETTINGS)))
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/grt.sha,$(FINISH_RESULTS)/4_cts.odb $(FINISH_ROOT)/flow/route.tcl \
+  $(FINISH_ROOT)/flow/grt_final.tcl $(FINISH_CONFIG),$(FINISH_SETTINGS)))
 $(FINISH_RESULTS)/5_1_grt.odb: $(FINISH_STAMPS)/grt.sha
 	$(FINISH_ORFS) do-5_1_grt
 
@@ -95,29 +98,36 @@ $(eval $(call stamp-rule,$(FINISH_STAMPS)/route.sha,$(FINISH_RESULTS)/5_1_grt.od
 $(FINISH_RESULTS)/5_route.odb: $(FINISH_STAMPS)/route.sha
 	$(FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc ROUTE_DRC_REPORT=$(ROUTE_DRC)
 
+# ROUTE MEND
+# Cells under the router's last markers are legalized with room around them and their nets
+# routed again. The mend runs before the routed ECO, whose rounds are undone when they bring
+# markers: on a route that still had its markers, each round's routing around them left a
+# few more, and all six rounds were undone. It runs again on what the ECO leaves.
+MEND_SETTINGS = $(FINISH_ROOT)/flow/mend.tcl $(ROUTE_FINISH_TCL) $(FINISH_CONFIG)
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/mend_route.sha,$(FINISH_RESULTS)/5_route.odb $(MEND_SETTINGS),$(FINISH_SETTINGS)))
+$(FINISH_RESULTS)/5_4_mend.odb: $(FINISH_STAMPS)/mend_route.sha
+	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/mend.tcl RUN_LOG_NAME_STEM=5_4_mend \
+	  MEND_INPUT=5_route MEND_OUTPUT=5_4_mend MEND_DRC_REPORT=$(ROUTE_DRC) ROUTE_DRC_REPORT=$(ROUTE_MEND_DRC)
+
 # ECO ON THE ROUTED DATABASE
 # The last clock skew, setup, hold and transition violations are repaired on extracted
 # parasitics. The platform has no metal fill rules, so the flow's fill step would only copy
-# the routed database; the ECO's result takes its place.
+# the routed database; the last mend's result takes its place.
 eco: $(FINISH_RESULTS)/6_1_fill.odb
 
-$(eval $(call stamp-rule,$(FINISH_STAMPS)/eco.sha,$(FINISH_RESULTS)/5_route.odb $(FINISH_ROOT)/flow/eco.tcl \
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/eco.sha,$(FINISH_RESULTS)/5_4_mend.odb $(FINISH_ROOT)/flow/eco.tcl \
   $(FINISH_ROOT)/flow/scan_enable.tcl $(ECO_REPAIR_TCL) $(ROUTE_FINISH_TCL) $(FINISH_CONFIG),$(FINISH_SETTINGS)))
-$(FINISH_RESULTS)/5_4_eco.odb: $(FINISH_STAMPS)/eco.sha
-	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ROUTE_DRC_REPORT=$(ECO_DRC)
+$(FINISH_RESULTS)/5_5_eco.odb: $(FINISH_STAMPS)/eco.sha
+	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ROUTE_DRC_REPORT=$(ECO_DRC)
 
-# ROUTE MEND
-# Cells under the markers that the ECO left are legalized with room around them and their
-# nets routed again.
-$(eval $(call stamp-rule,$(FINISH_STAMPS)/mend.sha,$(FINISH_RESULTS)/5_4_eco.odb $(FINISH_ROOT)/flow/mend.tcl \
-  $(ROUTE_FINISH_TCL) $(FINISH_CONFIG),$(FINISH_SETTINGS)))
-$(FINISH_RESULTS)/5_5_mend.odb: $(FINISH_STAMPS)/mend.sha
-	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/mend.tcl RUN_LOG_NAME_STEM=5_5_mend \
-	  MEND_DRC_REPORT=$(ECO_DRC) ROUTE_DRC_REPORT=$(MEND_DRC)
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/mend_eco.sha,$(FINISH_RESULTS)/5_5_eco.odb $(MEND_SETTINGS),$(FINISH_SETTINGS)))
+$(FINISH_RESULTS)/5_6_mend.odb: $(FINISH_STAMPS)/mend_eco.sha
+	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/mend.tcl RUN_LOG_NAME_STEM=5_6_mend \
+	  MEND_INPUT=5_5_eco MEND_OUTPUT=5_6_mend MEND_DRC_REPORT=$(ECO_DRC) ROUTE_DRC_REPORT=$(MEND_DRC)
 
-$(FINISH_RESULTS)/6_1_fill.odb: $(FINISH_RESULTS)/5_5_mend.odb
-	cp $(FINISH_RESULTS)/5_5_mend.sdc $(FINISH_RESULTS)/6_1_fill.sdc
-	cp $(FINISH_RESULTS)/5_5_mend.odb $@
+$(FINISH_RESULTS)/6_1_fill.odb: $(FINISH_RESULTS)/5_6_mend.odb
+	cp $(FINISH_RESULTS)/5_6_mend.sdc $(FINISH_RESULTS)/6_1_fill.sdc
+	cp $(FINISH_RESULTS)/5_6_mend.odb $@
 
 # FINAL VIEWS
 # DEF, GDS, netlist, SPEF and SDC for sign-off.

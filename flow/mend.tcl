@@ -1,16 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_4_eco.sdc
+load_design $::env(MEND_INPUT).odb $::env(MEND_INPUT).sdc
 
 # ROUTED MEND
-# Two repairs on the routed design, after the routed ECO, each moving only what it must.
-# First, drivers of pins within 10% of their transition or load limit get the next
-# stronger size of their own cell: the ECO's last rounds, which buffer as well, were taken
-# back for the route faults they brought, and left 7 pins over 80 ps at SS on the first
-# layout of this flow. Then the router's last markers, which lie on M2 over rows where it
-# found more nets than tracks, around wide-input cells: each pass gives the cells under
-# the markers room, with free sites on each side, together with the logic cells in a
-# window around each marker, and the window and the free sites grow with each pass, five
-# passes at most. In both, every other cell stays locked where it stands; registers, clock
+# Two repairs on the routed design, before and after the routed ECO, each moving only what
+# it must. First, the router's last markers, which lie on M2 over rows where it found more
+# nets than tracks, around wide-input cells: each pass gives the cells under the markers
+# room, with free sites on each side, together with the logic cells in a window around
+# each marker, and the window and the free sites grow with each pass, five passes at most.
+# Then drivers of pins within 10% of their transition or load limit get the next stronger
+# size of their own cell, since sign-off's own extraction differs from the ECO's by a few
+# picoseconds. In both, every other cell stays locked where it stands; registers, clock
 # gates and clock tree cells do not move, so the clock wires are kept; the nets on every
 # cell that moved or changed lose their wires and are routed again; and the router's
 # checker then reads the design again. A design with nothing to mend passes through
@@ -118,7 +117,7 @@ proc route_again {insts report} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_mend_route_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(MEND_OUTPUT)_route_drc.rpt -verbose 1
   drt::check_drc -output_file $report
   return [read_markers $report]
 }
@@ -223,7 +222,7 @@ proc mend_markers {markers} {
     set moved [legalize_locally $moving $chosen [expr {$pass + 1}]]
     utl::report "Cells moved: [llength $moved]"
     set markers [route_again [lsort -unique [concat $chosen $moved]] \
-      $::env(REPORTS_DIR)/5_5_mend_[incr ::mend_round].rpt]
+      $::env(REPORTS_DIR)/$::env(MEND_OUTPUT)_[incr ::mend_round].rpt]
   }
   return $markers
 }
@@ -239,12 +238,12 @@ if {[llength $markers] > 0} {
   # TRANSITION AND LOAD
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(REPORTS_DIR)/5_5_mend.spef
-  read_spef $::env(REPORTS_DIR)/5_5_mend.spef
+  write_spef $::env(REPORTS_DIR)/$::env(MEND_OUTPUT).spef
+  read_spef $::env(REPORTS_DIR)/$::env(MEND_OUTPUT).spef
   # The design-wide limit of the grade settings.
   set design_slew 80
   set_max_transition [expr {0.9 * $design_slew}] [current_design]
-  set limit_report $::env(REPORTS_DIR)/5_5_mend_limits.rpt
+  set limit_report $::env(REPORTS_DIR)/$::env(MEND_OUTPUT)_limits.rpt
   report_check_types -max_slew -max_capacitance -violators > $limit_report
   set_max_transition $design_slew [current_design]
 
@@ -281,7 +280,7 @@ if {[llength $markers] > 0} {
   if {[llength $resized] > 0} {
     set moved [legalize_locally $resized {} 0]
     set markers [mend_markers [route_again [lsort -unique [concat $resized $moved]] \
-      $::env(REPORTS_DIR)/5_5_mend_resized.rpt]]
+      $::env(REPORTS_DIR)/$::env(MEND_OUTPUT)_resized.rpt]]
   }
 }
 
@@ -294,5 +293,5 @@ if {$fillers_out} {
 # The router's closing pass, and the marker report of the design as it leaves this stage.
 source $::env(ROUTE_FINISH_TCL)
 
-write_db $::env(RESULTS_DIR)/5_5_mend.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_mend.sdc
+write_db $::env(RESULTS_DIR)/$::env(MEND_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(MEND_OUTPUT).sdc

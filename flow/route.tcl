@@ -16,6 +16,6 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # route (north edge above bank 3, east of the bank 6 channel), each with free tracks: the
 # router's last rounds trade single tracks between neighbouring edges. Routed again alone,
 # that design had no edge over with a reserve of 12%, and one and six with 15% and 20%.
-# With 12% the flow's global route, repairs included, still ends with one edge one track
-# over, with free tracks, and detailed routing closes without a marker.
+# With 12% the flow's global route, repairs included, still ended with one edge one track
+# over, with free tracks, so a full global route of the repaired design ends the stage.
 set_global_routing_layer_adjustment M2-M5 0.12

@@ -289,7 +289,7 @@ proc port_registers {bterm} {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isSequential]} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
       }
     }
@@ -488,7 +488,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -612,7 +612,7 @@ while {[llength $nets] > 0} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SE"} {
       dict set reached [$inst getName] 1
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]]} {
       lappend nets [[$inst findITerm Y] getNet]
     }
   }

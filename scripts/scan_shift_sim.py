@@ -72,9 +72,9 @@ def next_stage(net, index, instances, loads):
             master, pins = instances[inst]
             if master.startswith("SDF") and pin == "SI":
                 found.append(("flop", inst, inversions))
-            elif re.match(r"(BUF|HB|INV)", master) and pin == "A" and pins.get("Y") not in seen:
+            elif re.match(r"(BUF|HB|INV|CKINVDC)", master) and pin == "A" and pins.get("Y") not in seen:
                 seen.add(pins.get("Y"))
-                queue.append((pins.get("Y"), inversions + master.startswith("INV")))
+                queue.append((pins.get("Y"), inversions + bool(re.match(r"(INV|CKINVDC)", master))))
     return found
 
 
