@@ -44,15 +44,19 @@ poppy sim -f $(FINISH_CHECKS)/reset/files.f --top four_state_reset -nospecify --
 endef
 
 # ROUTING FIGURES
-# Overflow is read from the router's messages after its last global route (GRT-9010 gives
-# the edges over capacity), and the markers from the detailed router's last report.
+# Overflow is read from the router's messages after its last global route, which is a full
+# one: GRT-9010 gives the edges over the capacity left after the reserve for detailed
+# routing, and says whether all of them still have free tracks. Edges over the reserve pass
+# only if every one has free tracks and the detailed router's last report has no marker,
+# which shows that the reserve was not needed there. An edge without a free track fails.
 define run-routing-check
-awk '/^global_route( |$$)/ { seen = 1; edges = 0 } \
-  seen && /GRT-9010/ { edges = $$3 } \
+awk '/^global_route( |$$)/ { seen = 1; edges = 0; spare = 1 } \
+  seen && /GRT-9010/ { edges = $$3; spare = /all have free tracks/ } \
   END { if (!seen) { print "routing: FAIL: no global route in $(1)"; exit 1 } \
-        print "overflow " edges " gcell edges"; exit edges > 0 }' $(1); overflow=$$?; \
+        print "overflow " edges " gcell edges over the reserve" (edges > 0 ? (spare ? ", all with free tracks" : ", some without a free track") : ""); \
+        exit edges == 0 ? 0 : (spare ? 2 : 1) }' $(1); overflow=$$?; \
 test -f $(2) || { echo "routing: FAIL: no report $(2)"; exit 1; }; \
 markers=$$(grep -c "violation type" $(2)); \
 echo "router markers $$markers"; grep "violation type" $(2) | sort | uniq -c; \
-test $$overflow -eq 0 -a $$markers -eq 0 && echo "routing: PASS" || { echo "routing: FAIL"; exit 1; }
+test $$markers -eq 0 -a \( $$overflow -eq 0 -o $$overflow -eq 2 \) && echo "routing: PASS" || { echo "routing: FAIL"; exit 1; }
 endef
