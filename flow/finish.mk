@@ -171,8 +171,15 @@ $(VIEWS_DIR)/rrg_%.lib: $(FINAL_DEF) $(FINISH_ROOT)/flow/views.tcl
 	  || { tail -20 $(@D)/$*.log; exit 1; }
 
 # OWN CHECKS ON THE ROUTED DESIGN
-finish-checks: $(foreach check,routing clock_skew_routed trunk_layers slvt_share scan_shift four_state_reset, \
-  $(FINISH_CHECKS)/$(check).txt)
+finish-checks: $(foreach check,routing clock_skew_routed trunk_layers slvt_share scan_shift four_state_reset \
+  instance_origins, $(FINISH_CHECKS)/$(check).txt)
+
+# Placed instances by origin, after placement and routed.
+$(FINISH_CHECKS)/instance_origins.txt: $(FINAL_DEF) $(PLACED_DEF) $(FINISH_ROOT)/scripts/instance_origins.tcl
+	mkdir -p $(@D)
+	CHECK_LEFS="$(FINISH_LEFS)" LAYOUTS="$(PLACED_DEF) $(FINAL_DEF)" \
+	  $(PNR_EXE) -exit -no_init $(FINISH_ROOT)/scripts/instance_origins.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -E "^layout|^  |instance_origins" $@.log | tee $@
 
 $(FINISH_CHECKS)/routing.txt: $(FINAL_DEF)
 	mkdir -p $(@D)

@@ -89,7 +89,32 @@ foreach {name patterns low high} [list \
       incr held
     }
   }
-  utl::report "Port band $name holds $held flops"
+
+  # A clock gate whose registers the band holds stands in the band too. Left free, the gate
+  # of the record skid's third slice stood 25 um from its registers in the north-east
+  # corner, and its gated wire gave the latest clock of the design (340 ps routed).
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set loads 0
+    set inside 1
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      incr loads
+      if {[[$iterm getInst] getGroup] ne $group} {
+        set inside 0
+      }
+    }
+    if {$loads > 0 && $inside} {
+      $group addInst $inst
+      incr gates
+    }
+  }
+  utl::report "Port band $name holds $held flops and $gates clock gates"
 }
 
 # RECEIVE INPUT NETS
