@@ -20,7 +20,7 @@ PLACED_DEF = build/flow/results/asap7/$(TOP)/base/3_place.def
 PLACED_ODB = $(PLACED_DEF:.def=.odb)
 PLACED_NETLIST = $(PLACED_DEF:.def=.v)
 EARLY_DIR = build/signoff/$(TOP).early
-SIGNOFF_BUILD = synth equivalence place cts final views
+SIGNOFF_BUILD = synth equivalence place cts final
 CI_DIR = build/ci
 CLEAN_DIRS = $(SYNTH_DIR) build/eq build/signoff $(CI_DIR)
 
@@ -38,8 +38,9 @@ endef
 include tools/tools.mk
 -include flow/place.mk
 -include flow/finish.mk
+-include flow/handoff.mk
 
-.PHONY: all synth equivalence equivalence-placed early bench model signoff ci clean FORCE
+.PHONY: all synth equivalence equivalence-placed early bench model signoff ci clean handoff FORCE
 all: synth
 
 # SYNTHESIS

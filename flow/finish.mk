@@ -51,10 +51,10 @@ FINISH_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: finish cts grt route eco final views finish-checks
+.PHONY: finish cts grt route eco final finish-checks
 
 # From the placed database to the sign-off files, the hand-off views and the own checks.
-finish: cts final views finish-checks
+finish: cts final handoff finish-checks
 
 # PLACED DATABASE
 $(FINISH_RESULTS)/3_place.odb: $(PLACED_DEF)
@@ -152,23 +152,10 @@ $(ROUTED_PICTURE): $(FINAL_DEF) $(FINISH_ROOT)/flow/picture.tcl
 	  openroad -exit -no_init $(FINISH_ROOT)/flow/picture.tcl
 	convert $(@:.png=_full.png) -resize 600x -colors 64 $@
 
-# HAND-OFF VIEWS
-# A LEF abstract and a Liberty view for each of the slow and fast corners, from the routed
-# design and its extracted parasitics.
-VIEWS_DIR = $(FINISH_RESULTS)/views
-FINISH_FAST_LIBS = $(wildcard $(foreach vt,LVT RVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*)) \
+# FAST CORNER LIBRARIES
+# The kit has two versions of the simple cells at FF; the flow's fast corner takes the older.
+FINISH_FAST_LIBS = $(filter-out %_250407.lib.gz,$(wildcard $(foreach vt,LVT RVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*))) \
   $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
-
-views: $(VIEWS_DIR)/rrg_ss.lib $(VIEWS_DIR)/rrg_ff.lib
-
-$(VIEWS_DIR)/rrg_ss.lib: VIEW_SETTINGS = VIEW_LIBS="$(FINISH_SLOW_LIBS)" VIEW_ROLE=slow VIEW_CORNER=ss
-$(VIEWS_DIR)/rrg_ff.lib: VIEW_SETTINGS = VIEW_LIBS="$(FINISH_FAST_LIBS)" VIEW_ROLE=fast VIEW_CORNER=ff
-$(VIEWS_DIR)/rrg_%.lib: $(FINAL_DEF) $(FINISH_ROOT)/flow/views.tcl
-	mkdir -p $(@D)
-	$(VIEW_SETTINGS) VIEW_DB=$(FINISH_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(FLOW_SDC)) \
-	  VIEW_SPEF=$(FINISH_RESULTS)/6_final.spef VIEW_OUT=$(@D) \
-	  $(PNR_EXE) -threads $(CHECK_THREADS) -exit $(FINISH_ROOT)/flow/views.tcl > $(@D)/$*.log 2>&1 \
-	  || { tail -20 $(@D)/$*.log; exit 1; }
 
 # OWN CHECKS ON THE ROUTED DESIGN
 finish-checks: $(foreach check,routing clock_skew_routed trunk_layers slvt_share scan_shift four_state_reset \
