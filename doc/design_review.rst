@@ -212,3 +212,15 @@ or run that covers it. The protocol models added the rows marked M.
        A fourth slot state would fix it, at the cost of the loop's latest
        signal in the acked bit's write data.
      - open, listed
+   * - T1
+     - A tag map word with a double error in its entry field (bits 38:32)
+       ends its read on the entry that the corrupted field names, not on the
+       entry that issued it. That entry then counts the read as outstanding
+       for ever, it is never freed, and an abort of it never ends. The
+       interface asks that a dropped completion still end its own read.
+       Found by the testbench's tag map sweep after the RTL freeze.
+     - moderate
+     - None at the freeze. Keeping the entry of each busy tag in flops and
+       ending the read on that would fix it.
+     - testbench run ``test=ecc +tag_entry_pairs`` fails; the eight pairs
+       are left out of the sign-off runs; open, listed

@@ -274,7 +274,9 @@ case the testbench must hold.
    * - ``TIMER_BEFORE_FIRST`` (messages)
      - PSN picked while a copy of it is still in flight
      - With ``rdreq_ready`` held low so that a READ's first reads wait past
-       ``RTO``, each PSN is read at most twice.
+       ``RTO``, no PSN is read more often than the bound of the interface
+       note (Conflicts and their outcomes): three times for one loss, and
+       once more for every further expiry at the PSN.
 
 The passing runs found no counterexample. While the pipeline model was
 written it showed the NAK resend and expiry of one PSN at the host together,
@@ -291,3 +293,10 @@ Open points
   M-KEEP_STALE_SENT stands in for it.
 - The minimum ``RTO`` that keeps an expiry behind a READ's first reads is
   not stated.
+- The message model takes a pick of a PSN while a copy of it is still in
+  flight as an error. It keeps that case out by letting a deadline expire
+  only once the first read of the PSN after the cursor has completed and
+  its sent update has landed (``SLOW_HOST`` false). The interface note
+  accepts such a pick after the first read's completion and bounds the
+  reads of a PSN instead (review row M3). The testbench check
+  M-TIMER_BEFORE_FIRST holds that bound exactly, not the model's rule.

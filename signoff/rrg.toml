@@ -22,11 +22,14 @@ name = "shift"
 sdc = ["constraints/rrg_shift.sdc"]
 
 # MACROS
+# The testbench flips stored bits through its own models of the two SRAMs.
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
 
 # SCAN
 [[inserted]]

@@ -686,6 +686,18 @@ module rrg_tb;
     cycles(1);
   endtask
 
+  // STORED-BIT FLIPS
+  // inverts bits of one stored word in the memory model whose instance name holds target
+  task automatic flip_stored(string target, int address, bit [127:0] bits);
+    rrg_sram_faults::target = target;
+    rrg_sram_faults::address = address;
+    rrg_sram_faults::flip = bits;
+    rrg_sram_faults::asked++;
+    repeat (2) @(negedge clk_core);
+    if (rrg_sram_faults::done != rrg_sram_faults::asked) fail($sformatf("no memory named %s took the flip of word %0d", target, address));
+    rrg_sram_faults::target = "";
+  endtask
+
   // DRAIN
   function automatic bit settled();
     if (host.pending.size() != 0 || cmp_presenting) return 0;
