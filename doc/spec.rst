@@ -437,6 +437,15 @@ own domains through ``rrg_reset_sync``. ``rst_rx_n`` is synchronous to
 The timing modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
 and every clock runs at 10 ns.
 
+The ``clk_core`` trunk runs on M6 and M7, and at least 95% of its routed
+wire must lie there. ``scripts/trunk_layers.py`` measures the share on the
+routed DEF. It walks from the ``clk_core`` port through buffers, inverters
+and clock gates. A net whose loads are all buffers or inverters is a trunk
+net, also behind a clock gate, so the trunk runs from the root to the last
+buffer level before the leaves. A net that reaches a register, a clock gate
+or an SRAM is a leaf net and is not counted. The share is the trunk nets'
+wire on M6 and M7 over all their wire, vias left out.
+
 Timing budget
 -------------
 
@@ -526,46 +535,46 @@ Floorplan
 
 The core is sized from the synthesized cell area at 52% utilization. Each
 flop is counted at the area of its scan twin, because the flow swaps the
-flops only after the floorplan. The width is rounded to the 10.8 um pitch of
-the M9 straps, and the height to 2.16 um, a common multiple of the row
-height and the M4 pitch, so that macros placed a multiple of it below the
-north edge have their pins on track. The 48-entry cell area comes from the
-synthesis runs of the record Loss-recovery entry count from the first
-synthesis, and the 32-entry one from the synthesis of the RTL with a
-registered window mask and per-bank copies in the bitmap loop.
+flops only after the floorplan. The height is rounded up to an even number
+of 0.27 um rows and the width to the nearest 0.054 um site at 1.2:1, which
+keeps the aspect ratio within 1.19 to 1.21 and leaves utilization a little
+under 52%. The margin is 2.16 um on every side. The floorplan check holds
+the ratio to 1.19 to 1.21 and the utilization to 51.5 to 52.5%.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 48 entries
      - 32 entries
    * - Cells, with scan flops (um2)
-     - 10,302
-     - 9,733
+     - 9,837
    * - SRAMs, nine of 16.72 x 42 um and one of 16.72 x 84 um (um2)
      - 7,725
-     - 7,725
    * - Core area at 52% (um2)
-     - 34,667
-     - 33,573
+     - 33,773
    * - Core outline (um)
-     - 205.20 x 168.48
-     - 205.20 x 164.16
+     - 201.53 x 167.94
+   * - Die outline (um)
+     - 205.85 x 172.26
    * - Aspect ratio
-     - 1.22
-     - 1.25
+     - 1.200
    * - Utilization
-     - 52.1%
-     - 51.8%
+     - 51.9%
 
-Note that the rounding to the strap pitch moves the aspect ratio by up to
-0.05 from 1.2. At 32 entries the ratio is 1.25, on that bound, and the next
-narrower pitch would give 194.40 x 172.80 um, or 1.125, so 205.20 um is the
-nearer width.
+The cell area is that of the synthesis of the frozen RTL.
+Earlier layouts rounded the width to the 10.8 um pitch of the M9 straps,
+which gave 205.20 x 164.16 um at 1.25:1. That rounding only served to put a
+VDD and a VSS strap into the rows of both insets of the SRAM field. At
+201.53 um the straps keep their 10.8 um pitch from the west edge, and the
+last pair falls 197.0 to 200.4 um from it, inside the east inset. The
+floorplan check reads every inset row beside the field and fails if one
+meets no M3 strap of a net.
 
-- The SRAM field stands 6.48 um below the north edge and is 84 um tall, two
-  bank rows or one context. The 512-bit datapath runs west to east in the
+- The SRAM field stands 6.48 to 8.64 um below the north edge, with its top
+  a multiple of 2.16 um (a common multiple of the row height and the M4
+  pitch) above the core's south edge, so that the macro pins are on track.
+  At the 32-entry outline the band is 8.10 um. The field is 90.48 um tall,
+  two bank rows 6.48 um apart, or one context. The 512-bit datapath runs west to east in the
   south half and never under a macro. The field is inset 10 um from the
   west and east edges, so that every port keeps its first register beside
   its pins.
@@ -573,7 +582,12 @@ nearer width.
   facing east, 24 um apart.
 - The eight banks stand in the east as two rows of two facing pairs, the
   west bank of each pair mirrored, with a 24 um channel in each pair for
-  the bank slices. The plan's 16 um left the east channel, which also
+  the bank slices. The two rows stand 6.48 um apart, so that rows of cells
+  run between them and join the two channels. The write data of all eight
+  banks comes from one cone in the bitmap, and with the rows 2.16 um apart
+  its buffers between the channels were legalized around the field, which
+  cost up to 60 ps of placed slack (run record Routed layout at 32 entries,
+  1.2:1 outline). The plan's 16 um left the east channel, which also
   takes the slices of banks 3 and 7 with no room east of them, with 14,098
   faults after detailed routing and 2,271 shorts that stopped extraction.
   At 24 um the router ended with 39 (run record Routed layout at 32
@@ -632,24 +646,24 @@ the M5 and M7 tracks open. The figures are for the 32-entry outline.
      - Tracks for each pin, on each layer
    * - West
      - 676
-     - 164.16
+     - 167.94
      - M4, M6
      - 10 on M4, 8 on M6
    * - East
      - 774
-     - 164.16
+     - 167.94
      - M4, M6
      - 9 on M4, 7 on M6
    * - North
      - 579
-     - 205.20
+     - 201.53
      - M5, M7
      - about 8 open on M5, 6 on M7
    * - South
      - 701
-     - 205.20
+     - 201.53
      - M5, M7
-     - about 7 open on M5, 5 on M7
+     - about 6 open on M5, 5 on M7
 
 The 2,730 pins are listed by edge in the integration notes.
 
@@ -706,16 +720,60 @@ function to reach it.
 
 Synthesis keeps every register with its RTL polarity, so that the
 equivalence check and sign-off's comparison with the RTL pair each register.
-The library's flops (DFFHQN) have only an inverted output, so this costs
-about one inverter per flop. The 32-entry netlist holds 14,535 inverters for
-15,944 flops, and 10,779 of them sit directly on a flop output. The first
-estimate did not count them.
+The library's flops (DFFHQN, and their scan twins SDFH) have only an
+inverted output, so this costs about one inverter per flop. The first
+estimate counted neither these inverters nor what the layout adds.
 
-Layout adds taps and endcaps, port buffers, the buffers of slew and timing
-repair, hold buffers and the clock tree. The first placement, of the
-48-entry netlist at commit 9364424 (``make place``), held 88,342 cells
-besides 5,593 taps and endcaps and the ten SRAMs, 44,356 of the cells
-buffers and inverters. That is 29,000 more cells than synthesis gave,
-against about 9,700 in the first estimate, and about 94,000 instances in
-all. We expect the 32-entry layout to be smaller by the 5,279 cells of the
-16 entries and some of their buffers.
+The planned size is therefore the measured one. ``scripts/instance_origins.tcl``
+sorts the placed instances of a layout by the stage that made them, from
+the names each stage gives its cells, and fails on a name it does not know.
+Fillers are not counted. The figures below are those of the routed layout
+of the run record Routed layout at 32 entries, 1.2:1 outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - After placement
+     - Routed
+   * - Synthesized cells
+     - 56,044
+     - 55,247
+   * - of which flops and clock gates
+     - 16,922
+     - 16,922
+   * - of which inverters on a flop output
+     - 9,468
+     - 8,955
+   * - Port buffers (one on each port, and the receive input buffers)
+     - 2,543
+     - 2,543
+   * - ``scan_en`` buffer tree
+     - 835
+     - 835
+   * - Buffers of slew, load and setup repair
+     - 18,183
+     - 23,282
+   * - Logic cones rebuilt by timing repair
+     -
+     - 1,828
+   * - Clock tree buffers
+     -
+     - 1,544
+   * - Hold buffers
+     -
+     - 5,934
+   * - Taps and endcaps
+     - 5,523
+     - 5,523
+   * - Placed instances
+     - 83,128
+     - 96,736
+
+The synthesized cells fall by about 900 from floorplan to routing because
+repair removes or merges some of them. Against the estimate of about 50,000,
+the difference is the flop-output inverters (about 9,000), the buffers of
+repair at SS with the 6% aging derate (about 23,000), hold buffers and the
+clock tree (about 7,500), and the port buffers, the ``scan_en`` tree and the
+taps (about 8,900). ``LR_ENTRIES`` stays at 32, and no function is cut or
+added for size.
