@@ -14,4 +14,4 @@ rrg,power_mw,74.1383
 rrg,setup_slack_ns,0.089492
 rrg,synth_cells,56893
 rrg,timed_endpoints,71314
-rrg,wire_length_um,777251
+rrg,wire_length_um,858696
