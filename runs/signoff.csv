@@ -2,16 +2,16 @@ name,figure,value
 rrg,bench_ack_to_rdreq_cycles,8
 rrg,bench_cmp_to_hdr_cycles,9
 rrg,bench_egress_bytes_per_cycle,64
-rrg,cell_area_um2,13251.1
-rrg,core_area_um2,33685.6
-rrg,die_area_um2,35299.9
+rrg,cell_area_um2,13519.6
+rrg,core_area_um2,33844.6
+rrg,die_area_um2,35459.4
 rrg,excepted_endpoints,2692
 rrg,exceptions,14
-rrg,hold_slack_ns,0.007366
+rrg,hold_slack_ns,0.007934
 rrg,max_delays_ns,11.176
 rrg,period_ns,1.176
-rrg,power_mw,74.1383
-rrg,setup_slack_ns,0.089492
+rrg,power_mw,74.6006
+rrg,setup_slack_ns,0.102023
 rrg,synth_cells,56893
 rrg,timed_endpoints,71314
 rrg,wire_length_um,858696
