@@ -11,11 +11,10 @@ given in the note Interface of the read response generator slice. The sizes
 and budgets are derived in the specification, Read response generator
 slice.
 
-Unless a figure names another run, it comes from the layout of run
-route-32-fourth (run record Routed layout at 32 entries, supply stacks
-within the width rules) and from the whole sign-off run on that layout,
-whose main figures are recorded with the runs. That run did not print
-SIGNOFF PASS, so the views are delivered as not signed off. The SRAMs have a
+Unless a figure names another run, it comes from the layout of release
+1.0 (run record Routed layout at 32 entries, 1.2:1 outline) and from the
+whole sign-off runs on that layout, whose main figures are recorded with
+the runs. The release notes give their verdicts. The SRAMs have a
 typical timing view only and no power figure of their own, so every figure
 below that rests on them is marked as an estimate.
 
@@ -25,10 +24,9 @@ Outline and placement
 The core is sized by the floorplan rule of the specification (section
 Floorplan): the synthesized cell area at 52% utilization, the SRAMs
 included, at 1.2:1, wider than tall. The die adds a margin of 2.16 um on
-every side. In the layout of route-32-fourth the core is 205.20 x 164.16 um
-(1.25:1, an older rounding) and the die 209.52 x 168.48 um. The next layout
-moves to 1.2:1, so the top takes the die size from ``SIZE`` in the LEF
-abstract of the release and not from this note.
+every side. In release 1.0 the core is 201.53 x 167.94 um (1.200:1) and
+the die 205.85 x 172.26 um. The top takes the die size from ``SIZE`` in the
+LEF abstract of the release.
 
 Both slices are placed as they are (R0), side by side or apart as the top's
 floorplan needs. We do not mirror the second one:
@@ -139,21 +137,22 @@ between early and late arrival with the grade derates of each corner.
      - At TT (ps)
      - At FF (ps)
    * - ``clk_core``
-     - 281.6
-     - 203.3
-     - 163.2
+     - 297.3
+     - 214.5
+     - 172.6
    * - ``clk_rx``
-     - 235.6
-     - 173.6
-     - 142.3
+     - 243.9
+     - 178.4
+     - 144.8
    * - ``clk_reg``
-     - 210.8
-     - 154.1
-     - 125.1
+     - 203.0
+     - 149.1
+     - 121.5
 
 At SS and without derates, the core clock reaches its last sink, registers
-and SRAMs counted, 302.7 ps after the pin, with 37.2 ps of skew and a clock
-transition of 42.0 ps at most. The Liberty views give the shortest and longest clock tree path of
+and SRAMs counted, 318.1 ps after the pin, with 43.3 ps of skew (the own
+check of the routed layout), and sign-off found every clock pin within the
+50 ps transition limit. The Liberty views give the shortest and longest clock tree path of
 every clock at their corner, for balancing the top's tree.
 
 Port budgets
@@ -293,7 +292,7 @@ because the chains of one clock never feed those of another. The scan
 flops have only an inverted output, so data is inverted along a chain. The
 pattern generator takes the order and the inversions from the routed
 netlist. Shifting was simulated through all 19 chains on the routed
-netlist of route-32-fourth.
+netlist of release 1.0.
 
 The open timer passes no clock through the kit's clock gate model while its
 test enable is held at 1, and so leaves the registers behind every gate
@@ -311,8 +310,8 @@ run east to west under them, as pins. The top joins its grid to the M9
 straps.
 
 The block's static IR drop is at most 2% of each rail, measured inside the
-block with ideal supplies at its M9 pins. Sign-off gave 11.6 mV (1.65%) on
-VDD and 8.6 mV (1.22%) on VSS at 0.70 V (estimates). The drop of the top's
+block with ideal supplies at its M9 pins. Sign-off gave 10.9 mV (1.56%) on
+VDD and 7.8 mV (1.11%) on VSS at 0.70 V (estimates). The drop of the top's
 grid from the bumps to those pins adds to the block's, so the chip's budget
 must leave the top its own share on top of the block's 2%.
 
@@ -326,7 +325,7 @@ must leave the top its own share on top of the block's 2%.
    * - SRAM power assumed, one ``fakeram_256x128``
      - 3.5 mW
    * - Power of the testbench's sustained workload, mode func, TT
-     - 74.1 mW (estimate)
+     - 74.6 mW (estimate)
 
 The SRAM powers are those of the specification's limits, since the macros
 have no power figure of their own. The workload figure comes from the
@@ -439,11 +438,11 @@ written then.
 - The open timer reads ``rrg.v`` with the kit's libraries of a corner, the
   SDC of a mode and the SPEF of that corner, three times: func at SS, func
   at TT and shift at FF. A warning on the SDC, a loaded driver without
-  parasitics or a missing path fails it. On the views of route-32-fourth
-  its worst slacks in func were within 7 ps of sign-off's at SS and TT, and
-  the hold slack of shift at FF was +7.4 ps, as in sign-off. Its shift
-  setup slack is far larger than sign-off's, because of the clock gate
-  model given under Scan.
+  parasitics or a missing path fails it. On the views of release 1.0 it
+  read +98.2 ps of setup and +23.4 ps of hold slack in func at SS (sign-off
+  +102.0 ps and +22.2 ps), and +9.3 ps of hold slack in shift at FF
+  (sign-off +7.9 ps). Its shift setup slack is far larger than sign-off's,
+  because of the clock gate model given under Scan.
 - It reads each Liberty view with a wrapper that instantiates the block on
   the netlist's ports. Every port bit must find its pin, and a setup and a
   hold path must pass through the cell.

@@ -3,8 +3,8 @@ Runs
 
 One row for each run that reached a stage and decided something.
 ``signoff.csv`` is generated: ``signoff run signoff/rrg.toml --record``
-writes the main figures of a whole sign-off run there (the run of
-``route-32-fourth``). Times are
+writes the main figures of a whole sign-off run there (the release run of
+``route-32-fifth``). Times are
 at SS with the grade derates unless a row says otherwise. A record of each
 run is in the file named in the first column.
 
@@ -119,3 +119,39 @@ run is in the file named in the first column.
      - 0
      - 0
      - 19,675 (58%)
+   * - `bench-closure <bench-closure.rst>`_
+     - 8228a22
+     - testbench, mutants, coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `route-32-fifth <route-32-fifth.rst>`_, trial ``exp1``
+     - 2a1784c
+     - routed; slack, electrical, lvs, routing, placement sign-off
+     - -34.7 (placed); +58.0 (ECO's own timer)
+     - -42.6 (placed)
+     - +5.0 (ECO's own timer)
+     - 1 edge over the reserve
+     - 0
+     - 33,845 core
+   * - `route-32-fifth <route-32-fifth.rst>`_, trial ``exp2``
+     - 97fcd6f with the band change of 62586f3
+     - routed, whole sign-off run
+     - +102.0 (sign-off, func SS); +28.8 (placed)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 1 edge over the reserve, free tracks
+     - 0
+     - 13,514 cells, 33,845 core
+   * - `route-32-fifth <route-32-fifth.rst>`_, release
+     - e15d801 (layout), 02d61ac (record)
+     - routed, whole sign-off run with ``--record`` (SIGNOFF PASS), then ``--release``
+     - +102.0 (sign-off, func SS)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 1 edge over the reserve, free tracks
+     - 0
+     - 13,520 cells, 33,845 core
