@@ -9,7 +9,7 @@ that commit.
 Sign-off
 --------
 
-The whole run with ``--record``, from a new clone of commit e15d801 with an empty build folder (``make signoff SIGNOFF_FLAGS=--record``), printed SIGNOFF PASS: 28 checks passed, 6 not applicable, and every own layout check passed. The release bars are not yet shown to pass. The first release run, at commit 7afb1fd with only the wire length of the record renewed, passed the same 28 checks and failed the record check alone, on the cell area (13,520 um2 against 13,251, 4 um2 beyond the 2% band). A release run at commit 02d61ac, which adds the whole record, had not ended when these notes were written, so release 1.0 is not signed off under the release bars. One functional miss is open (review row T1, below), and its failing bit pairs are not among the sign-off runs, so the sign-off does not cover them.
+Both sign-off runs of the release layout printed SIGNOFF PASS. The whole run with ``--record``, from a new clone of commit e15d801 with an empty build folder (``make signoff SIGNOFF_FLAGS=--record``), passed 28 checks with 6 not applicable, and every own layout check passed. The release bars (``signoff run signoff/rrg.toml --release``, on a second clone at commit 02d61ac, which adds only the whole record, reading the same built layout) passed as well. A first release run, at commit 7afb1fd with only part of the record renewed, failed the record check alone on the cell area (13,520 um2 against 13,251, 4 um2 beyond the 2% band). One functional miss is open (review row T1, below), and its failing bit pairs are not among the sign-off runs, so the sign-off does not cover them.
 
 Both runs read the layout that a new clone of the commit built into an empty
 build folder (``make synth equivalence place cts final`` at 8 threads, 12
@@ -97,4 +97,4 @@ Open items
 - Every figure that rests on the SRAMs is an estimate, because their timing
   view is typical only and their power is the limits' figure.
 
-The release is the commit that carries these notes. It is not tagged, because the release bars are not yet shown to pass.
+The release is the commit that carries these notes, tagged ``v1.0``. If the tag does not reach the shared repository, that commit is named by the closing record of the release in ``runs/route-32-fifth.rst``.

@@ -148,7 +148,7 @@ run is in the file named in the first column.
      - 13,514 cells, 33,845 core
    * - `route-32-fifth <route-32-fifth.rst>`_, release
      - e15d801 (layout), 02d61ac (record)
-     - routed, whole sign-off run with ``--record`` (SIGNOFF PASS), then ``--release``
+     - routed, whole sign-off run with ``--record`` (SIGNOFF PASS), then ``--release`` at 02d61ac (SIGNOFF PASS)
      - +102.0 (sign-off, func SS)
      - 0
      - +7.9 (sign-off, FF)

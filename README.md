@@ -12,9 +12,9 @@ derates, with ten SRAMs and 32 loss-recovery entries, on a 1.2:1 core of 201.53 
 `doc/layout_routed.png` and `doc/layout.png` (placement) are generated: `make routed-picture` and
 `make layout-picture` draw them from the routed and placed DEF of the release run.
 
-**Status: SIGNOFF PASS (whole run with `--record`); release bars not yet shown.** The whole `signoff run` with `--record`, on a new clone of commit e15d801 with an
+**Status: SIGNOFF PASS, release bars included.** The whole `signoff run` with `--record`, on a new clone of commit e15d801 with an
 empty build folder, printed SIGNOFF PASS (28 checks passed, 6 not applicable), and every own layout check
-passed. The release bars are not yet shown to pass: a first `signoff run signoff/rrg.toml --release` failed only its record check, against a record renewed in part, and the run against the whole record had not ended when this was written. One functional miss stays open: a tag map double error in the entry field ends a
+passed. The release bars passed too: `signoff run signoff/rrg.toml --release` on a second clone at commit 02d61ac (the same design and flow, with the whole record), reading the same built layout, printed SIGNOFF PASS. One functional miss stays open: a tag map double error in the entry field ends a
 read on the wrong entry (review row T1). Its eight bit pairs fail in the testbench and are not among the
 sign-off runs, so the sign-off does not cover them.
 
@@ -53,7 +53,7 @@ an empty build folder and built at 8 threads, then `make signoff SIGNOFF_FLAGS=-
 ## Closed and open
 
 - **Sign-off:** the whole run with `--record` on the release layout printed SIGNOFF PASS and wrote
-  `runs/signoff.csv`; The release bars are not yet shown to pass: a first `signoff run signoff/rrg.toml --release` failed only its record check, against a record renewed in part, and the run against the whole record had not ended when this was written. `signoff/pending` is empty.
+  `runs/signoff.csv`. The release bars passed too: `signoff run signoff/rrg.toml --release` on a second clone at commit 02d61ac (the same design and flow, with the whole record), reading the same built layout, printed SIGNOFF PASS. `signoff/pending` is empty.
 - **RTL freeze** is declared at commit 4c79e9b. No RTL file has changed since.
 - **Closed in this release:** the 1.2:1 outline at 52% (and the die goal of the limits); placed timing
   (WNS +28.8 ps at SS, from -93.4 ps) by rows between the two bank rows and clock gates of the port registers
