@@ -232,7 +232,9 @@ HOME, while a whole sign-off run used six cores: 6 passed, 0 failed, in
 719 s (27 and 32 minutes before). The function checks run with ten jobs
 beside synthesis and placement, and the three checks of the placed design
 side by side. Commits after it changed the testbench, whose twelve runs
-now take 12.9 s in Verilator against 8.1 s, so the mutants take longer.
+now take 12.9 s in Verilator against 8.1 s. On a clean clone of commit
+38a94b6 (release 1.0), with the machine otherwise idle, the test command
+passed 6 of 6 in 793 s.
 
 Not run or left open
 --------------------

@@ -48,7 +48,7 @@ an empty build folder and built at 8 threads, then `make signoff SIGNOFF_FLAGS=-
 | Power | workload of the testbench | 74.6 mW (sign-off figure `power_mw`), the SRAMs at the macro powers of the limits | runs/route-32-fifth.rst |
 | Verification | testbench, mutants, coverage | 12 of 12 runs in 12.9 s of Verilator; mutants 30 of 30 and 18 of 20 (105 survives); coverage 100% of lines and branches; the eight tag map pairs of review row T1 fail and are left out of the runs | runs/bench-closure.rst, runs/route-32-fifth.rst |
 | Equivalence | placed netlist equal to the RTL | proved (CI); routed netlist: sign-off equiv 6 of 6 | runs/route-32-fifth.rst |
-| CI | under 20 minutes | 719 s on a clean checkout of 62586f3 with the new job counts (6 passed), against 27 to 32 minutes before | runs/route-32-fifth.rst |
+| CI | under 20 minutes | 793 s on a clean checkout of 38a94b6 (6 passed; 719 s at 62586f3), against 27 to 32 minutes before | runs/route-32-fifth.rst |
 
 ## Closed and open
 
