@@ -3,10 +3,12 @@ FINISH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # CLOCK TREE AND ROUTING FLOW
 # These stages start from a copy of the placed database and keep their own work folder.
+# A functional ECO starts from the routed database of another variant and brings its own routed stem.
 FINISH_WORK ?= $(FINISH_ROOT)/build/flow_cts
-FINISH_RESULTS = $(FINISH_WORK)/results/asap7/rrg/$(FLOW_VARIANT)
-FINISH_LOGS = $(FINISH_WORK)/logs/asap7/rrg/$(FLOW_VARIANT)
-FINISH_CHECKS = $(FINISH_WORK)/checks/$(FLOW_VARIANT)
+FINISH_VARIANT ?= $(FLOW_VARIANT)
+FINISH_RESULTS = $(FINISH_WORK)/results/asap7/rrg/$(FINISH_VARIANT)
+FINISH_LOGS = $(FINISH_WORK)/logs/asap7/rrg/$(FINISH_VARIANT)
+FINISH_CHECKS = $(FINISH_WORK)/checks/$(FINISH_VARIANT)
 FINISH_STAMPS = $(FINISH_RESULTS)/stamps
 FINISH_CONFIG = $(FINISH_ROOT)/flow/config.mk
 
@@ -27,13 +29,13 @@ FINISH_SETTINGS = \
   ECO_REPAIR_TCL=$(ECO_REPAIR_TCL)
 
 FINISH_ORFS = $(MAKE) --no-print-directory -C $(FINISH_WORK) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FINISH_ROOT)/flow/config.mk WORK_HOME=$(FINISH_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  DESIGN_CONFIG=$(FINISH_ROOT)/flow/config.mk WORK_HOME=$(FINISH_WORK) FLOW_VARIANT=$(FINISH_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(PNR_EXE) $(FINISH_SETTINGS)
 
 CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/post_cts.tcl $(FINISH_ROOT)/flow/scan_enable.tcl \
   $(wildcard $(FINISH_ROOT)/tools/finish.mk) $(CLOCK_BALANCE_TCL)
 
-FINISH_REPORTS = $(FINISH_WORK)/reports/asap7/rrg/$(FLOW_VARIANT)
+FINISH_REPORTS = $(FINISH_WORK)/reports/asap7/rrg/$(FINISH_VARIANT)
 ROUTE_DRC = $(FINISH_REPORTS)/5_route_drc.rpt
 ROUTE_MEND_DRC = $(FINISH_REPORTS)/5_4_mend_drc.rpt
 ECO_DRC = $(FINISH_REPORTS)/5_5_eco_drc.rpt
@@ -104,10 +106,12 @@ $(FINISH_RESULTS)/5_route.odb: $(FINISH_STAMPS)/route.sha
 # markers: on a route that still had its markers, each round's routing around them left a
 # few more, and all six rounds were undone. It runs again on what the ECO leaves.
 MEND_SETTINGS = $(FINISH_ROOT)/flow/mend.tcl $(ROUTE_FINISH_TCL) $(FINISH_CONFIG)
-$(eval $(call stamp-rule,$(FINISH_STAMPS)/mend_route.sha,$(FINISH_RESULTS)/5_route.odb $(MEND_SETTINGS),$(FINISH_SETTINGS)))
+ROUTED_STEM ?= 5_route
+ROUTED_DRC ?= $(ROUTE_DRC)
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/mend_route.sha,$(FINISH_RESULTS)/$(ROUTED_STEM).odb $(MEND_SETTINGS),$(FINISH_SETTINGS)))
 $(FINISH_RESULTS)/5_4_mend.odb: $(FINISH_STAMPS)/mend_route.sha
 	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/mend.tcl RUN_LOG_NAME_STEM=5_4_mend \
-	  MEND_INPUT=5_route MEND_OUTPUT=5_4_mend MEND_DRC_REPORT=$(ROUTE_DRC) ROUTE_DRC_REPORT=$(ROUTE_MEND_DRC)
+	  MEND_INPUT=$(ROUTED_STEM) MEND_OUTPUT=5_4_mend MEND_DRC_REPORT=$(ROUTED_DRC) ROUTE_DRC_REPORT=$(ROUTE_MEND_DRC)
 
 # ECO ON THE ROUTED DATABASE
 # The last clock skew, setup, hold and transition violations are repaired on extracted
@@ -168,9 +172,10 @@ $(FINISH_CHECKS)/instance_origins.txt: $(FINAL_DEF) $(PLACED_DEF) $(FINISH_ROOT)
 	  $(PNR_EXE) -exit -no_init $(FINISH_ROOT)/scripts/instance_origins.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -E "^layout|^  |instance_origins" $@.log | tee $@
 
+GLOBAL_ROUTE_LOG ?= $(FINISH_LOGS)/5_1_grt.log
 $(FINISH_CHECKS)/routing.txt: $(FINAL_DEF)
 	mkdir -p $(@D)
-	{ $(call run-routing-check,$(FINISH_LOGS)/5_1_grt.log,$(MEND_DRC)); } \
+	{ $(call run-routing-check,$(GLOBAL_ROUTE_LOG),$(MEND_DRC)); } \
 	  > $@.log 2>&1 || { cat $@.log; exit 1; }
 	cp $@.log $@
 

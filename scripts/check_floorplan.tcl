@@ -31,12 +31,14 @@ read_lef $lef/fakeram_256x64.lef
 read_lef $lef/fakeram_256x128.lef
 
 # Utilization of cells and macros over the core, with or without taps and endcaps.
+# Fillers stand only in a finished layout, where this check also reads the ECO's placement.
 proc utilization {block with_taps} {
   set core [$block getCoreArea]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {!$with_taps && [string match TAPCELL* [$master getName]]} {
+    if {(!$with_taps && [string match TAPCELL* [$master getName]]) || [$master isFiller]
+        || [string match FILLER* [$master getName]]} {
       continue
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
@@ -69,9 +71,12 @@ read_def $::env(PLACED_DEF)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
+# The functional ECO adds its cells to the released outline and reads its routed layout here, so it brings
+# its own bound in PLACED_UTILIZATION_LIMIT.
+set utilization_limit [expr {[info exists ::env(PLACED_UTILIZATION_LIMIT)] ? $::env(PLACED_UTILIZATION_LIMIT) : 65.0}]
 set placed_utilization [utilization $block 1]
-check placed_utilization [expr {$placed_utilization <= 65.0}] \
-  [format "%.1f%% of the core with taps, buffers and macros, at most 65%%" $placed_utilization]
+check placed_utilization [expr {$placed_utilization <= $utilization_limit}] \
+  [format "%.1f%% of the core with taps, buffers and macros, at most %s%%" $placed_utilization $utilization_limit]
 
 # SRAM FIELD
 set contexts {}
