@@ -483,6 +483,11 @@ it. A READ whose context read is uncorrectable keeps the MTU code, path-set
 index and reserved bits as they were read, and its write stores them with
 correct check bits.
 
+A ``CTX_CMD`` read of a context word with an uncorrectable error still loads
+``CTX_DATA0`` to ``CTX_DATA3``. They take the 120 data bits as stored, with
+no bit corrected, so a flipped data bit reads inverted and a flipped check
+bit is not seen.
+
 ``ECC_INJECT`` flips stored bits in the next write of a memory. The context is
 written by READ allocations and by ``CTX_CMD``, the tag map by every host
 read that is issued.

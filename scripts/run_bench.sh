@@ -1,28 +1,33 @@
 #!/bin/bash
 # Builds the testbench and runs every run of it, in Verilator and in the four-state simulator.
 #   scripts/run_bench.sh [all|verilator|simulator] [RUN_FILTER]
+# BENCH_DESIGN names another design description (build/eco/design.json for the patched design), BENCH_BUILD
+# another build folder.
 set -u
 cd "$(dirname "$0")/.."
 
 mode=${1:-all}
 filter=${2:-}
-build=build/tb
+design=${BENCH_DESIGN:-design.json}
+build=${BENCH_BUILD:-build/tb}
 jobs=${BENCH_JOBS:-4}
 period=1.176
 
 # RUNS AND SOURCES
-if [[ ! -f design.json ]]; then
-  echo "design.json does not exist, so the sources and runs are unknown"
+if [[ ! -f "$design" ]]; then
+  echo "$design does not exist, so the sources and runs are unknown"
   exit 1
 fi
 field() {
-  python3 -c "import json, sys; value = json.load(open('design.json'))$1; print('\n'.join(value) if isinstance(value, list) else value)"
+  python3 -c "import json, sys; value = json.load(open('$design'))$1; print('\n'.join(value) if isinstance(value, list) else value)"
 }
 mapfile -t runs < <(field "['bench']['plusargs']")
 rtl_files=$(field "['files']")
 bench_files=$(field "['bench']['files']")
 bench_top=$(field "['bench']['top']")
 include_flags=$(field "['bench']['inc']" | sed 's/^/-I/')
+# the SRAM models stand beside the bench, in the models folder of its first include folder
+models=$(field "['bench']['inc']" | head -n 1)/models
 
 selected=()
 for run in "${runs[@]}"; do
@@ -36,7 +41,7 @@ run_name() {
 }
 
 mkdir -p "$build"
-printf '%s\n' $rtl_files tb/models/*.sv tb/models/*.v $bench_files > "$build/files.f"
+printf '%s\n' $rtl_files "$models"/*.sv "$models"/*.v $bench_files > "$build/files.f"
 
 # a run passes when its last line, past the simulator's own closing notes, is BENCH PASS
 judge() {

@@ -1637,6 +1637,15 @@ task automatic test_ecc();
     if (resends_total(entry) != 0) fail($sformatf("ecc: %0d resends issued with an uncorrectable context", resends_total(entry)));
     if (later_counts[15:8] <= counts[15:8]) fail($sformatf("ecc: ECC_COUNTS %h after an expiry read the bad context, %h before", later_counts, counts));
   end
+
+  // CTX_CMD reads the bad word as stored, bits 0 and 1 inverted
+  begin
+    bit [119:0] word;
+    bit [119:0] stored;
+    stored = model.context_word[61] ^ 120'h3;
+    read_context(61, word);
+    if (word != stored) fail($sformatf("ecc: CTX_CMD read of a double context error gives %h, expected %h as stored", word, stored));
+  end
   begin
     bit [119:0] word;
     word = model.context_word[61];
@@ -1778,7 +1787,8 @@ task automatic inject_meets_take();
 endtask
 
 // Every stored bit of a context word is flipped in the memory, alone and then with the next bit, and the word is read
-// through CTX_CMD. A single error must read back corrected and count as corrected, a double error as uncorrectable.
+// through CTX_CMD. A single error must read back corrected and count as corrected. A double error must count as
+// uncorrectable and read back as stored, with its data bits left inverted.
 task automatic context_columns();
   bit [119:0] word;
   bit [31:0] expected [4];
@@ -1814,12 +1824,25 @@ task automatic context_columns();
   if (address[7:0] != 65) fail($sformatf("context columns: ECC_ADDRESS %h, expected context word 65", address));
   reg_write(REG_ECC_COUNTS, 0);
 
-  // double errors
+  // double errors, data words that hold a flipped bit, all four when a check bit is flipped
   for (int position = 0; position < 128; position++) begin
     bit [127:0] bits;
+    bit [119:0] stored;
+    bit [31:0] stored_words [4];
     bits = (128'(1) << position) | (128'(1) << ((position + 1) % 128));
+    stored = word ^ bits[119:0];
+    stored_words = '{stored[31:0], stored[63:32], stored[95:64], {8'h0, stored[119:96]}};
     flip_stored("u_context", 65, bits);
     reg_write(REG_CTX_CMD, 1);
+    for (int index = 0; index < 4; index++) begin
+      if (bits[127:120] != 0 || bits[32*index +: 32] != 0) begin
+        reg_read(REG_CTX_DATA + 12'(4 * index), data);
+        if (data != stored_words[index]) begin
+          fail($sformatf("context columns: bits %0d and %0d flipped, CTX_DATA%0d reads %h, expected %h as stored", position,
+                         (position + 1) % 128, index, data, stored_words[index]));
+        end
+      end
+    end
     flip_stored("u_context", 65, bits);
   end
   reg_read(REG_ECC_COUNTS, counts);
@@ -1837,8 +1860,8 @@ endtask
 // alone for even PSNs and with the next bit for odd ones. A single error must leave the response as it would have
 // been, and a double error must drop the completion and end its read. The entry is then aborted, because only the
 // timer could read the dropped PSNs again, one expiry at a time.
-// A double error that touches the entry field ends the read on another entry, so the aborted entry never frees.
-// That miss of the interface is open, and those pairs are left out unless +tag_entry_pairs is given.
+// The eight pairs that touch the entry field [38:32] fail on release 1.0, which ends the read on the entry that the
+// corrupted field names, so the aborted entry is never freed (review row T1).
 task automatic tag_map_columns();
   bit [23:0] first;
   bit [31:0] counts;
@@ -1847,24 +1870,16 @@ task automatic tag_map_columns();
   rrg_entry entry;
   int case_start;
   int last_tag;
-  int kind [128];                             // 0 none, 1 single, 2 double error
+  int kind [128];                             // 1 single, 2 double error
   int singles;
   int doubles;
-  bit entry_pairs;
   case_start = errors_now();
-  entry_pairs = $test$plusargs("tag_entry_pairs");
   singles = 0;
   doubles = 0;
   for (int index = 0; index < 128; index++) begin
-    int low;
-    int high;
-    low = index / 2;
-    high = (low + 1) % 64;
     if (index % 2 == 0) begin
       kind[index] = 1;
       singles++;
-    end else if (!entry_pairs && ((low >= 32 && low <= 38) || (high >= 32 && high <= 38))) begin
-      kind[index] = 0;
     end else begin
       kind[index] = 2;
       doubles++;
@@ -1902,15 +1917,13 @@ task automatic tag_map_columns();
       continue;
     end
     tag = host.pending[position].tag;
-    if (kind[index] != 0) begin
-      bits = 128'(1) << (index / 2);
-      if (kind[index] == 2) begin
-        bits = bits | (128'(1) << ((index / 2 + 1) % 64));
-        model.tag_error[tag] = 2;
-      end
-      flip_stored("u_tag_map", tag, bits);
-      last_tag = tag;
+    bits = 128'(1) << (index / 2);
+    if (kind[index] == 2) begin
+      bits = bits | (128'(1) << ((index / 2 + 1) % 64));
+      model.tag_error[tag] = 2;
     end
+    flip_stored("u_tag_map", tag, bits);
+    last_tag = tag;
     served = host.served;
     host.pending[position].allowed = 1;
     while (host.served == served) cycles(1);
