@@ -30,18 +30,23 @@ eco-synth: $(ECO_DESIGN_JSON)
 
 # CONES
 # The owner flops are new. The stage 2 entry and the read-end flag of stage 3 keep their flops and take new
-# inputs. Every other register keeps its released logic.
+# inputs. Every other register keeps its released logic. The tag map's check bits (write data bits 57 to 63)
+# are parities of unchanged fields that synthesis built another way in the patched netlist, and sign-off's
+# equivalence proof left one or another of the released cones against them undecided (bits 59 and 60 in two
+# runs), so those macro inputs take the patched cones too.
 ECO_PREFIX = eco1_
 ECO_CHANGED = u_cmp_ingress.s2_entry* u_hdr_build.s3_ends_read*
+ECO_CHANGED_PINS = $(foreach bit,57 58 59 60 61 62 63,u_cmp_ingress.u_tag_map.u_macro/wd_in[$(bit)])
 ECO_CONES = $(ECO_DIR)/cones.tcl
 ECO_LEFS = $(filter-out %asap7_tech_1x_201209.lef,$(FINISH_LEFS))
 
-$(eval $(call stamp-rule,$(ECO_DIR)/cones.sha,$(SYNTH_NETLIST) $(ECO_NETLIST) scripts/eco_cones.py,$(ECO_CHANGED) $(ECO_PREFIX)))
+$(eval $(call stamp-rule,$(ECO_DIR)/cones.sha,$(SYNTH_NETLIST) $(ECO_NETLIST) scripts/eco_cones.py,$(ECO_CHANGED) $(ECO_CHANGED_PINS) $(ECO_PREFIX)))
 $(ECO_DIR)/cones.sha: eco-synth $(SYNTH_NETLIST)
 
 $(ECO_CONES): $(ECO_DIR)/cones.sha
 	python3 scripts/eco_cones.py --released $(SYNTH_NETLIST) --patched $(ECO_NETLIST) $(ECO_LEFS:%=--lef %) \
-	  $(ECO_CHANGED:%=--changed '%') --prefix $(ECO_PREFIX) --tcl $@.new | tee $(ECO_DIR)/cones.txt
+	  $(ECO_CHANGED:%=--changed '%') $(ECO_CHANGED_PINS:%=--changed-pin '%') --prefix $(ECO_PREFIX) --tcl $@.new \
+	  | tee $(ECO_DIR)/cones.txt
 	mv $@.new $@
 
 # LAYOUT STAGES

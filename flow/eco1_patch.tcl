@@ -115,8 +115,9 @@ foreach connection $eco_connections {
 set orphan_nets {}
 set lost_pins {}
 
-# REWIRED REGISTERS
-# The changed registers keep their cells, sizes and places; only their data inputs move to the new logic.
+# REWIRED INPUTS
+# The changed registers and macro inputs keep their cells, sizes and places; only their inputs move to the new
+# logic.
 foreach rewire $eco_rewired {
   lassign $rewire name pin reference
   set inst [must [$block findInst $name] "No register $name in the layout."]
@@ -128,7 +129,7 @@ foreach rewire $eco_rewired {
   $iterm disconnect
   $iterm connect [net_of $reference]
 }
-utl::report "Register inputs rewired: [llength $eco_rewired]"
+utl::report "Register and macro inputs rewired: [llength $eco_rewired]"
 
 # REMOVED REGISTERS
 # Each leaves its scan chain, whose next flop takes the removed flop's scan input.
@@ -198,13 +199,14 @@ set removed_cells {}
 set candidates {}
 foreach net $orphan_nets {
   if {[set driver [driver_of $net]] ne ""} {
-    lappend candidates $driver
+    lappend candidates [$driver getName]
   }
 }
 while {[llength $candidates] > 0} {
   set next {}
-  foreach inst [lsort -unique $candidates] {
-    if {![is_dead $inst]} {
+  foreach name [lsort -unique $candidates] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![is_dead $inst]} {
       continue
     }
     set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
@@ -213,7 +215,7 @@ while {[llength $candidates] > 0} {
         lappend lost_pins [$net getName]
       }
     }
-    lappend removed_cells [$inst getName]
+    lappend removed_cells $name
     odb::dbInst_destroy $inst
     foreach net $nets {
       if {$net eq "NULL" || [$net isSpecial]} {
@@ -222,7 +224,7 @@ while {[llength $candidates] > 0} {
       if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
       } elseif {[set driver [driver_of $net]] ne ""} {
-        lappend next $driver
+        lappend next [$driver getName]
       }
     }
   }

@@ -148,6 +148,8 @@ def main():
     parser.add_argument("--patched", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--changed", action="append", default=[])
+    parser.add_argument("--changed-pin", action="append", default=[],
+                        help="INSTANCE/PIN of a macro input that takes the patched cone too")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--tcl", required=True)
     arguments = parser.parse_args()
@@ -186,12 +188,24 @@ def main():
             support_changed.append(name)
     unnamed = [name for name in support_changed if name not in changed]
 
+    # MACRO INPUTS
+    # A macro input whose released cone the equivalence proof cannot pair with the patched one, such as a wide
+    # parity built another way, takes the patched cone as a changed register does.
+    changed_pins = []
+    for entry in arguments.changed_pin:
+        inst, pin = entry.rsplit("/", 1)
+        inst = inst.replace("[", "\\[").replace("]", "\\]")
+        if inst not in patched or inst not in released or pin not in patched[inst][1]:
+            fail(f"--changed-pin {entry} names no macro input of both netlists")
+        changed_pins.append((inst, pin))
+
     # CONE GATES
     targets = added + changed
     cone, stack, seen_nets = set(), [], set()
     for name in targets:
         cell, pins = patched[name]
         stack.extend(net for pin, net in pins.items() if lef_pins[cell][pin] == "INPUT" and pin not in CLOCK_PINS)
+    stack.extend(patched[inst][1][pin] for inst, pin in changed_pins)
     while stack:
         net = stack.pop()
         if net in seen_nets:
@@ -256,6 +270,9 @@ def main():
             if lef_pins[cell][pin] == "INPUT" and pin not in CLOCK_PINS:
                 ref = reference(net)
                 lines.append(f"  {{{tcl_word(flop)} {pin} {{{' '.join(tcl_word(word) for word in ref)}}}}}")
+    for inst, pin in changed_pins:
+        ref = reference(patched[inst][1][pin])
+        lines.append(f"  {{{tcl_word(inst)} {pin} {{{' '.join(tcl_word(word) for word in ref)}}}}}")
     lines.append("}")
     lines.append("set eco_added_flops {")
     lines.extend(f"  {tcl_word(flop)}" for flop in added)
@@ -273,6 +290,7 @@ def main():
     print(f"registers added: {len(added)}")
     print(f"registers removed: {len(removed)} ({' '.join(removed)})")
     print(f"registers changed: {len(changed)} ({' '.join(changed)})")
+    print(f"macro inputs changed: {len(changed_pins)} ({' '.join(i + '/' + p for i, p in changed_pins)})")
     print(f"registers whose cones reach other registers: {len(support_changed)}, of them not named: "
           f"{len(unnamed)} ({' '.join(unnamed)})")
     print(f"cone gates: {len(cone)}, area {area:.1f} um2 (before the scan swap, flops {flop_area:.1f} um2)")

@@ -86,3 +86,19 @@ reason = "reserved bits of the completion sideband are ignored"
 what = "unread_input"
 names = ["reg_paddr[0]", "reg_paddr[1]"]
 reason = "register addresses are word aligned and their two low bits are ignored"
+
+# ECO TARGETS
+# The specification's bounds for the ECO (Functional ECO 1, Targets): the copied cones and flops with their
+# clock, scan enable and repair buffers, the logic that the edit leaves dead, and the released cells that the
+# routed mend and repair move.
+[[goal]]
+figure = "cells_added"
+max = 15000
+
+[[goal]]
+figure = "cells_removed"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 300
