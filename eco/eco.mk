@@ -28,6 +28,9 @@ ECO_NETLIST = $(ECO_DIR)/synth/$(TOP).v
 eco-synth: $(ECO_DESIGN_JSON)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_DESIGN_JSON)
 
+# The sub-make decides whether synthesis runs again, by content.
+$(ECO_NETLIST): eco-synth ;
+
 # CONES
 # The owner flops are new. The stage 2 entry and the read-end flag of stage 3 keep their flops and take new
 # inputs. Every other register keeps its released logic. The tag map's check bits (write data bits 57 to 63)
@@ -175,3 +178,10 @@ eco-frozen: eco-final
 eco-frozen-check: eco-final
 	$(run-eco-frozen) > $(ECO_DIR)/frozen.toml
 	diff $(ECO_FROZEN) $(ECO_DIR)/frozen.toml
+
+# PICTURE
+# The routed picture of the ECO's layout, drawn as the release's is; doc/layout_routed_eco1.png is a copy.
+.PHONY: eco-picture
+eco-picture: eco-final
+	$(ECO_FINISH) routed-picture
+	cp $(ECO_RESULTS)/6_final.png doc/layout_routed_eco1.png
