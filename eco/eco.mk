@@ -28,8 +28,11 @@ ECO_NETLIST = $(ECO_DIR)/synth/$(TOP).v
 eco-synth: $(ECO_DESIGN_JSON)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_DESIGN_JSON)
 
-# The sub-make decides whether synthesis runs again, by content.
+# The sub-make decides whether synthesis runs again, by content. Inside it the netlist is the synthesis
+# target itself.
+ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
 $(ECO_NETLIST): eco-synth ;
+endif
 
 # CONES
 # The owner flops are new. The stage 2 entry and the read-end flag of stage 3 keep their flops and take new
