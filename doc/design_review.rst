@@ -220,7 +220,137 @@ or run that covers it. The protocol models added the rows marked M.
        interface asks that a dropped completion still end its own read.
        Found by the testbench's tag map sweep after the RTL freeze.
      - moderate
-     - None at the freeze. Keeping the entry of each busy tag in flops and
-       ending the read on that would fix it.
-     - testbench run ``test=ecc +tag_entry_pairs`` fails; the eight pairs
-       are left out of the sign-off runs; open, listed
+     - Open in release 1.0, whose RTL stays as released. Fixed by
+       functional ECO 1 (below), which keeps the entry and generation of
+       each busy tag in flops and ends the read on them.
+     - release 1.0: testbench run ``test=ecc`` fails on the eight
+       entry-field pairs and is listed in ``tb/pending``; ECO 1: the same
+       run passes with every pair
+
+Functional ECO 1
+----------------
+
+The fix of T1 was planned as a functional ECO on the routed database of
+release 1.0. The plan's review gave E1 to E4. The change was then reviewed
+once more, on its RTL patch, by working cycle-level cases through the
+patched RTL and simulating them, which gave F1 to F3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A READ's first reads are issued while no completion moves, so
+       ``tag_write_grant`` comes while the beat stage's clock gate is shut.
+       New flops hung on that gated branch keep the tag's previous owner.
+       The leaf buffers near the read issuer also cannot take 1,280 more
+       sinks within the 50 ps clock transition.
+     - serious
+     - The owner flops are free-running and hang on 54 leaf buffers of
+       their own, each fed from a free-running branch whose leaves arrive
+       within 10 ps of the mean, and sized to it before the routed repair.
+     - case E1 of the ECO's testbench run ``test=latency``, also run on
+       the ECO's routed netlist by sign-off's gate-level simulation; own
+       clock check after the ECO (skew, insertion, transition)
+   * - E2
+     - After a core reset a new read on entry 5 takes tag 3, a double
+       error hits word 3, and the old read's completion arrives.
+       ``s2_ends_read`` was set by the double error alone, so the new read
+       is ended and tag 3 freed while it is outstanding.
+     - moderate
+     - A read ends only when the completion's generation equals the
+       generation kept for the tag (F1, F2).
+     - case E2 of the ECO's testbench run ``test=core_reset``, with the
+       double error in the entry, PSN and generation fields; fails on
+       release 1.0
+   * - E3
+     - The cost left out the write select of every flop, since the scan
+       flop has no enable.
+     - moderate
+     - Recounted from the patched synthesis and measured on the ECO's
+       layout (specification, Functional ECO 1).
+     - ECO record, cell and area table
+   * - E4
+     - Stitching 1,280 flops by location into the chains near them gives
+       one or two chains of 1,600 flops or more.
+     - moderate
+     - The new flops are cut in order of place into one run for each core
+       chain, sized so that every core chain ends within one flop of the
+       others.
+     - own scan shift simulation through every chain and the floorplan
+       check's chain balance, on the ECO's layout
+   * - F1
+     - A stale completion still ended a live read when the double error
+       fell in the generation field: with the word's generation 2 read as
+       1, the old read's completion of generation 1 matched it, so the new
+       read on the reused tag was ended and the tag freed while busy.
+     - moderate
+     - The end decision no longer reads the tag map word. The owner flops
+       keep the issuing generation as well as the entry (3 more bits a
+       tag), and a read ends when the tag is busy and the completion's
+       generation equals the kept one.
+     - the generation-field trial of case E2 (``test=core_reset``); fails on
+       release 1.0 and on the first patch
+   * - F2
+     - A register-port reset clears the generation while reads are
+       outstanding. A double error in such a read's generation field then
+       kept the read from ever ending, since the completion is not of the
+       current generation. Release 1.0 ends this read.
+     - moderate
+     - As F1. The plan's reason for the current-generation rule, that every
+       busy tag carries the current generation, holds across core resets
+       only.
+     - case REGISTER_RESET_DOUBLE of the ECO's testbench run
+       ``test=side_reset``; fails on the first patch
+   * - F3
+     - The full tag map sweep in the released testbench makes the released
+       design's ``test=ecc`` run fail.
+     - none
+     - Intended: the released testbench runs every pair of its sweep, and
+       the failing run is listed in ``tb/pending`` with T1 as its reason.
+       Sign-off's coverage and mutant checks cannot run while a run fails
+       on the clean design, so they are listed too.
+     - ``signoff run signoff/rrg.toml`` gives SIGNOFF OPEN on those rows
+   * - B1
+     - Found while building the ECO. Sign-off's equivalence proof compares
+       the ECO's netlist with the patched synthesis, which built the tag
+       map's check-bit parities another way. One check bit of the released
+       cone was left undecided (bit 59, then bit 60 in the next run).
+     - moderate
+     - The seven check-bit inputs of the tag map take the patched cones as
+       the changed registers do.
+     - sign-off equiv, 6 of 6 on the ECO's layout
+   * - B2
+     - Found while building the ECO. New leaf buffers on the branch of the
+       nearest released leaf arrived 50 to 150 ps early or, with the near
+       branches taken, were hung 100 um and more away and arrived up to
+       90 ps late; loaded branches broke the 80 ps transition at leaf
+       inputs.
+     - serious
+     - Leaves hang only on branches whose leaves arrive within 25 ps of
+       the mean, two to a branch and within 30 um, and the rest on copies
+       of a near branch driver (specification, Functional ECO 1, Layout).
+     - own clock check after the ECO; sign-off electrical
+   * - B3
+     - Found while building the ECO. The setup repair of the new logic
+       moved new flops up to 45 um from their clock groups, and the clock
+       transition at those flops reached 123 ps.
+     - serious
+     - The repair runs without cell moves, and the new flops and clock
+       buffers stay locked through it.
+     - own clock check after the ECO; sign-off electrical
+   * - B4
+     - Found while building the ECO's testbench. Verilator evaluates both
+       sides of an ``||`` in the reference model's completion check, so a
+       completion on a tag that is not outstanding adds an entry to the
+       model's map of reads, and a later reuse of that tag is reported as
+       an error.
+     - minor
+     - None in the model. Case E2 sends only the one stale completion, on
+       a tag that is outstanding again.
+     - open, listed

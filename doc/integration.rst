@@ -152,7 +152,33 @@ between early and late arrival with the grade derates of each corner.
 At SS and without derates, the core clock reaches its last sink, registers
 and SRAMs counted, 318.1 ps after the pin, with 43.3 ps of skew (the own
 check of the routed layout), and sign-off found every clock pin within the
-50 ps transition limit. The Liberty views give the shortest and longest clock tree path of
+50 ps transition limit.
+
+Release 1.1 hangs the 2,051 new flops of functional ECO 1 on leaf buffers
+of their own, so the core clock's mean arrival moves by about 5 ps. The
+table gives release 1.1's sign-off figures. Its core clock reaches the last
+sink 330.0 ps after the pin, with 51.7 ps of skew. The top balances to the
+figures of the release it takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, release 1.1
+     - Insertion delay, mean at SS (ps)
+     - At TT (ps)
+     - At FF (ps)
+   * - ``clk_core``
+     - 302.3
+     - 217.8
+     - 175.1
+   * - ``clk_rx``
+     - 245.6
+     - 179.5
+     - 145.7
+   * - ``clk_reg``
+     - 204.6
+     - 150.3
+     - 122.4 The Liberty views give the shortest and longest clock tree path of
 every clock at their corner, for balancing the top's tree.
 
 Port budgets
@@ -273,16 +299,25 @@ needed.
 
    * - Chains
      - Clock
-     - Flops in each chain
+     - Flops in each chain, release 1.0
+     - Flops in each chain, release 1.1 (ECO 1)
    * - 0 to 15
      - ``clk_core``
      - 960 or 961
+     - 1,088 or 1,089
    * - 16, 17
      - ``clk_rx``
+     - 577
      - 577
    * - 18
      - ``clk_reg``
      - 86
+     - 86
+
+Release 1.1 adds the 2,051 owner flops of functional ECO 1 to the core
+chains and removes seven, so the length and order of every core chain
+change at ``scan_out``. Patterns for release 1.1 must be generated from its
+own routed netlist.
 
 ``scan_in[18:0]``, ``scan_out[18:0]`` and ``scan_en`` are on the south edge.
 In scan shift ``scan_en`` is 1 and reaches all three domains. It also opens
@@ -292,7 +327,7 @@ because the chains of one clock never feed those of another. The scan
 flops have only an inverted output, so data is inverted along a chain. The
 pattern generator takes the order and the inversions from the routed
 netlist. Shifting was simulated through all 19 chains on the routed
-netlist of release 1.0.
+netlists of release 1.0 and of release 1.1.
 
 The open timer passes no clock through the kit's clock gate model while its
 test enable is held at 1, and so leaves the registers behind every gate
@@ -311,7 +346,8 @@ straps.
 
 The block's static IR drop is at most 2% of each rail, measured inside the
 block with ideal supplies at its M9 pins. Sign-off gave 10.9 mV (1.56%) on
-VDD and 7.8 mV (1.11%) on VSS at 0.70 V (estimates). The drop of the top's
+VDD and 7.8 mV (1.11%) on VSS at 0.70 V (estimates), and 10.9 mV (1.56%)
+on its worst rail in release 1.1. The drop of the top's
 grid from the bumps to those pins adds to the block's, so the chip's budget
 must leave the top its own share on top of the block's 2%.
 
@@ -325,7 +361,7 @@ must leave the top its own share on top of the block's 2%.
    * - SRAM power assumed, one ``fakeram_256x128``
      - 3.5 mW
    * - Power of the testbench's sustained workload, mode func, TT
-     - 74.6 mW (estimate)
+     - 74.6 mW (estimate), 78.1 mW in release 1.1
 
 The SRAM powers are those of the specification's limits, since the macros
 have no power figure of their own. The workload figure comes from the
@@ -336,7 +372,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view from the routed database into
-``build/handoff/``, reads each one back, and then writes a manifest with the
+``build/handoff/`` (release 1.0) and ``build/handoff-eco1/`` (release 1.1),
+reads each one back, and then writes a manifest with the
 size and SHA-256 of every view, the commit of the checkout, a flag when the
 checkout had uncommitted changes, and the hashes of the routed DEF, GDS and
 database. The sign-off report records the same DEF and GDS hashes, so the

@@ -98,3 +98,24 @@ Open items
   view is typical only and their power is the limits' figure.
 
 The release is the commit that carries these notes, tagged ``v1.0``. If the tag does not reach the shared repository, that commit is named by the closing record of the release in ``runs/route-32-fifth.rst``.
+
+Later notes
+-----------
+
+These notes were added with release 1.1 and change nothing in release 1.0.
+
+- The sign-off of release 1.0 ran without the eight entry-field pairs of
+  the tag map sweep. The released testbench now runs them by default in
+  ``test=ecc``, which fails on release 1.0, and ``tb/pending`` lists that run
+  with T1 as its reason. Sign-off's coverage and mutant checks cannot run
+  while a run fails on the clean design, so they are listed too, and the
+  level ``rrg`` now gives SIGNOFF OPEN on those three rows.
+- A review of the fix found that release 1.0 also ends a live read when a
+  stale completion meets a double error on its reused tag map word after a
+  core reset (review rows E2 and F1). The testbench of release 1.1 shows it
+  in ``test=core_reset``.
+- The interface now gives what a ``CTX_CMD`` read returns from a context word
+  with an uncorrectable error (the data bits as stored), and ``test=ecc``
+  checks that data on release 1.0 too.
+- The ``v1.0`` tag did not reach the shared repository. Release 1.0 is the
+  layout of commit e15d801 with the record of commit 02d61ac.

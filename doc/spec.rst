@@ -777,3 +777,227 @@ repair at SS with the 6% aging derate (about 23,000), hold buffers and the
 clock tree (about 7,500), and the port buffers, the ``scan_en`` tree and the
 taps (about 8,900). ``LR_ENTRIES`` stays at 32, and no function is cut or
 added for size.
+
+Functional ECO 1: tag owners in flops
+-------------------------------------
+
+Release 1.0 ends a read on the entry named by its tag map word, so a double
+error in that word's entry field ends the read on another entry (review row
+T1). Release 1.0 stays as released. The fix is a functional ECO on its
+routed database, with its own sign-off level ``rrg_eco1``.
+
+Logic
+~~~~~
+
+The read issuer keeps, beside the busy flags, the entry and the generation
+of every tag's read in flops (``owner`` and ``issued_generation``, 256 words
+of ``clog2(LR_ENTRIES)`` + 3 bits, 2,048 flops at 32 entries). A word is
+written at the edge where the tag map word is written (``tag_write_grant``),
+from ``r6_tag``, ``r6_entry`` and ``r6_generation``. The completion ingress
+reads the word of its stage-1 tag (``owner_tag`` is ``s1_tag``) into stage 2
+at ``s1_move``, where the entry used to come from the tag map word.
+
+- The read ends when its tag is busy and the completion's generation equals
+  the kept one: ``s2_ends_read = s2_busy && (s2_owner_generation ==
+  s2_generation)``. It ends on the kept entry. The tag map word only decides
+  whether the completion is sent.
+- A stale completion after a core reset carries an older generation than
+  the reused tag's read, so it ends nothing whatever error its word holds
+  (review rows E2 and F1).
+- A read issued before a register-port reset keeps its own generation in
+  the owner flops, so its completion still ends it after the current
+  generation was cleared (review row F2).
+- The tag map keeps its entry field, which is still written, checked and
+  counted in ``ECC_COUNTS``. Nothing reads the corrected field any more, so
+  synthesis drops the seven flops of the entry field in the kept word of
+  stage 1 (``u_kept`` bits 32 to 38).
+- The words have no reset. A tag is busy only after its word is written,
+  and a word that was never written reaches stage 2 only for a tag that is
+  not busy, whose completion is dropped and ends nothing.
+
+Nothing else changes at the ports and registers, apart from the read now
+ending on its own entry.
+
+Cost
+~~~~
+
+Each owner bit is a scan flop with an inverter on its only output (QN) and a
+recirculating select, because the scan flop has no enable. The read is a
+256-to-1 selection of eight bits by the stage-1 tag, and the write needs a
+decode of ``r6_tag`` gated by ``tag_write_grant``. This gives about three
+cells a bit (6,144) plus about 1,000 cells of read selection and a few
+hundred of decode, against about 2,800 logic cells and 1,280 flops when the
+plan kept the entry alone and forgot the write selects (review rows E3, F1
+and F2).
+
+``scripts/eco_cones.py`` measures the logic that the ECO copies: every cell
+of the patched synthesis in the fan-in cones of the new and changed
+registers, down to registers, SRAM outputs and ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, patched synthesis at 32 entries
+     - Value
+   * - New registers (owner words and ``s2_owner_generation``)
+     - 2,051
+   * - Registers removed (``u_kept`` bits 32 to 38)
+     - 7
+   * - Registers with new inputs (``s2_entry``, ``s3_ends_read``)
+     - 8
+   * - Tag map check-bit inputs given the patched cones
+     - 7
+   * - Cone cells
+     - 6,286
+   * - of which inverters
+     - 2,378
+   * - of which write selects (AO32)
+     - 1,957
+   * - of which read selection (OA22, OA331, AND5 and others)
+     - about 1,300
+   * - of which the seven check-bit parities (XOR, full adders and others)
+     - about 120
+   * - Cone cell area (um2)
+     - 585.0
+   * - New flops as scan flops, SDFHx1 (um2)
+     - 747.6
+   * - Total before layout repair (um2)
+     - 1,332.6, 9.9% of the released cell area of 13,519.6
+
+Free sites
+~~~~~~~~~~
+
+``scripts/free_sites.tcl`` measures the sites that fillers hold in the
+released routed layout, in square windows about the centre of each unit's
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, centre (um)
+     - Window (um)
+     - Free (um2)
+     - Cells (um2)
+     - Free share
+   * - Read issuer, (63.6, 123.7)
+     - 20 x 20
+     - 15
+     - 116
+     - 12%
+   * -
+     - 40 x 40
+     - 182
+     - 636
+     - 22%
+   * -
+     - 60 x 60
+     - 430
+     - 1,464
+     - 23%
+   * - Completion ingress, (41.6, 66.0)
+     - 20 x 20
+     - 174
+     - 226
+     - 44%
+   * -
+     - 40 x 40
+     - 519
+     - 997
+     - 34%
+   * -
+     - 60 x 60
+     - 1,121
+     - 2,109
+     - 35%
+
+The read issuer sits among the SRAM channels and has almost no free sites,
+and the 60 x 60 um window about the completion ingress holds less free area
+than the new cells need (1,121 against 1,333 um2). No region is therefore reserved. The new
+cells are placed over the whole core with every released cell locked, at a
+target density of 0.7, which spreads them over the free sites of the west
+half, between the read issuer, the ingress and the header builder.
+
+Layout
+~~~~~~
+
+The ECO is made on a copy of the routed database of release 1.0, in the
+stages of ``eco/eco.mk``, each of which saves its database:
+
+#. The cones of the new and changed registers in the patched synthesis are
+   copied in, with new names (``eco1_`` ahead of the patched name) but for
+   the registers, which keep theirs for the equivalence proof. New
+   registers become scan flops of the same drive. The tag map's seven
+   check-bit inputs take the patched cones too: they are parities of
+   unchanged fields that synthesis built another way in the patched
+   netlist, and sign-off's equivalence proof left one or another of the
+   released cones against them undecided. The seven removed flops leave
+   their scan chains, and the logic that fed only the old entry select,
+   the old check bits or the removed flops is swept out (241 cells).
+#. Every released cell is locked, and the new cells are placed by the
+   global placer at a target density of 0.7 and legalized. Nothing released
+   moves.
+#. The new flops are stitched into the core chains (E4): each chain takes
+   as many as brings the sixteen core chains within one flop of each other,
+   cut in order of place into one run a chain, and each run joins its chain
+   after the chain flop nearest to its first flop, with a scan enable tree
+   of its own from ``scan_en``.
+#. The new flops get clock leaf buffers of their own (E1), 24 flops to a
+   leaf, grouped by halving their box. A leaf hangs from the branch net of a
+   near released free-running leaf whose flops arrive within 25 ps of the
+   mean of the released core registers (341.5 ps on the placement
+   estimate), at most two new leaves to a branch and none more than 30 um
+   from it. Leaves further away go four to a new branch buffer, a copy of a
+   near branch's driver on that driver's input net, at most two copies to a
+   net. Each leaf then takes the size among BUFx4f to BUFx12f that brings its
+   flops' mean arrival nearest to the released mean. No new flop joins a
+   gated branch, and no released clock cell changes.
+#. The new logic is repaired for transition and setup (20 ps margin) with
+   every released cell kept from the repair and locked, and the new flops,
+   clock and scan enable buffers locked too.
+#. Nets without wires and every net on a new cell or one that lost a pin
+   are routed again, incrementally, and then the release's mend, routed
+   repair (hold aim 8 ps), second mend and final stages run on the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan chain
+     - Release 1.0
+     - ECO 1
+   * - Core chains 0 to 15 (``clk_core``)
+     - 960 or 961 (15,368 flops)
+     - 1,088 or 1,089 (17,412 flops)
+   * - Receive chains 16 and 17 (``clk_rx``)
+     - 577
+     - 577
+   * - Register-port chain 18 (``clk_reg``)
+     - 86
+     - 86
+
+The order of every core chain changes at ``scan_out``, and the chain table
+of the integration notes is that of the ECO's layout. Ports, pins, pin
+order and outline are those of release 1.0, and sign-off's frozen check
+holds them.
+
+Targets
+~~~~~~~
+
+The ECO's own targets are goals of its sign-off level, on the figures of
+sign-off's frozen check against the released routed database.
+
+- Cells added: the 8,337 copied cells and flops, about 200 clock and scan
+  enable buffers, and the repair of the new logic. The new logic spreads
+  over the west half, so its nets are long, and at the placement estimate
+  its transition and setup repair takes up to one buffer for every two new
+  cells, with hold buffers after routing. The bound is 15,000.
+- Cells removed: the seven flops and the dead logic behind them, the old
+  entry select and the old check bits, about 250. The bound is 400.
+- Cells moved: only the routed mend and the routed repair may move released
+  cells, by a few sites around router markers and new buffers. The bound
+  is 300, 0.3% of the released cells. Every moved, removed or resized
+  released cell is listed by name in the frozen table.
+
+The outline, ports, pins and pin order are those of release 1.0, so the
+die area goal of the limits holds unchanged, and the utilization of the
+routed layout rises from 63.2% to about 68%, which our floorplan check holds
+to 70% for the ECO.

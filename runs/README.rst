@@ -4,7 +4,8 @@ Runs
 One row for each run that reached a stage and decided something.
 ``signoff.csv`` is generated: ``signoff run signoff/rrg.toml --record``
 writes the main figures of a whole sign-off run there (the release run of
-``route-32-fifth``). Times are
+``route-32-fifth``), and ``signoff run signoff/rrg_eco1.toml --record`` those
+of release 1.1 (``eco1``). Times are
 at SS with the grade derates unless a row says otherwise. A record of each
 run is in the file named in the first column.
 
@@ -155,3 +156,31 @@ run is in the file named in the first column.
      - 1 edge over the reserve, free tracks
      - 0
      - 13,520 cells, 33,845 core
+   * - `bench-eco1 <bench-eco1.rst>`_
+     - dca3ccc
+     - testbench of release 1.0 with every pair of its sweep, and of ECO 1;
+       mutants, coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `eco1 <eco1.rst>`_, runs 1 to 7
+     - a67a447 to c404be0, working builds
+     - routed ECO; own checks, parts of sign-off
+     - +78 to +90 (ECO's repair, placement estimate)
+     - 0
+     - -27 to -18 before the routed repair
+     - 3 to 13 edges over the reserve, free tracks
+     - 0
+     - n/a
+   * - `eco1 <eco1.rst>`_, release 1.1
+     - d46c541 (layout), 2c97d2e (record)
+     - routed ECO, whole sign-off run with ``--record`` (SIGNOFF PASS)
+     - +105.7 (sign-off, func SS)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 4 edges over the reserve, free tracks
+     - 0
+     - 15,163 cells, 33,845 core
