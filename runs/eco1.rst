@@ -193,6 +193,20 @@ markers and in the routed repair's legalization.
 hold slack, func at TT with +300.9 ps and +11.8 ps, and shift at FF with
 +6.8 ps of hold slack.
 
+Own scripts on bad inputs
+-------------------------
+
+Each new script was seen to fail once on a bad input:
+
+- ``scripts/eco_cones.py`` with ``--changed 'u_nothing*'``:
+  ``eco_cones: FAIL: --changed u_nothing* names no register of both netlists``.
+- ``scripts/eco_frozen.py`` with a pattern that matches no new cell:
+  ``eco_frozen: FAIL: pattern u_nothing* matches no new cell``.
+- ``scripts/free_sites.tcl`` on the placed DEF, which has no fillers:
+  ``free_sites: FAIL: the layout has no fillers, so its free sites are not marked``.
+- The floorplan check on the ECO's layout with the placement's bound of
+  65%: ``FAIL placed_utilization: 68.1% of the core ... at most 65%``.
+
 Not run or open
 ---------------
 
