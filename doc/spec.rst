@@ -950,7 +950,9 @@ stages of ``eco/eco.mk``, each of which saves its database:
    near branch's driver on that driver's input net, at most two copies to a
    net. Each leaf then takes the size among BUFx4f to BUFx12f that brings its
    flops' mean arrival nearest to the released mean. No new flop joins a
-   gated branch, and no released clock cell changes.
+   gated branch. The released clock cells keep their sizes, and only one
+   (``clkbuf_leaf_170_clk_core``) is moved, by the routed repair's
+   legalization, as the frozen table lists.
 #. The new logic is repaired for transition and setup (20 ps margin) with
    every released cell kept from the repair and locked, and the new flops,
    clock and scan enable buffers locked too.
