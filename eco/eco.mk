@@ -5,7 +5,11 @@ ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_DESIGN_JSON = $(ECO_DIR)/design.json
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*) $(wildcard model/*.sv) \
+# The released files are read from design.json itself: in a sub-make that is given the patched description,
+# RTL_FILES names the patched copy, and the copy's stamp would then change at every call and remake the copy
+# under a run that reads it.
+ECO_RELEASED_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_SOURCES = design.json $(ECO_RELEASED_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*) $(wildcard model/*.sv) \
               $(ECO_PATCHES) eco/eco.mk eco/design_json.py
 
 .PHONY: eco-src
@@ -14,10 +18,12 @@ eco-src: $(ECO_DESIGN_JSON)
 $(eval $(call stamp-rule,$(ECO_DIR)/src.sha,$(ECO_SOURCES),))
 
 $(ECO_DESIGN_JSON): $(ECO_DIR)/src.sha
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb model $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC).new -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	mv $(ECO_SRC).new $(ECO_SRC)
 	python3 eco/design_json.py design.json $(ECO_SRC) > $@.new
 	mv $@.new $@
 
