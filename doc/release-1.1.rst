@@ -29,10 +29,15 @@ Sign-off
 The level ``rrg_eco1`` includes the same locked limits as ``rrg`` and adds a
 frozen table with the routed database of release 1.0 as its start. The
 whole ``signoff run signoff/rrg_eco1.toml --record`` on the ECO's layout
-printed SIGNOFF PASS (29 checks passed, 5 not applicable) and wrote its row
-of ``runs/signoff.csv``. The own checks of the ECO's layout passed. The
-layout is the same DEF, byte for byte, in two new clones with empty build
-folders.
+printed SIGNOFF PASS (29 checks passed, 5 not applicable, the record check
+among them since the run wrote its row of ``runs/signoff.csv``). From a new
+checkout of commit b9cfe87 with an empty build folder, ``make signoff``
+printed SIGNOFF PASS for ``rrg_eco1`` (30 passed) and SIGNOFF OPEN for
+``rrg`` on the five T1 rows of ``tb/pending``, with every own check of both
+layouts passing, and ``signoff run signoff/rrg_eco1.toml --release`` printed
+SIGNOFF PASS (30 passed) with the same figures (runs/eco1.rst, Release runs
+from a new checkout). The layout is the same DEF, byte for byte, in three
+new clones with empty build folders.
 
 .. list-table::
    :header-rows: 1

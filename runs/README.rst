@@ -176,8 +176,10 @@ run is in the file named in the first column.
      - 0
      - n/a
    * - `eco1 <eco1.rst>`_, release 1.1
-     - d46c541 (layout), 2c97d2e (record)
-     - routed ECO, whole sign-off run with ``--record`` (SIGNOFF PASS)
+     - d46c541 (layout), 2c97d2e (record), b9cfe87 (new checkout)
+     - routed ECO, whole sign-off run with ``--record`` (SIGNOFF PASS);
+       from a new checkout ``make signoff`` and the run with ``--release``
+       (SIGNOFF PASS, same figures)
      - +105.7 (sign-off, func SS)
      - 0
      - +6.8 (sign-off, FF)

@@ -193,6 +193,55 @@ markers and in the routed repair's legalization.
 hold slack, func at TT with +300.9 ps and +11.8 ps, and shift at FF with
 +6.8 ps of hold slack.
 
+Release runs from a new checkout
+--------------------------------
+
+A new checkout of commit b9cfe87 (the flow of d46c541; only make rules of
+the patched copy and documents changed since) with an empty build folder
+built both layouts with ``make synth equivalence place cts final eco-final``
+in 16 minutes, to the same DEFs byte for byte (base ecd5650d..., ECO
+9cc5708a...). On that build:
+
+- ``make signoff SIGNOFF_JOBS=7`` printed, for release 1.0 and then for
+  release 1.1::
+
+     SIGNOFF OPEN rrg (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS rrg_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  Every open item of ``rrg`` is one of the five rows of ``tb/pending``, all
+  from review row T1. The own checks of both layouts passed, with the
+  figures of the result above for the ECO (insertion 330.0 ps, skew
+  51.7 ps, trunk 98.3%, SLVT 3.7%, scan 19 of 19, reset, 4 edges over the
+  reserve with free tracks and 0 markers, floorplan 27 of 27) and those of
+  the release record for release 1.0 (insertion 318.1 ps, skew 43.3 ps,
+  trunk 98.2%, SLVT 4.1%, scan 19 of 19, reset, 1 edge and 0 markers).
+  The make exited 0.
+- ``signoff run signoff/rrg_eco1.toml --release -j 7`` (in a folder of its
+  own, beside the first) printed in 3,462 s::
+
+     SIGNOFF PASS rrg_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  with ``frozen 7 of 7``, ``record 18 of 18`` against the row of
+  ``runs/signoff.csv``, and the same figures as the record run: setup
+  +105.7 ps (func, SS), hold +6.8 ps (FF) and +11.7 ps (SS), power
+  78.1 mW, IR drop 10.9 mV, cells added, removed, moved and resized
+  11,772, 248, 159 and 16.
+- ``make handoff`` wrote and read back the views of both layouts; those of
+  the ECO read func at SS +98.2 ps and +12.0 ps, func at TT +300.9 ps and
+  +11.8 ps, and shift at FF +6.8 ps of hold slack, as before.
+
+The record run wrote that row, so its ``record`` check had nothing to
+judge (29 passed); these two runs compared their figures with it (30
+passed).
+
+The first try of the release run was stopped after five minutes and run
+again: a hand-off started beside it remade the patched copy under
+``build/eco/src`` while the run read it. The copy's stamp hashed the file
+list of the description that each make was given, which inside a sub-make
+is the patched copy, so every call remade the copy. Commit b9cfe87 hashes
+the released files in every make, and the copy is now made again only when
+they or the patches change.
+
 Own scripts on bad inputs
 -------------------------
 

@@ -18,11 +18,13 @@ issuer keeps the entry and generation of every busy tag in flops, so that a read
 `make layout-picture` draw them from the routed and placed DEF of release 1.0, and `make eco-picture` draws
 `doc/layout_routed_eco1.png` from the ECO's routed DEF.
 
-**Status.** Release 1.1 (level `rrg_eco1`): **SIGNOFF PASS**. The
-whole `signoff run signoff/rrg_eco1.toml --record` on the ECO's layout passed 29 checks with 5 not applicable
-(the frozen check against the released routed database among them), and every own check of the ECO's layout
-passed (`make eco-finish-checks`). Two new clones with empty build folders built the same routed DEF byte for
-byte, for release 1.0 and for the ECO. Release 1.0 (level `rrg`): **SIGNOFF OPEN** on five rows of
+**Status.** Release 1.1 (level `rrg_eco1`): **SIGNOFF PASS**. From a new checkout of commit b9cfe87 with an
+empty build folder, `make signoff` printed SIGNOFF PASS for `rrg_eco1` (30 passed, 4 not applicable) and
+SIGNOFF OPEN for `rrg`, every own layout check of both layouts passed, and
+`signoff run signoff/rrg_eco1.toml --release` printed SIGNOFF PASS (30 passed, the frozen check against the
+released routed database and the record check among them). The figures below come from the run with
+`--record`, which the later runs matched. Three new clones with empty build folders built the same routed DEF
+byte for byte, for release 1.0 and for the ECO. Release 1.0 (level `rrg`): **SIGNOFF OPEN** on the five rows of
 `tb/pending`, all caused by review row T1. The sign-off of release 1.0 ran without the eight entry-field pairs of
 the tag map sweep; the released testbench now runs them in `test=ecc`, which fails on release 1.0, and sign-off's
 coverage and mutant checks cannot run while a run fails, so they are listed with it, as are the gate-level runs
@@ -37,7 +39,7 @@ behaviour `doc/interface.rst`, the integration notes `doc/integration.rst`, the 
 
 Release 1.0 figures come from `runs/route-32-fifth.rst` (layout of commit e15d801, record of commit 02d61ac).
 Release 1.1 figures come from `runs/eco1.rst`: the ECO's layout as the flow of commit d46c541 builds it (the
-same DEF, byte for byte, in two new clones), the whole sign-off of `signoff/rrg_eco1.toml` with `--record`
+same DEF, byte for byte, in three new clones), the whole sign-off of `signoff/rrg_eco1.toml` with `--record`
 (record of commit 2c97d2e), and `make eco-finish-checks`.
 
 | Target | Requirement | Release 1.0 | Release 1.1 (ECO 1) |
