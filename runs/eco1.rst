@@ -234,6 +234,10 @@ The record run wrote that row, so its ``record`` check had nothing to
 judge (29 passed); these two runs compared their figures with it (30
 passed).
 
+``.ci/run`` on another clean checkout of b9cfe87, with an empty HOME, ran
+its seven steps in 731 s: ``7 passed, 0 failed``, the function step of
+release 1.0 OPEN on the same T1 rows.
+
 The first try of the release run was stopped after five minutes and run
 again: a hand-off started beside it remade the patched copy under
 ``build/eco/src`` while the run read it. The copy's stamp hashed the file

@@ -61,7 +61,7 @@ same DEF, byte for byte, in three new clones), the whole sign-off of `signoff/rr
 | Power | testbench workload | 74.6 mW | 78.1 mW |
 | Verification | testbench, mutants, coverage | 12 runs; `test=ecc` fails on T1 (listed); mutants and coverage cannot run (listed; 30 of 30, 18 of 20 and 100% before the pairs joined the run) | 12 of 12 runs, all 2,016 pairs of the tag map word; mutants 30 of 30 and 18 of 20 (105, 106 survive); lines and branches 100%; gate-level 24 of 24 |
 | Equivalence | netlist equal to the RTL | equiv 6 of 6 | equiv 6 of 6 against the patched synthesis; frozen 7 of 7 against the released routed database |
-| CI | under 20 minutes | | 988 s, 7 passed, on a clean checkout of d46c541 |
+| CI | under 20 minutes | | 731 s, 7 passed, on a clean checkout of b9cfe87 (988 s at d46c541) |
 
 ## Closed and open
 
