@@ -10,7 +10,6 @@ FUNC_SDC = constraints/rrg_func.sdc
 SHIFT_SDC = constraints/rrg_shift.sdc
 GRADE = constraints/grade.tcl
 SIGNOFF_CONFIG = signoff/$(TOP).toml
-SIGNOFF_ECO_CONFIG = signoff/$(TOP)_eco1.toml
 
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
@@ -21,7 +20,7 @@ PLACED_DEF = build/flow/results/asap7/$(TOP)/base/3_place.def
 PLACED_ODB = $(PLACED_DEF:.def=.odb)
 PLACED_NETLIST = $(PLACED_DEF:.def=.v)
 EARLY_DIR = build/signoff/$(TOP).early
-SIGNOFF_BUILD = synth equivalence place cts final eco-final
+SIGNOFF_BUILD = synth equivalence place cts final
 CI_DIR = build/ci
 CLEAN_DIRS = $(SYNTH_DIR) build/eq build/signoff $(CI_DIR)
 
@@ -40,7 +39,6 @@ include tools/tools.mk
 -include flow/place.mk
 -include flow/finish.mk
 -include flow/handoff.mk
--include eco/eco.mk
 
 .PHONY: all synth equivalence equivalence-placed early bench model signoff ci clean handoff FORCE
 all: synth
@@ -96,16 +94,14 @@ model:
 endif
 
 # SIGN-OFF
-# Release 1.0 and its functional ECO are judged in turn, each by the command and then by the own layout checks,
-# whatever the command's verdict; a miss in any fails the target. SIGNOFF_FLAGS takes --record or --release.
+# The command judges the layout, and the own layout checks run whatever its verdict; a miss in either fails
+# the target. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 
 signoff: $(SIGNOFF_BUILD)
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k finish-checks || status=1; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k eco-finish-checks || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -115,7 +111,7 @@ signoff: $(SIGNOFF_BUILD)
 # run side by side once it is placed.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 CI_FUNCTION_JOBS = 10
-CI_STEPS = function function-eco1 synth place equivalence early floorplan
+CI_STEPS = function synth place equivalence early floorplan
 CI_JOBS = 4
 
 ci:
@@ -134,13 +130,6 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function -j $(CI_FUNCTION_JOBS)
 	@touch $(CI_DIR)/function
-
-# The ECO's level is checked on its patched sources alone; its mutants and coverage run in make signoff.
-CI_ECO_CHECKS = lock,design,bench
-
-ci-function-eco1: eco-src
-	signoff run $(SIGNOFF_ECO_CONFIG) --only $(CI_ECO_CHECKS) --out build/signoff/ci-function-eco1 -j 2
-	@touch $(CI_DIR)/function-eco1
 
 ci-synth: $(SYNTH_NETLIST)
 	@touch $(CI_DIR)/synth

@@ -3,7 +3,6 @@ FINISH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # CLOCK TREE AND ROUTING FLOW
 # These stages start from a copy of the placed database and keep their own work folder.
-# A functional ECO starts from the routed database of another variant and brings its own routed stem.
 FINISH_WORK ?= $(FINISH_ROOT)/build/flow_cts
 FINISH_VARIANT ?= $(FLOW_VARIANT)
 FINISH_RESULTS = $(FINISH_WORK)/results/asap7/rrg/$(FINISH_VARIANT)
@@ -163,7 +162,15 @@ FINISH_FAST_LIBS = $(filter-out %_250407.lib.gz,$(wildcard $(foreach vt,LVT RVT 
 
 # OWN CHECKS ON THE ROUTED DESIGN
 finish-checks: $(foreach check,routing clock_skew_routed trunk_layers slvt_share scan_shift four_state_reset \
-  instance_origins, $(FINISH_CHECKS)/$(check).txt)
+  instance_origins floorplan_routed, $(FINISH_CHECKS)/$(check).txt)
+
+# The floorplan check with the routed layout in place of the placement: outline, macros, pins and chains as
+# placed, and the routed utilization at most 65%.
+$(FINISH_CHECKS)/floorplan_routed.txt: $(FINAL_DEF) $(FLOORPLAN_DEF) $(FINISH_ROOT)/scripts/check_floorplan.tcl
+	mkdir -p $(@D)
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(FINAL_DEF) FLOW_CONFIG=$(FINISH_ROOT)/flow/config.mk \
+	  openroad -exit -no_init $(FINISH_ROOT)/scripts/check_floorplan.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	grep -E "^(PASS|FAIL)|check_floorplan" $@.log | tee $@
 
 # Placed instances by origin, after placement and routed.
 $(FINISH_CHECKS)/instance_origins.txt: $(FINAL_DEF) $(PLACED_DEF) $(FINISH_ROOT)/scripts/instance_origins.tcl

@@ -155,6 +155,9 @@ module rrg
   logic [2:0]               generation;
   logic                     tag_free_valid;
   logic [7:0]               tag_free_tag;
+  logic [7:0]               owner_tag;
+  logic [ENTRY_BITS-1:0]    owner_entry;
+  logic [2:0]               owner_generation;
 
   // CONTEXT PORT OF THE READ ISSUER
   logic                     issue_ctx_request;
@@ -352,6 +355,9 @@ module rrg
     .tag_issuing_valid    (tag_issuing_valid),
     .tag_issuing          (tag_issuing),
     .generation           (generation),
+    .owner_tag            (owner_tag),
+    .owner_entry          (owner_entry),
+    .owner_generation     (owner_generation),
     .ecc_inject           (ecc_inject[3:2]),
     .ecc_inject_taken     (ecc_inject_tag_taken),
     .tag_corrected        (tag_corrected),
@@ -532,6 +538,9 @@ module rrg
     .generation         (generation),
     .tag_free_valid     (tag_free_valid),
     .tag_free_tag       (tag_free_tag),
+    .owner_tag          (owner_tag),
+    .owner_entry        (owner_entry),
+    .owner_generation   (owner_generation),
     .rdreq_valid        (rdreq_valid),
     .rdreq_ready        (rdreq_ready),
     .rdreq_data         (rdreq_data),

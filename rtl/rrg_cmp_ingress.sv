@@ -24,6 +24,9 @@ module rrg_cmp_ingress
   input  logic                     tag_issuing_valid,
   input  logic [7:0]               tag_issuing,
   input  logic [2:0]               generation,
+  output logic [7:0]               owner_tag,          // tag of the completion in stage 1
+  input  logic [ENTRY_BITS-1:0]    owner_entry,        // entry that issued the read in owner_tag
+  input  logic [2:0]               owner_generation,   // generation of that read
   // ECC
   input  logic [1:0]               ecc_inject,         // flip bit 0, flip bits 0 and 1
   output logic                     ecc_inject_taken,
@@ -293,6 +296,7 @@ module rrg_cmp_ingress
   logic                  s2_map_valid;
   logic [2:0]            s2_map_generation;
   logic [6:0]            s2_map_beats;
+  logic [2:0]            s2_owner_generation;
   logic                  s1_move;
 
   assign s1_move = !hold_control && valid[1] && sop[1];
@@ -308,7 +312,8 @@ module rrg_cmp_ingress
       s2_double         <= map_double;
       s2_qp             <= map_word[TAG_QP_LSB +: 8];
       s2_psn            <= map_word[TAG_PSN_LSB +: 24];
-      s2_entry          <= map_word[TAG_ENTRY_LSB +: ENTRY_BITS];
+      s2_entry          <= owner_entry;
+      s2_owner_generation <= owner_generation;
       s2_map_generation <= map_word[TAG_GEN_LSB +: 3];
       s2_resend         <= map_word[TAG_RESEND_BIT];
       s2_map_valid      <= map_word[TAG_VALID_BIT];
@@ -317,13 +322,16 @@ module rrg_cmp_ingress
   end
 
   // STAGE 2 CHECKS
-  // The completion belongs to the read in its tag when the tag is busy and the generations agree. With an
-  // uncorrectable word the generation is not known, and the busy tag is taken as the read's.
+  // The completion ends the read in its tag when the tag is busy and the completion's generation is the one
+  // kept for the tag in the owner flops. The read ends on the owner's entry. The tag map word decides only
+  // whether the completion is sent, so an uncorrectable word neither ends another read nor keeps its own open.
   assign s2_head      = valid[2] && sop[2];
   assign s2_beats     = s2_map_beats;
-  assign s2_ends_read = s2_busy && (s2_double || s2_map_generation == s2_generation);
+  assign s2_ends_read = s2_busy && (s2_owner_generation == s2_generation);
   assign s2_drop      = !s2_busy || !s2_current || s2_double || s2_error || !s2_map_valid ||
                         (s2_map_generation != s2_generation) || (s2_map_beats != s2_side_beats);
+
+  assign owner_tag = s1_tag;
 
   assign s3_head  = valid[3] && sop[3];
   assign s4_head  = valid[4] && sop[4];

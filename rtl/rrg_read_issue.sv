@@ -54,6 +54,9 @@ module rrg_read_issue
   output logic [2:0]               generation,
   input  logic                     tag_free_valid,
   input  logic [7:0]               tag_free_tag,
+  input  logic [7:0]               owner_tag,          // tag of the completion in ingress stage 1
+  output logic [ENTRY_BITS-1:0]    owner_entry,        // entry that issued the read in owner_tag
+  output logic [2:0]               owner_generation,   // generation of that read
   // READ REQUEST LINK
   output logic                     rdreq_valid,
   input  logic                     rdreq_ready,
@@ -523,6 +526,27 @@ module rrg_read_issue
       end
     end
   end
+
+  // TAG OWNERS
+  // The entry and generation of each tag's read are kept in flops beside the busy flags, written with the tag
+  // map word. A completion ends its read by this copy alone, so that an error in the tag map word can neither
+  // end another entry's read nor keep a read from ending. The generation is kept as well because a
+  // register-port reset clears the current generation while reads are outstanding. The words have no reset:
+  // a tag is busy only after its word was written.
+  localparam int OWNER_BITS = $clog2(LR_ENTRIES);
+
+  logic [OWNER_BITS-1:0] owner [256];
+  logic [2:0]            issued_generation [256];
+
+  always_ff @(posedge clk) begin
+    if (tag_write_grant) begin
+      owner[r6_tag]             <= r6_entry[OWNER_BITS-1:0];
+      issued_generation[r6_tag] <= r6_generation;
+    end
+  end
+
+  assign owner_entry      = ENTRY_BITS'(owner[owner_tag]);
+  assign owner_generation = issued_generation[owner_tag];
 
   assign tag_busy          = busy;
   assign tag_spare_valid   = free_valid;

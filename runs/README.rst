@@ -5,7 +5,11 @@ One row for each run that reached a stage and decided something.
 ``signoff.csv`` is generated: ``signoff run signoff/rrg.toml --record``
 writes the main figures of a whole sign-off run there (the release run of
 ``route-32-fifth``), and ``signoff run signoff/rrg_eco1.toml --record`` those
-of release 1.1 (``eco1``). Times are
+of release 1.1 (``eco1``). ``releases.sha256`` is generated too: ``sha256sum``
+wrote it in the build folder of a checkout of commit b9cfe87, after ``make synth
+equivalence place cts final eco-final handoff``, over the routed DEFs of releases
+1.0 and 1.1 and their hand-off views, and a rebuild of either release is checked
+with ``sha256sum -c`` there. Times are
 at SS with the grade derates unless a row says otherwise. A record of each
 run is in the file named in the first column.
 

@@ -31,7 +31,7 @@ read_lef $lef/fakeram_256x64.lef
 read_lef $lef/fakeram_256x128.lef
 
 # Utilization of cells and macros over the core, with or without taps and endcaps.
-# Fillers stand only in a finished layout, where this check also reads the ECO's placement.
+# Fillers stand only in a finished layout, which this check also reads in place of the placement.
 proc utilization {block with_taps} {
   set core [$block getCoreArea]
   set area 0.0
@@ -71,9 +71,8 @@ read_def $::env(PLACED_DEF)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-# The functional ECO adds its cells to the released outline and reads its routed layout here, so it brings
-# its own bound in PLACED_UTILIZATION_LIMIT.
-set utilization_limit [expr {[info exists ::env(PLACED_UTILIZATION_LIMIT)] ? $::env(PLACED_UTILIZATION_LIMIT) : 65.0}]
+# The same bound holds for the placement and for the routed layout, which make finish-checks reads here.
+set utilization_limit 65.0
 set placed_utilization [utilization $block 1]
 check placed_utilization [expr {$placed_utilization <= $utilization_limit}] \
   [format "%.1f%% of the core with taps, buffers and macros, at most %s%%" $placed_utilization $utilization_limit]

@@ -12,7 +12,6 @@ set origins {
   hold_buffers        {^hold[0-9]}
   repair_buffers      {^(rebuffer|load_slew|split|wire|max_length|max_cap|gain)[0-9]}
   rebuilt_cones       {^remap[0-9]}
-  eco1_cells          {^eco1_}
 }
 
 proc origin_of {name} {

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Builds the testbench and runs every run of it, in Verilator and in the four-state simulator.
 #   scripts/run_bench.sh [all|verilator|simulator] [RUN_FILTER]
-# BENCH_DESIGN names another design description (build/eco/design.json for the patched design), BENCH_BUILD
+# BENCH_DESIGN names another design description, BENCH_BUILD
 # another build folder.
 set -u
 cd "$(dirname "$0")/.."

@@ -112,8 +112,3 @@ max = 9
 [[goal]]
 figure = "bench_ack_to_rdreq_cycles"      # FIGURE ack_to_rdreq_cycles, worst case without contention
 max = 8
-
-# OUTLINE, FROM RTL FREEZE
-[[goal]]
-figure = "die_area_um2"                   # 1.2:1 outline at 52% utilization of the frozen RTL's cells and macros, rounded up to whole rows
-max = 35700

@@ -7,33 +7,42 @@ the requester's ACK, SACK and NAK records, reads lost packets again from the hos
 16 paths by credit. It is closed flat in ASAP7 for 850 MHz at SS (0.63 V, 100 C) with ten-year aging
 derates, with ten SRAMs and 32 loss-recovery entries, on a 1.2:1 core of 201.53 x 167.94 um.
 
-Release 1.1 is release 1.0 with functional ECO 1, made on the routed database of release 1.0: the read
-issuer keeps the entry and generation of every busy tag in flops, so that a read always ends on its own entry
-(review row T1). Release 1.0 stays as released and buildable from the same commit.
+Release 1.1 is the signed-off release. Release 2.0, the full-layer revision, is in progress on main: the fix of
+functional ECO 1 is folded into the RTL, and power and area are to be recovered with the function of release
+1.1 unchanged.
 
 ![Routed layout of release 1.0, SRAM field in the north half](doc/layout_routed.png)
 ![Routed layout of release 1.1, functional ECO 1](doc/layout_routed_eco1.png)
 
-`doc/layout_routed.png` and `doc/layout.png` (placement) are generated: `make routed-picture` and
-`make layout-picture` draw them from the routed and placed DEF of release 1.0, and `make eco-picture` draws
-`doc/layout_routed_eco1.png` from the ECO's routed DEF.
+`doc/layout_routed.png` and `doc/layout.png` (placement) are drawn by `make routed-picture` and
+`make layout-picture`, and `doc/layout_routed_eco1.png` by `make eco-picture` at commit b9cfe87.
 
-**Status.** Release 1.1 (level `rrg_eco1`): **SIGNOFF PASS**. From a new checkout of commit b9cfe87 with an
-empty build folder, `make signoff` printed SIGNOFF PASS for `rrg_eco1` (30 passed, 4 not applicable) and
-SIGNOFF OPEN for `rrg`, every own layout check of both layouts passed, and
-`signoff run signoff/rrg_eco1.toml --release` printed SIGNOFF PASS (30 passed, the frozen check against the
-released routed database and the record check among them). The figures below come from the run with
-`--record`, which the later runs matched. Three new clones with empty build folders built the same routed DEF
-byte for byte, for release 1.0 and for the ECO. Release 1.0 (level `rrg`): **SIGNOFF OPEN** on the five rows of
-`tb/pending`, all caused by review row T1. The sign-off of release 1.0 ran without the eight entry-field pairs of
-the tag map sweep; the released testbench now runs them in `test=ecc`, which fails on release 1.0, and sign-off's
-coverage and mutant checks cannot run while a run fails, so they are listed with it, as are the gate-level runs
-of `test=ecc`.
+## Releases
 
-The specification is `doc/spec.rst` (the ECO in its section Functional ECO 1), the port and register
-behaviour `doc/interface.rst`, the integration notes `doc/integration.rst`, the review table
-`doc/design_review.rst`, the protocol models' notes `doc/models.rst` and the release notes
-`doc/release-1.0.rst` and `doc/release-1.1.rst`. `runs/` holds the record of every run named below.
+| Release | Level | Verdict | Commits | Routed DEF (sha256) |
+| --- | --- | --- | --- | --- |
+| 1.0 | `rrg` | SIGNOFF PASS at release; now OPEN on review row T1 | layout e15d801, record 02d61ac, rebuilt at b9cfe87 | ecd5650dc592dbf2... |
+| 1.1 (functional ECO 1) | `rrg_eco1` | **SIGNOFF PASS** (signed off) | flow b9cfe87, record 88a234a | 9cc5708a78089c47... |
+| 2.0 (revision) | `rrg` | in progress | main | |
+
+Release 1.1 is release 1.0 with functional ECO 1, made on the routed database of release 1.0: the read issuer
+keeps the entry and generation of every busy tag in flops, so that a read always ends on its own entry
+(review row T1). Both releases are built from commit b9cfe87 (`make synth equivalence place cts final
+eco-final handoff` in a checkout of that commit), and a rebuild is checked against `runs/releases.sha256`, which
+holds the hashes of both routed DEFs and of both sets of hand-off views (`cd build && sha256sum -c
+runs/releases.sha256` from that checkout, with the file copied from main). Their sign-off verdicts stand as
+recorded in `runs/eco1.rst` and `runs/route-32-fifth.rst`. They are not judged again on main: the specification's
+lock has since moved to release 1.1's testbench, which release 1.0's RTL fails (T1) and which the commit of
+release 1.1 holds only as a patch, so the lock check fails at that commit (design review, P3).
+
+**Release 2.0 status.** Closed: the fold (the ECO's RTL patch is in `rtl/`, the testbench equals release 1.1's,
+the ECO's patches, stages, level and own checks have left main, and `tb/pending` has no T1 rows). Open: the
+power and area breakdown, the recovery, the RTL freeze with its outline, and the first full pass.
+
+The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst`, the integration notes
+`doc/integration.rst`, the review table `doc/design_review.rst`, the protocol models' notes `doc/models.rst` and
+the release notes `doc/release-1.0.rst` and `doc/release-1.1.rst`. `runs/` holds the record of every run named
+below.
 
 ## Targets and results
 
@@ -68,15 +77,13 @@ same DEF, byte for byte, in three new clones), the whole sign-off of `signoff/rr
 - **Closed in release 1.1:** review row T1 and the review findings E1 to E4 and F1 to F2 of the fix (a read ends
   on its own entry and generation, kept in flops), the data that `CTX_CMD` reads from an uncorrectable context
   word (given in the interface and checked), the full tag map pair sweep.
-- **Release 1.0 stays as released:** its RTL (`rtl/`, locked), flow and layout are unchanged and rebuild byte
-  for byte. Its level is OPEN on the T1 rows of `tb/pending`.
-- **Open and listed:** mutants 105 and 106 survive at the ECO's level; 105 can no longer show at the ports,
+- **Release 1.0 and 1.1 stay as released:** their RTL, flow and layouts rebuild byte for byte from commit
+  b9cfe87 (see Releases).
+- **Open and listed:** mutants 105 and 106 survived at the ECO's level; 105 can no longer show at the ports,
   because a read now ends only on its recorded owner (runs/bench-eco1.rst). One PSN may be read three times
   for one loss (review row M3). The reference model's completion check misreads a completion on a tag that is
-  not outstanding under Verilator (review row B4). The last global route of the ECO leaves four edges over the
-  12% reserve, with free tracks and no router marker, which the own routing check allows. The own floorplan
-  check holds the ECO's routed utilization to 70% in place of the placement's 65%. The owner flops have no
-  check bits, and no test upsets them. Every figure that rests on the SRAMs is an estimate.
+  not outstanding under Verilator (review row B4). The owner flops have no check bits, and no test upsets
+  them. Every figure that rests on the SRAMs is an estimate.
 
 ## Building and testing
 
@@ -88,15 +95,13 @@ runs; everything that names them is in `tools/`.
 | Command | What it does |
 | --- | --- |
 | `.ci/run` | the test command: `make ci` on a clean checkout |
-| `make ci` | sign-off's lock, design, bench, mutants and coverage checks of release 1.0 and the lock, design and bench checks of release 1.1; synthesis; the flow through placement with its four checks; equivalence of the placed netlist with the RTL; early sign-off on the placed DEF; the floorplan check. Ends with `N passed, N failed`. The mutants and coverage of release 1.1 run in `make signoff` |
+| `make ci` | sign-off's lock, design, bench, mutants and coverage checks; synthesis; the flow through placement with its four checks; equivalence of the placed netlist with the RTL; early sign-off on the placed DEF; the floorplan check. Ends with `N passed, N failed` |
 | `make bench` | all twelve testbench runs in Verilator and the four-state simulator |
 | `make model` | the Murphi models (outside CI, each under five minutes); `make model-variants` shows each unsafe variant rejected |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make finish` | clock tree, routing, mend, ECO, GDS, the hand-off views and the own layout checks |
-| `make signoff` | rebuilds both layouts to GDS, then for release 1.0 runs `signoff run signoff/rrg.toml` and the own layout checks (`make finish-checks`), and for release 1.1 `signoff run signoff/rrg_eco1.toml` and the own checks of the ECO's layout (`make eco-finish-checks`); `SIGNOFF_FLAGS` takes `--record` or `--release`; fails if any fails |
-| `make eco-src`, `make eco-synth`, `make eco-final` | the patched sources under `build/eco/src`, their synthesis, and the ECO's layout stages on the released routed database through GDS |
-| `make eco-frozen`, `make eco-frozen-check` | write or compare `signoff/rrg_eco1.frozen.toml`, the ECO's frozen table, from the routed DEFs |
-| `make handoff` | the hand-off views of both layouts, each read back, with a manifest: release 1.0 in `build/handoff`, release 1.1 in `build/handoff-eco1` |
+| `make signoff` | rebuilds the layout to GDS, then runs `signoff run signoff/rrg.toml` and the own layout checks (`make finish-checks`, the floorplan check on the routed layout among them); `SIGNOFF_FLAGS` takes `--record` or `--release`; fails if any fails |
+| `make handoff` | the hand-off views, each read back, with a manifest, in `build/handoff` |
 | `make routed-picture`, `make layout-picture` | the pictures of the routed and the placed layout |
 
 `build/` may be a link to a folder outside the checkout. Synthesis, equivalence and each stage of the layout
