@@ -10,9 +10,6 @@ CLOCK_BALANCE_TCL = $(FINISH_ROOT)/tools/balance_clock_tree.tcl
 # markers left, and the marker report is written again.
 ROUTE_FINISH_TCL = $(FINISH_ROOT)/tools/route_finish.tcl
 
-# SETUP REPAIR OF THE FUNCTIONAL ECO'S NEW LOGIC
-ECO_TIMING_REPAIR_TCL = $(FINISH_ROOT)/tools/eco1_timing_repair.tcl
-
 # ROUTED REPAIR
 # The router's own repair reroutes and extracts after each round of the ECO.
 ECO_REPAIR_TCL = $(FINISH_ROOT)/tools/eco_repair.tcl
