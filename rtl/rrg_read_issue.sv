@@ -533,20 +533,28 @@ module rrg_read_issue
   // end another entry's read nor keep a read from ending. The generation is kept as well because a
   // register-port reset clears the current generation while reads are outstanding. The words have no reset:
   // a tag is busy only after its word was written.
+  // Each word loads through a clock gate of its own, opened by the write grant and the decode of its tag, so
+  // that no word takes the clock or a recirculating select while its tag is not written. In scan shift the
+  // test enable opens every gate, as for every other gated register.
   localparam int OWNER_BITS = $clog2(LR_ENTRIES);
 
-  logic [OWNER_BITS-1:0] owner [256];
-  logic [2:0]            issued_generation [256];
+  logic [OWNER_BITS+2:0] owner_word [256];
 
-  always_ff @(posedge clk) begin
-    if (tag_write_grant) begin
-      owner[r6_tag]             <= r6_entry[OWNER_BITS-1:0];
-      issued_generation[r6_tag] <= r6_generation;
-    end
+  for (genvar word = 0; word < 256; word++) begin : g_owner
+    rrg_gated_register #(
+      .WIDTH (OWNER_BITS + 3),
+      .SLICE (OWNER_BITS + 3)
+    ) u_word (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (tag_write_grant && r6_tag == 8'(word)),
+      .d       ({r6_generation, r6_entry[OWNER_BITS-1:0]}),
+      .q       (owner_word[word])
+    );
   end
 
-  assign owner_entry      = ENTRY_BITS'(owner[owner_tag]);
-  assign owner_generation = issued_generation[owner_tag];
+  assign owner_entry      = ENTRY_BITS'(owner_word[owner_tag][OWNER_BITS-1:0]);
+  assign owner_generation = owner_word[owner_tag][OWNER_BITS +: 3];
 
   assign tag_busy          = busy;
   assign tag_spare_valid   = free_valid;
