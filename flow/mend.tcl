@@ -76,6 +76,8 @@ proc legalize_locally {moving padded pad} {
   foreach inst $moving {
     dict set before [$inst getName] [$inst getLocation]
   }
+  # A marker may lie under no cell, and the padding then has nothing to pad.
+  set pad [expr {[llength $padded] > 0 ? $pad : 0}]
   if {$pad > 0} {
     set_placement_padding -instances [lmap inst $padded {$inst getName}] -left $pad -right $pad
   }
