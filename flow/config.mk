@@ -55,3 +55,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# TIMING REPAIR
+# A hold margin just under zero stops the repair from padding ends that already meet hold.
+# At zero it went on adding buffers after the worst hold slack was positive; at -1 ps the
+# clock tree and global route stages of the revision's placement took 650 fewer hold
+# buffers (6,278 against 6,928), and the routed repair closes what is left.
+export HOLD_SLACK_MARGIN = -1
