@@ -190,3 +190,13 @@ run is in the file named in the first column.
      - 4 edges over the reserve, free tracks
      - 0
      - 15,163 cells, 33,845 core
+   * - `power-area-1.1 <power-area-1.1.rst>`_
+     - b9cfe87 (new checkout)
+     - releases 1.0 and 1.1 rebuilt to the released DEFs; power and
+       placement sign-off, power and area by cell group
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,520 and 15,163 cells
