@@ -5,6 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading added cases C1 to C6.
 Each row gives the failing case, its severity, the change made and the test
 or run that covers it. The protocol models added the rows marked M.
+Rows P1 to P5 are the findings on the plan of release 2.0, and rows G1 to G5
+came from working concrete cases through the revision's RTL and outline by
+a reviewer who had no part in either.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +357,91 @@ patched RTL and simulating them, which gave F1 to F3.
      - None in the model. Case E2 sends only the one stale completion, on
        a tag that is outstanding again.
      - open, listed
+   * - P1
+     - Release 2.0's fold adds about 1,170 um2 at synthesis, so release
+       1.1's outline would start the revision at about 55%, outside the
+       floorplan check's 51.5 to 52.5%.
+     - serious
+     - The revision sizes its outline again from its frozen netlist at 52%
+       and 1.2:1 (207.36 x 172.80 um core, 37,493 um2 die). It is not a
+       drop-in for release 1.1, and the die area goal follows the derived
+       outline.
+     - floorplan check on the revision's placement (27 of 27)
+   * - P2
+     - The plan's area goal of 14,400 um2 routes at about 65.8% in release
+       1.1's core, and its own terms already sum to more.
+     - serious
+     - Cell area at most 14,100 um2, from the bottom-up fold less recovered
+       repair and hold buffers, in a core sized again (P1).
+     - sign-off goals on the first full pass; run record Release 2.0, first
+       pass
+   * - P3
+     - The lock now holds release 1.1's testbench, so a rebuild of release
+       1.0 or 1.1 from its commit fails the lock check.
+     - moderate
+     - Both releases are rebuilt from commit b9cfe87 and compared by their
+       routed DEF hashes and hand-off views (``runs/releases.sha256``);
+       their recorded verdicts stand.
+     - rebuild of both releases, DEFs equal byte for byte (run record Power
+       and cell area of releases 1.0 and 1.1)
+   * - P4
+     - Gating the owner words cuts their clock load by 42%, not eightfold:
+       256 gate clock pins of about 2.1 fF against 2,048 flop pins of
+       0.49 fF.
+     - minor
+     - The specification says 42%, and the fold's power is taken from the
+       measured breakdown.
+     - power breakdown of release 1.1 and sign-off power of the first pass
+   * - P5
+     - The plan took the hold buffer count before routing (4,285) as the
+       baseline.
+     - minor
+     - The breakdown counts the routed layout: 5,934 hold buffers in
+       release 1.0 and 6,486 in release 1.1.
+     - run record Power and cell area of releases 1.0 and 1.1
+   * - G1
+     - Found in the review of the revision. The write grant in each owner
+       gate's enable is not needed for function: r6 keeps its tag, entry
+       and generation after the grant, so a word clocked without it takes
+       the value it already holds. All twelve runs pass with the grant
+       left out.
+     - minor
+     - None in the RTL; the grant keeps the gates shut between writes,
+       which is the power the revision is for. A mutant that drops the term
+       cannot be seen at the ports, and is listed if the mutant draw takes
+       it.
+     - sign-off mutants (the draw of the revision did not take it);
+       activity of the owner gates in the power run of the first pass
+   * - G2
+     - Found in the review. In four-state simulation the clock gate model
+       lets a word load known data under an X on ``tag_write_grant``,
+       ``r6_tag`` or ``scan_en``, where the select form kept X.
+     - none
+     - None: none of these is X after reset, and every gated register
+       behaves so.
+     - four-state reset check on the routed netlist
+   * - G3
+     - Found in the review. At the new width the last M9 strap pair fell
+       across the SRAM field's east edge, and the grid generator moved its
+       M3 strap into the east port band.
+     - minor
+     - The M9 and M3 straps are offset from the field so that a whole pair
+       stands in each inset (specification, Outline).
+     - floorplan check ``inset_straps``; sign-off grid and drc on the first
+       pass
+   * - G4
+     - Found in the first layouts and the review. The new height put the
+       SRAM field's top edge under an M8 strap, and the SRAM grid's stacks
+       shorted there (36 router markers, all on VDD).
+     - moderate
+     - The M8 straps keep release 1.x's place against the field's top
+       edge.
+     - router markers of the first pass; sign-off drc and lvs
+   * - G5
+     - Found in the review. The specification, the integration notes and
+       two comments still gave release 1.x's outline, straps and chain
+       lengths, and the floorplan check prints the shortest chain alone.
+     - minor
+     - The specification and the integration notes give the revision's
+       figures (11 core chains of 1,088 and 5 of 1,089).
+     - this review

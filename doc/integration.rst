@@ -24,9 +24,12 @@ Outline and placement
 The core is sized by the floorplan rule of the specification (section
 Floorplan): the synthesized cell area at 52% utilization, the SRAMs
 included, at 1.2:1, wider than tall. The die adds a margin of 2.16 um on
-every side. In release 1.0 the core is 201.53 x 167.94 um (1.200:1) and
-the die 205.85 x 172.26 um. The top takes the die size from ``SIZE`` in the
-LEF abstract of the release.
+every side. In releases 1.0 and 1.1 the core is 201.53 x 167.94 um
+(1.200:1) and the die 205.85 x 172.26 um. Release 2.0 is sized again from
+its own netlist: its core is 207.36 x 172.80 um (1.200:1) and its die
+211.68 x 177.12 um (37,493 um2), so it is not a drop-in for release 1.1.
+The top takes the die size from ``SIZE`` in the LEF abstract of the
+release.
 
 Both slices are placed as they are (R0), side by side or apart as the top's
 floorplan needs. We do not mirror the second one:
@@ -52,7 +55,35 @@ Every signal pin stands on the die edge given below, spread along the whole
 edge, on two layers. The pin order file (``rrg_pin_order.csv``) gives each
 pin with its edge, its order along the edge, its direction, layer and the
 centre of its shape in um from the die's lower left corner. It is written
-from the final DEF by ``make handoff``. Order runs from south to north on
+from the final DEF by ``make handoff``. In release 2.0 every pin keeps its
+edge, layer and order, and the pins of an edge spread over its new length,
+so their positions differ from release 1.x's: the top takes them from the
+file of the release it integrates. The centres of the first and last pin of
+each edge, in um along the edge from the die's lower left corner, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Release 1.x
+     - Release 2.0, first pass
+   * - West
+     - 676
+     - 2.27 to 170.00
+     - 2.27 to 174.86
+   * - East
+     - 774
+     - 2.32 to 169.94
+     - 2.32 to 174.80
+   * - North
+     - 579
+     - 16.08 to 189.76
+     - 15.18 to 196.50
+   * - South
+     - 701
+     - 2.99 to 202.83
+     - 2.99 to 208.66 Order runs from south to north on
 the west and east edges and from west to east on the north and south
 edges. Buses are in ascending bit order.
 
@@ -301,27 +332,35 @@ needed.
      - Clock
      - Flops in each chain, release 1.0
      - Flops in each chain, release 1.1 (ECO 1)
+     - Flops in each chain, release 2.0
    * - 0 to 15
      - ``clk_core``
      - 960 or 961
      - 1,088 or 1,089
+     - 1,088 (11 chains) or 1,089 (5)
    * - 16, 17
      - ``clk_rx``
+     - 577
      - 577
      - 577
    * - 18
      - ``clk_reg``
      - 86
      - 86
+     - 86
 
 Release 1.1 adds the 2,051 owner flops of functional ECO 1 to the core
 chains and removes seven, so the length and order of every core chain
 change at ``scan_out``. Patterns for release 1.1 must be generated from its
-own routed netlist.
+own routed netlist. Release 2.0 holds the same 18,653 scan flops as release
+1.1, with its owner flops behind 256 more clock gates and the chains stitched
+again on its own placement, so its patterns too come from its own routed
+netlist.
 
 ``scan_in[18:0]``, ``scan_out[18:0]`` and ``scan_en`` are on the south edge.
 In scan shift ``scan_en`` is 1 and reaches all three domains. It also opens
-the 305 clock gates through their test enable, on a tree of its own. Every
+the clock gates (305 in releases 1.0 and 1.1, 561 in release 2.0) through
+their test enable, on a tree of its own. Every
 clock then runs at 10 ns. The three clocks may shift together or apart,
 because the chains of one clock never feed those of another. The scan
 flops have only an inverted output, so data is inverted along a chain. The

@@ -561,7 +561,9 @@ the ratio to 1.19 to 1.21 and the utilization to 51.5 to 52.5%.
    * - Utilization
      - 51.9%
 
-The cell area is that of the synthesis of the frozen RTL.
+The figures are those of release 1.x, whose cell area is that of the
+synthesis of its frozen RTL. Release 2.0 is sized by the same rule from its
+own netlist (section Release 2.0: full-layer revision, Outline).
 Earlier layouts rounded the width to the 10.8 um pitch of the M9 straps,
 which gave 205.20 x 164.16 um at 1.25:1. That rounding only served to put a
 VDD and a VSS strap into the rows of both insets of the SRAM field. At
@@ -784,7 +786,9 @@ Functional ECO 1: tag owners in flops
 Release 1.0 ends a read on the entry named by its tag map word, so a double
 error in that word's entry field ends the read on another entry (review row
 T1). Release 1.0 stays as released. The fix is a functional ECO on its
-routed database, with its own sign-off level ``rrg_eco1``.
+routed database, with its own sign-off level ``rrg_eco1``. Release 2.0 folds the
+fix into the RTL, with every owner word behind a clock gate of its own and
+no select (section Release 2.0: full-layer revision).
 
 Logic
 ~~~~~
@@ -1003,3 +1007,323 @@ The outline, ports, pins and pin order are those of release 1.0, so the
 die area goal of the limits holds unchanged, and the utilization of the
 routed layout rises from 63.2% to about 68%, which our floorplan check holds
 to 70% for the ECO.
+
+Release 2.0: full-layer revision
+--------------------------------
+
+Release 2.0 folds the fix of functional ECO 1 into the RTL and recovers power
+and area, with the function of release 1.1 unchanged. The testbench and the
+reference model are release 1.1's and do not change in this release. The
+level stays ``rrg``, flat, with the same limits, and the ECO's level, patches
+and stages have left the project.
+
+Fold
+~~~~
+
+``rtl/`` holds release 1.1's RTL: the owner words of the read issuer, the
+owner tag out of ingress stage 1 and the read ending on the owner's entry and
+generation (section Functional ECO 1). The revision then puts every owner
+word behind a clock gate of its own (section Owner words below). Nothing
+else in the RTL changes for recovery, for the reasons given under Levers.
+
+Power and area of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record Power and cell area of releases 1.0 and 1.1 splits sign-off's
+power at the testbench workload (TT) and the routed cell area of both
+releases by group of cells. Both releases were rebuilt from commit b9cfe87
+to the released routed DEFs, byte for byte, for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 (mW)
+     - 1.1 (mW)
+     - 1.0 (um2)
+     - 1.1 (um2)
+   * - SRAMs, Liberty power
+     - 24.30
+     - 24.30
+     - 7,724.6
+     - 7,724.6
+   * - SRAMs, array power of the limits
+     - 21.50
+     - 21.50
+     -
+     -
+   * - Flops
+     - 13.09
+     - 15.27
+     - 6,146
+     - 6,891
+   * - Clock buffers, flop clock pins, clock gates
+     - 6.24
+     - 7.37
+     - 340
+     - 360
+   * - Repair buffers (transition, load, setup)
+     - 4.80
+     - 4.88
+     - 2,328
+     - 2,575
+   * - Port buffers
+     - 1.52
+     - 1.52
+     - 292
+     - 292
+   * - Logic
+     - 1.45
+     - 1.48
+     - 3,409
+     - 3,930
+   * - Hold buffers
+     - 0.96
+     - 0.97
+     - 486
+     - 520
+   * - Inverters on flop outputs
+     - 0.73
+     - 0.77
+     - 429
+     - 492
+   * - ``scan_en`` tree
+     - 0
+     - 0
+     - 90
+     - 103
+   * - Total
+     - 74.60
+     - 78.05
+     - 13,520
+     - 15,163
+
+- The SRAMs take 45.80 mW, 61% of the total: 24.30 mW from their Liberty
+  views and 21.50 mW of array power that the limits add. The plan counted
+  only the second, so the standard cells take 28.80 mW in release 1.0 and
+  32.25 mW in release 1.1, not 53.1 and 56.5 mW.
+- A flop on the free-running clock takes about 1.1 uW and one behind a gate
+  about 0.6 uW at the workload. The 2,051 owner flops of the ECO, their
+  clock pins and their leaf buffers take 3.17 mW, 92% of the ECO's 3.45 mW.
+- Timing-driven placement puts in two thirds of the repair buffers' power
+  (15,566 buffers, 3.17 mW, 1,383 um2). Nets of 32 loads or more hold 3,476
+  repair buffers, mostly register enables and selects into the AO32 and
+  OA211 cells that recirculate a scan flop's value.
+- Of the 5,934 hold buffers of release 1.0, 2,395 stand on inputs into
+  registers behind clock gates (1,736 on the completion data into
+  ``u_beat_0``), 1,976 between flops behind different gates, 628 on scan
+  inputs and 450 on SRAM pins.
+
+Levers
+~~~~~~
+
+Each lever is taken at its cause in the breakdown. Those in the layout were
+judged at global route of the revision's placement, against a reference run
+of the same flow (run record Release 2.0, first pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Cause
+     - Estimate
+     - Decision
+   * - Owner words behind clock gates (RTL)
+     - 2,051 owner flops on the free-running clock, 3.17 mW
+     - about -2.6 mW: an idle gated flop takes about 0.03 uW, and each of
+       the 256 gates about 2 uW
+     - taken
+   * - Other free-running registers behind gates (RTL)
+     - 3,524 free-running flops of release 1.0 take 3.9 mW. Those loaded
+       through an enable (``sent``, ``retry``, ``last`` of the sprayer and
+       table, the path limits; 544 flops, 0.58 mW) would need about 80
+       gates.
+     - about -0.4 mW
+     - left for closure. The larger groups (``reads`` of the loss-recovery
+       table, ``outstanding``, ``busy``) change by arithmetic or by single
+       bits, where a gate's enable would only repeat the update and a mutant
+       of it could not be seen at the ports.
+   * - Timing-driven placement without its design repair
+     - 15,566 repair buffers, 3.17 mW
+     - up to -3 mW if the later repairs need less
+     - not taken: the setup repair after the tree then put in 20,383
+       buffers, and global route ended 228 um2 larger
+   * - No port buffers
+     - 1,965 port buffers, 0.82 mW besides the receive input buffers
+     - about -0.5 mW
+     - not taken: global route ended 231 um2 larger
+   * - Hold margin of -1 ps in the layout's repairs
+     - the hold repair went on padding ends that met hold
+     - 650 fewer hold buffers at global route (6,278 against 6,928)
+     - taken; the routed repair closes what is left
+   * - Synthesis without its 5% margin over the derates
+     - the margin sizes logic for the estimate
+     - -0.1% of synthesized area (17,069 against 17,093 um2)
+     - not taken
+   * - Inverters on flop outputs
+     - same-polarity registers on flops with only QN
+     - none: the equivalence check and sign-off's register pairing need
+       the polarity
+     - not a lever
+   * - Hold on inputs into gated registers
+     - port budgets count from the mean clock arrival with a minimum input
+       delay of 0, and the first registers are clocked behind gates
+     - none without another port contract
+     - not a lever in this release
+
+Owner words
+~~~~~~~~~~~
+
+Each of the 256 owner words (``clog2(LR_ENTRIES)`` + 3 bits, 8 at 32
+entries) is a gated register of its own, whose clock gate opens at the edge
+where its tag is written: ``tag_write_grant && r6_tag == word``. In scan
+shift ``scan_en`` opens every gate, as for every other gated register, and
+the owner flops stay on the core chains. The read selection is the same
+256-to-1 selection of eight bits by the stage-1 tag. The words still have no
+reset, for the reason given in section Functional ECO 1.
+
+The gates are the clock gate wrapper's ICGx2, which the clock tree may
+size up for the slew of its eight flops. ICGx2 and ICGx4 load the clock
+alike (about 2.1 fF against 0.49 fF for a flop), so the 256 gates put about
+545 fF on the free-running clock where the 2,048 flops put about 1,000 fF
+(42% less, design review P4). The gain is larger than that, because a gated
+word's flops take the clock only at a write, and the flops' own internal
+power was most of the 3.17 mW. One word a gate is the only choice without a
+select: a gate shared by several words would clock them all at each write,
+so every word would need its recirculating select back. Each gate drives
+only its own eight flops.
+
+Outline
+~~~~~~~
+
+The fold starts release 1.1's core at about 55%, so the revision is sized
+again by the floorplan rule of section Floorplan from its frozen netlist,
+with every flop counted at the area of its scan twin. It is not a drop-in for
+release 1.1. The pins keep their edges and their order and move with the
+longer edges, and the macro, grid, pin and clock scripts find their objects
+by query. The integration notes give the new outline, pins and chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.x
+     - Release 2.0
+   * - Cells, with scan flops (um2)
+     - 9,837
+     - 10,885
+   * - SRAMs (um2)
+     - 7,725
+     - 7,725
+   * - Core area at 52% (um2)
+     - 33,773
+     - 35,788
+   * - Core outline (um), 2.16 um margin
+     - 201.53 x 167.94
+     - 207.36 x 172.80
+   * - Die outline (um)
+     - 205.85 x 172.26
+     - 211.68 x 177.12
+   * - Die area (um2)
+     - 35,459
+     - 37,493
+   * - Aspect ratio
+     - 1.200
+     - 1.200
+   * - Utilization of cells and macros
+     - 51.9%
+     - 51.9%
+
+The height is rounded up to whole row pairs (320 pairs of 0.54 um) and the
+width to the 0.054 um site at 1.2:1. The floorplan check reads 52.2%, since
+it also counts the port buffers and tie cells that the floorplan stage adds.
+A width of whole strap pitches cannot hold the 52% start: at 205.20 um (19
+pitches of 10.8 um) the tallest core within 1.19:1 holds 52.65%, and at
+216.00 um the shortest within 1.21:1 holds 48.2%. The grid finds its
+pitches' offsets from the SRAM field instead.
+
+- The M9 straps and the M3 straps under them are offset so that a whole VDD
+  and VSS pair (4.6 um) stands in each 10 um inset beside the field: the
+  pair's west edge goes to the middle of the range that fits both insets,
+  4.18 um from the core's west edge at this width. At the old offset the
+  last pair fell across the field's east edge, and the grid generator moved
+  its M3 strap into the east port band (design review G3).
+- The M8 straps keep the place against the field's top edge that they had in
+  release 1.x (a VSS strap ends 0.64 um below it and a VDD strap begins
+  0.36 um above). At the old offset the top edge fell under a strap, and
+  the SRAM grid's stacks shorted there (36 and 83 router markers on the
+  first layouts, design review G4).
+
+The die area goal is the derived die, 37,493 um2, and the floorplan check
+holds 52% at the start and 65% routed.
+
+Targets
+~~~~~~~
+
+The targets are goals of ``signoff/rrg.toml``. The plan's estimates are
+replaced by the measured fold: the frozen RTL on the new outline, before any
+layout lever, through a whole sign-off run (run record Release 2.0, first
+pass, layout ``rev1c``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Fold, measured
+     - Target
+   * - Cell area (um2)
+     - 13,520
+     - 15,163
+     - 14,431
+     - at most 14,100
+   * - Power at the workload (mW)
+     - 74.60
+     - 78.05
+     - 74.63
+     - at most 72.0
+   * - of which standard cells (mW)
+     - 28.80
+     - 32.25
+     - 28.83
+     - at most 26.2
+   * - Setup slack, ``func`` at SS (ps)
+     - +102.0
+     - +105.7
+     - +79.6
+     - at least +30
+   * - Die area (um2)
+     - 35,459
+     - 35,459
+     - 37,493
+     - at most 37,493
+
+- Cell area: the plan's bottom-up fold was about 14,690 um2. The gates
+  took the place of the selects, so the measured fold is 14,431 um2, and
+  331 um2 (2.3%) must still come out of the 2,220 um2 of repair buffers
+  and 540 um2 of hold buffers that it holds.
+- Power: with the SRAMs at 45.80 mW, 72.0 mW leaves 26.2 mW for the
+  standard cells, 2.63 mW (9.1%) below the fold. The owner gates took the
+  fold back to release 1.0's power. The levers of this release that the
+  breakdown supports (the hold margin, about 0.1 mW) fall far short, and
+  the rest must come from the power of the clock buffers (4.54 mW), repair
+  buffers (3.98 mW), port buffers (1.77 mW) and hold buffers (1.11 mW,
+  0.74 mW of it on inputs into gated registers) in closure.
+- Setup: +30 ps is kept in hand because the SRAMs' timing is an estimate.
+  Hold must be at least 0 at every corner, as sign-off requires.
+- Utilization: 52% at the start, and at most 65% routed.
+
+The first full pass (run record Release 2.0, first pass) reached 75.52 mW,
+14,738 um2, setup +92.2 ps, hold +8.7 ps at FF, 63.2% routed and the die
+goal. Against the fold it spent 1.02 mW and 233 um2 more on repair buffers
+and saved 0.17 mW of hold buffers, and it left two M2 shorts in the bank
+channels.
+
+RTL freeze
+~~~~~~~~~~
+
+The revision's RTL is frozen at commit f0d601e: release 1.1's RTL with the
+owner words behind their own gates. The outline above is sized from its
+synthesis. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, given in its commit and in this section.

@@ -82,3 +82,21 @@ reason = "reserved bits of the completion sideband are ignored"
 what = "unread_input"
 names = ["reg_paddr[0]", "reg_paddr[1]"]
 reason = "register addresses are word aligned and their two low bits are ignored"
+
+# RELEASE 2.0 TARGETS
+# Derived in the specification, section Release 2.0: full-layer revision.
+[[goal]]
+figure = "die_area_um2"                   # 1.2:1 outline at 52% of the frozen RTL's cells and macros, whole row pairs
+max = 37493
+
+[[goal]]
+figure = "cell_area_um2"                  # the fold less about 590 um2 of repair and hold buffers
+max = 14100
+
+[[goal]]
+figure = "power_mw"                       # 6.05 mW below release 1.1 at the workload
+max = 72.0
+
+[[goal]]
+figure = "setup_slack_ns"                 # margin for the SRAMs' estimated timing
+min = 0.030
