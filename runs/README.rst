@@ -3,9 +3,10 @@ Runs
 
 One row for each run that reached a stage and decided something.
 ``signoff.csv`` is generated: ``signoff run signoff/rrg.toml --record``
-writes the main figures of a whole sign-off run there (the release run of
-``route-32-fifth``), and ``signoff run signoff/rrg_eco1.toml --record`` those
-of release 1.1 (``eco1``). ``releases.sha256`` is generated too: ``sha256sum``
+writes the main figures of a whole sign-off run there: for ``rrg`` those of
+the first pass of release 2.0 (``rev2-first-pass``; release 1.0's were those
+of ``route-32-fifth`` until then), and for ``rrg_eco1`` those of release 1.1
+(``eco1``), written at commit b9cfe87. ``releases.sha256`` is generated too: ``sha256sum``
 wrote it in the build folder of a checkout of commit b9cfe87, after ``make synth
 equivalence place cts final eco-final handoff``, over the routed DEFs of releases
 1.0 and 1.1 and their hand-off views, and a rebuild of either release is checked
@@ -200,3 +201,13 @@ run is in the file named in the first column.
      - n/a
      - n/a
      - 13,520 and 15,163 cells
+   * - `rev2-first-pass <rev2-first-pass.rst>`_
+     - 3ec1645 to this record
+     - release 2.0: fold measured (rev1c) and first full pass to GDS and
+       whole sign-off (SIGNOFF FAIL: routing, lvs, goals)
+     - +92.2
+     - 0
+     - +8.7
+     - 0 edges
+     - 2 M2 shorts
+     - 14,738 cells, 35,832 core
