@@ -63,8 +63,8 @@ Release 1.0 figures come from `runs/route-32-fifth.rst` (layout of commit e15d80
 Release 1.1 figures come from `runs/eco1.rst`: the ECO's layout as the flow of commit d46c541 builds it (the
 same DEF, byte for byte, in three new clones), the whole sign-off of `signoff/rrg_eco1.toml` with `--record`
 (record of commit 2c97d2e), and `make eco-finish-checks`. Release 2.0's first pass figures come from
-`runs/rev2-first-pass.rst`: the whole sign-off run of the layout of commit fef04b8 with the reroute stage of
-the commit after it, recorded in `runs/signoff.csv`, and `make finish-checks`.
+`runs/rev2-first-pass.rst`: the whole sign-off run of the layout that the flow of commit fef04b8 built, with
+the reroute stage of commit d68b185 after its mends, recorded in `runs/signoff.csv`, and `make finish-checks`.
 
 | Target | Requirement | Release 1.0 | Release 1.1 (ECO 1) | Release 2.0, first pass |
 | --- | --- | --- | --- | --- |
