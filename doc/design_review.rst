@@ -6,8 +6,8 @@ working concrete cases through it. A second reading added cases C1 to C6.
 Each row gives the failing case, its severity, the change made and the test
 or run that covers it. The protocol models added the rows marked M.
 Rows P1 to P5 are the findings on the plan of release 2.0, and rows G1 to G5
-came from working concrete cases through the revision's RTL and outline by
-a reviewer who had no part in either.
+came from working concrete cases through the revision's RTL and outline in a
+review kept apart from their design.
 
 .. list-table::
    :header-rows: 1
