@@ -112,3 +112,8 @@ max = 9
 [[goal]]
 figure = "bench_ack_to_rdreq_cycles"      # FIGURE ack_to_rdreq_cycles, worst case without contention
 max = 8
+
+# OUTLINE OF RELEASE 2.0, AT ITS RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                   # 1.2:1 outline at 52% of the frozen netlist's cells and macros: 37,493 um2, whole row pairs
+max = 37700
