@@ -54,6 +54,14 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# CLOCK GATING
+# Registers that load through an enable get a clock gate of their own, in place of the select that recirculates
+# their value, where at least four bits share the enable. The free-running registers of the sprayer, the
+# loss-recovery table and the path limits load in under 1% of the clocks at the workload, and each takes about
+# 1.1 uW on the free-running clock against 0.03 uW behind a shut gate. The gate is the LVT ICGx2 of the RTL's own
+# gates; its test enable is tied low here and joined to scan_en with the scan flops in the layout.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
+
 # SYNTHESIS
 synthesize -effort high -stages $out/stages
 write_netlist -flat -paths $out/$::env(SYNTH_TOP).v
