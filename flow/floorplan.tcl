@@ -28,21 +28,20 @@ foreach inst [$block getInsts] {
 }
 
 # CORE OUTLINE
-# The height is rounded up to an even number of rows and the width to the nearest site at
-# 1.2:1, which leaves utilization a little under target. A width of whole strap pitches
-# (10.8 um) would move utilization in steps of about five points, which the 52% start
-# cannot take.
+# The outline of release 2.0 was derived at its RTL freeze from the frozen netlist: the
+# height rounded up to an even number of rows and the width to the nearest site at 1.2:1
+# for 52% of cells (with scan flops) and macros, 207.36 x 172.80 um. It stays fixed for the
+# release, as the integration notes give it, so long as a netlist of the frozen RTL still
+# fills it within half a point of 52%; outside that window it is derived again. A width of
+# whole strap pitches (10.8 um) would move utilization in steps of about five points,
+# which the 52% start cannot take.
 set utilization 0.52
-set aspect_ratio 1.2
-set row_pair 0.54
-set site 0.054
+set core_width 207.36
+set core_height 172.80
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {$row_pair * ceil(sqrt($core_area / $aspect_ratio) / $row_pair - 1e-6)}]
-set core_width [expr {$site * round($aspect_ratio * $core_height / $site)}]
 set reached [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {abs($reached - $utilization) > 0.005} {
-  utl::error FLW 931 [format "A core of %.2f x %.2f um holds %.2f%% of cells and macros, not %.0f%%" \
+  utl::error FLW 931 [format "The core of %.2f x %.2f um holds %.2f%% of cells and macros, outside %.0f%% +- 0.5; derive the outline again" \
     $core_width $core_height [expr {100 * $reached}] [expr {100 * $utilization}]]
 }
 set die_width [expr {$core_width + 2 * $margin}]

@@ -40,6 +40,35 @@ proc swap_scan_flops {} {
     incr swapped
   }
   utl::report "Swapped $swapped flops to scan flops"
+
+  # Clock gates that synthesis put in for register enables come with their test enable tied
+  # low. Each is joined to scan_en, as the RTL's own gates are, so that scan shift clocks
+  # every register; the chains' stitching then gives all gates their scan_en tree.
+  set scan_enable [port_net scan_en]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq "NULL" || $net eq $scan_enable} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      continue
+    }
+    $enable disconnect
+    $enable connect $scan_enable
+    incr joined
+  }
+  utl::report "Test enables of $joined clock gates of synthesis joined to scan_en"
 }
 
 # Port that a clock pin is fed from, through buffers, inverters and clock gates.
@@ -345,6 +374,17 @@ proc stitch_scan_chains {} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
     }
+  }
+  # Every clock gate takes its test enable from scan_en: one left out would stop its
+  # registers in shift.
+  set all_gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr all_gates
+    }
+  }
+  if {[llength $gates] != $all_gates} {
+    utl::error FLW 933 "Only [llength $gates] of $all_gates clock gates take their test enable from scan_en."
   }
   puts $report "clock gates [llength $gates] on their own scan_en tree"
   utl::report "Test enables of [llength $gates] clock gates on their own scan_en tree"
