@@ -22,6 +22,7 @@ FINISH_SETTINGS = \
   PRE_GLOBAL_ROUTE_TCL=$(FINISH_ROOT)/flow/route.tcl \
   POST_GLOBAL_ROUTE_TCL=$(FINISH_ROOT)/flow/grt_final.tcl \
   POST_DETAIL_ROUTE_TCL=$(ROUTE_FINISH_TCL) \
+  PRE_FILLCELL_TCL=$(FINISH_ROOT)/flow/fill.tcl \
   ROUTE_FINISH_TCL=$(ROUTE_FINISH_TCL) \
   GLOBAL_ROUTE_ARGS='-congestion_iterations 100 -verbose' \
   PRE_FINAL_REPORT_TCL=$(FINISH_ROOT)/flow/final.tcl \
@@ -95,7 +96,7 @@ $(FINISH_RESULTS)/5_1_grt.odb: $(FINISH_STAMPS)/grt.sha
 
 route: $(FINISH_RESULTS)/5_route.odb
 
-$(eval $(call stamp-rule,$(FINISH_STAMPS)/route.sha,$(FINISH_RESULTS)/5_1_grt.odb $(ROUTE_FINISH_TCL) $(FINISH_CONFIG),$(FINISH_SETTINGS)))
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/route.sha,$(FINISH_RESULTS)/5_1_grt.odb $(ROUTE_FINISH_TCL) $(FINISH_ROOT)/flow/fill.tcl $(FINISH_CONFIG),$(FINISH_SETTINGS)))
 $(FINISH_RESULTS)/5_route.odb: $(FINISH_STAMPS)/route.sha
 	$(FINISH_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc ROUTE_DRC_REPORT=$(ROUTE_DRC)
 
@@ -128,19 +129,9 @@ $(FINISH_RESULTS)/5_6_mend.odb: $(FINISH_STAMPS)/mend_eco.sha
 	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/mend.tcl RUN_LOG_NAME_STEM=5_6_mend \
 	  MEND_INPUT=5_5_eco MEND_OUTPUT=5_6_mend MEND_DRC_REPORT=$(ECO_DRC) ROUTE_DRC_REPORT=$(MEND_DRC)
 
-# SHORTS LEFT BY THE MENDS
-# The nets that the last markers name are routed again from scratch; with no marker left
-# the stage only runs the router's closing pass.
-REROUTE_DRC = $(FINISH_REPORTS)/5_7_reroute_drc.rpt
-$(eval $(call stamp-rule,$(FINISH_STAMPS)/reroute.sha,$(FINISH_RESULTS)/5_6_mend.odb $(FINISH_ROOT)/flow/reroute.tcl \
-  $(ROUTE_FINISH_TCL) $(FINISH_CONFIG),$(FINISH_SETTINGS)))
-$(FINISH_RESULTS)/5_7_reroute.odb: $(FINISH_STAMPS)/reroute.sha
-	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/reroute.tcl RUN_LOG_NAME_STEM=5_7_reroute \
-	  REROUTE_INPUT=5_6_mend REROUTE_OUTPUT=5_7_reroute REROUTE_DRC_REPORT=$(MEND_DRC) ROUTE_DRC_REPORT=$(REROUTE_DRC)
-
-$(FINISH_RESULTS)/6_1_fill.odb: $(FINISH_RESULTS)/5_7_reroute.odb
-	cp $(FINISH_RESULTS)/5_7_reroute.sdc $(FINISH_RESULTS)/6_1_fill.sdc
-	cp $(FINISH_RESULTS)/5_7_reroute.odb $@
+$(FINISH_RESULTS)/6_1_fill.odb: $(FINISH_RESULTS)/5_6_mend.odb
+	cp $(FINISH_RESULTS)/5_6_mend.sdc $(FINISH_RESULTS)/6_1_fill.sdc
+	cp $(FINISH_RESULTS)/5_6_mend.odb $@
 
 # FINAL VIEWS
 # DEF, GDS, netlist, SPEF and SDC for sign-off.
@@ -192,7 +183,7 @@ $(FINISH_CHECKS)/instance_origins.txt: $(FINAL_DEF) $(PLACED_DEF) $(FINISH_ROOT)
 GLOBAL_ROUTE_LOG ?= $(FINISH_LOGS)/5_1_grt.log
 $(FINISH_CHECKS)/routing.txt: $(FINAL_DEF)
 	mkdir -p $(@D)
-	{ $(call run-routing-check,$(GLOBAL_ROUTE_LOG),$(REROUTE_DRC)); } \
+	{ $(call run-routing-check,$(GLOBAL_ROUTE_LOG),$(MEND_DRC)); } \
 	  > $@.log 2>&1 || { cat $@.log; exit 1; }
 	cp $@.log $@
 

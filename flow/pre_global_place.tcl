@@ -125,3 +125,71 @@ foreach bterm [$block getBTerms] {
     [$bterm getNet] setDoNotTouch 1
   }
 }
+
+# NO CELLS UNDER THE M3 STRAPS
+# Every router marker of the first pass's detailed route (39 of 39) lay within 0.3 um of an
+# M3 strap, on M2 over the pins of a dense cell that the strap covered (AO332x2 and OA332x2
+# at 13 of 24 places, AO221x1, OA222x2, AO32x1). A strap of 0.396 um closes 12 to 13 M3
+# tracks, so the pins under it reach no M3 track above them and all run on M2 to the
+# first free track at the strap's edge, where their wires meet. In the channels between
+# the SRAM banks, where the bank slices fill 62 to 74% of the rows, the mends could not
+# move those cells apart, and the last two markers stayed there on every layout: beside
+# the straps at 169.74 and 172.74 um (banks 6 and 7) and at 115.76 um (banks 0 and 1).
+# The rows under each M3 strap and one M3 track beyond each of its edges are kept free
+# of cells, rounded out to whole sites; tap cells keep their places. Kept to the SRAM
+# field, this left two markers beside straps south of it; over the whole core, detailed
+# routing ended with none (run record Release 2.0, closure). The blockages go before the
+# fillers (flow/fill.tcl).
+proc strap_blockages {} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  set track [[[$block getTech] findLayer M3] getPitch]
+  set columns {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M3"} continue
+        lappend columns [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set count 0
+  set boxes 0
+  foreach column [lsort -unique $columns] {
+    lassign $column x_min x_max
+    set west [expr {int([$core xMin] + $site_width * floor(($x_min - $track - [$core xMin]) / double($site_width)))}]
+    set east [expr {int([$core xMin] + $site_width * ceil(($x_max + $track - [$core xMin]) / double($site_width)))}]
+    set cuts {}
+    foreach tap $taps {
+      lassign $tap tx0 ty0 tx1 ty1
+      if {$tx1 > $west && $tx0 < $east} {
+        lappend cuts [list $ty0 $ty1]
+      }
+    }
+    set low [$core yMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cy0 cy1
+      if {$cy0 > $low} {
+        odb::dbBlockage_create $block $west $low $east $cy0
+        incr boxes
+      }
+      set low [expr {max($low, $cy1)}]
+    }
+    if {$low < [$core yMax]} {
+      odb::dbBlockage_create $block $west $low $east [$core yMax]
+      incr boxes
+    }
+    incr count
+  }
+  utl::report [format "Placement blockages under %d M3 strap columns, in %d boxes clear of the taps" $count $boxes]
+}
+strap_blockages
