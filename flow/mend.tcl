@@ -6,7 +6,8 @@ load_design $::env(MEND_INPUT).odb $::env(MEND_INPUT).sdc
 # it must. First, the router's last markers, which lie on M2 over rows where it found more
 # nets than tracks, around wide-input cells: each pass gives the cells under the markers
 # room, with free sites on each side, together with the logic cells in a window around
-# each marker, and the window and the free sites grow with each pass, five passes at most.
+# each marker, and the window and the free sites grow with each pass, five passes at most,
+# and none after a pass that removed no marker.
 # Then drivers of pins within 10% of their transition or load limit get the next stronger
 # size of their own cell, since sign-off's own extraction differs from the ECO's by a few
 # picoseconds. In both, every other cell stays locked where it stands; registers, clock
@@ -223,8 +224,16 @@ proc mend_markers {markers} {
 
     set moved [legalize_locally $moving $chosen [expr {$pass + 1}]]
     utl::report "Cells moved: [llength $moved]"
+    set before [llength $markers]
     set markers [route_again [lsort -unique [concat $chosen $moved]] \
       $::env(REPORTS_DIR)/$::env(MEND_OUTPUT)_[incr ::mend_round].rpt]
+
+    # A pass that removes no marker ends the mend: on the first pass of the revision the
+    # last two markers stayed through all five passes, at 10 to 15 minutes each.
+    if {[llength $markers] >= $before} {
+      utl::report "Mend pass $pass removed no marker ([llength $markers] left); the mend stops."
+      break
+    }
   }
   return $markers
 }
