@@ -231,3 +231,22 @@ $(FINISH_CHECKS)/four_state_reset.txt: $(FINAL_NETLIST) $(FINISH_ROOT)/scripts/f
 	  > $(FINISH_CHECKS)/reset/files.f
 	{ $(run-four-state-reset); } > $@.log 2>&1 || { grep -v "^warning: ce_in" $@.log | tail -20; exit 1; }
 	grep -E "^four_state_reset|passed" $@.log | tee $@
+
+# POWER ESTIMATE OF A STAGE
+# A stage's database priced at TT with the workload's activity, which sign-off's activity
+# check writes for every pin of the layout it signs. Layout levers are judged by it at
+# global route before detailed routing: make power-estimate ESTIMATE_STAGE=5_1_grt.
+ESTIMATE_STAGE ?= 5_1_grt
+ESTIMATE_ACTIVITY ?= $(FINISH_ROOT)/build/signoff/rrg/activity/activity.tcl
+FINISH_TT_LIBS = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))) \
+  $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+
+.PHONY: power-estimate
+power-estimate:
+	@test -f $(ESTIMATE_ACTIVITY) || { echo "power-estimate: no activity file $(ESTIMATE_ACTIVITY): run sign-off's activity check first"; exit 1; }
+	mkdir -p $(FINISH_CHECKS)
+	ESTIMATE_LAYOUT=$(FINISH_RESULTS)/$(ESTIMATE_STAGE).odb ESTIMATE_LIBS="$(FINISH_TT_LIBS)" ESTIMATE_SDC=$(FLOW_SDC) \
+	  ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) ESTIMATE_RC=$(ASAP7_DIR)/setRC.tcl ESTIMATE_WIRES=global_routing \
+	  $(PNR_EXE) -threads $(CHECK_THREADS) -exit $(FINISH_ROOT)/scripts/power_estimate.tcl \
+	  > $(FINISH_CHECKS)/power_estimate_$(ESTIMATE_STAGE).log 2>&1 || { tail -20 $(FINISH_CHECKS)/power_estimate_$(ESTIMATE_STAGE).log; exit 1; }
+	grep -E "^estimate|^group" $(FINISH_CHECKS)/power_estimate_$(ESTIMATE_STAGE).log | tee $(FINISH_CHECKS)/power_estimate_$(ESTIMATE_STAGE).txt
