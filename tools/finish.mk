@@ -2,7 +2,10 @@
 # laypnr's tree builder gives every gated net its own subtree and balances it against the
 # free-running branches. It spends skew on timing unless -max_skew is 0, which also keeps
 # the tree out of later timing repair, and it copies clock gates unless told not to.
-CTS_TOOL_ARGS = -no_gate_clones -max_skew 0
+# Leaf clusters of up to 32 sinks within 50 um: at global route of the gated netlist the tree took
+# 1,472 buffers against 1,492, the standard cells' estimate at the workload fell by 0.63 mW and the
+# design area by 137 um2, for a skew of 50 ps against 31 ps when built (80 ps allowed).
+CTS_TOOL_ARGS = -no_gate_clones -max_skew 0 -sink_clustering_size 32 -sink_clustering_max_diameter 50
 CLOCK_BALANCE_TCL = $(FINISH_ROOT)/tools/balance_clock_tree.tcl
 
 # ROUTER CLOSING PASS
