@@ -46,6 +46,7 @@ proc swap_scan_flops {} {
   # every register; the chains' stitching then gives all gates their scan_en tree.
   set scan_enable [port_net scan_en]
   set joined 0
+  set left_nets {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -67,6 +68,15 @@ proc swap_scan_flops {} {
     $enable disconnect
     $enable connect $scan_enable
     incr joined
+    lappend left_nets $net
+  }
+
+  # Tie cells that drive nothing once their gates have moved go.
+  foreach net [lsort -unique $left_nets] {
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+      odb::dbNet_destroy $net
+    }
   }
   utl::report "Test enables of $joined clock gates of synthesis joined to scan_en"
 }
