@@ -62,8 +62,19 @@ module rrg_bitmap_bank #(
   logic        bypass_select;
   logic [63:0] word;
 
+  // The macro's clock pin draws the same energy at every edge, whether or not its port is enabled, so the macro is
+  // clocked only in the cycles that enable its port.
+  logic sram_clk;
+
+  rrg_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
   rrg_sram_256x64 u_sram (
-    .clk        (clk),
+    .clk        (sram_clk),
     .enable     (port_enable),
     .write      (port_write),
     .address    (port_address),
