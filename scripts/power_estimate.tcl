@@ -43,7 +43,7 @@ namespace eval ::sta {}
 proc ::sta::set_power_pin_activity {pin density duty} {
   set name [get_full_name $pin]
   if {[regexp {^(rebuffer|load_slew|hold|remap|output|input|clkbuf|clkload|scan_en|split|wire)[0-9_]} $name]
-      || [regexp {[./](CLK|GCLK)$} $name]} {
+      || [regexp {[./](CLK|GCLK|clk)$} $name]} {
     return
   }
   set_power_activity -pins $pin -density [expr {$density * 1e-12}] -duty $duty
