@@ -445,3 +445,121 @@ patched RTL and simulating them, which gave F1 to F3.
      - The specification and the integration notes give the revision's
        figures (11 core chains of 1,088 and 5 of 1,089).
      - this review
+
+Rows C1 to C6 came from working concrete cases through the clock gates that
+synthesis infers from register enables in closure, and rows S1 to S6 through
+the clock gates of the bitmap banks' macros, each in a review kept apart from
+the change. The figures come from the netlist, a three-valued evaluation of
+each gate's enable, the four-state reset check, the locked testbench in both
+simulators, and an old-against-new comparison of one bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The gates of ``sent``, ``outstanding``, ``retry`` and the header
+       builder's stage 5 were traced to their enables. Each opens on the
+       RTL's load condition (a pick of its own path, an accepted echo or a
+       refill, an allocation or a retry write, ``s4_move``) and in reset.
+     - none
+     - None.
+     - equivalence of the RTL with the gated netlist
+   * - C2
+     - 893 bits with a synchronous reset sit behind 116 inferred gates and
+       take their reset value only because the gate is open in reset. Each
+       gate's enable evaluates to 1 with only the core reset asserted.
+     - none
+     - None: the core clock runs in reset, as before.
+     - four-state reset check
+   * - C3
+     - Synthesis ties the inferred gates' test enable low, so their
+       registers would stop in shift.
+     - major
+     - The scan swap joins every tied-low test enable to ``scan_en``, the
+       stitching fails unless every clock gate takes ``scan_en``, and the
+       tie cells left without a load are removed (212 of them stayed in the
+       first placement).
+     - scan shift simulation on the routed netlist; stitching check
+   * - C4
+     - The 9 gates of ``u_reg_port``'s configuration registers (125 bits)
+       open in every cycle that its state machine is idle, so they keep
+       their select and save nothing (about 18 uW of gate power). The
+       ``countdown`` gates open in every cycle that a path has nothing
+       outstanding, because the RTL reloads the timeout value then.
+     - minor
+     - None in this release.
+     - power at the workload
+   * - C5
+     - A gate that opens too often cannot be seen at the ports for the
+       configuration registers, idle ``countdown`` and data registers that
+       are dead until their stage is valid. The locked testbench cannot kill
+       such a mutant.
+     - minor
+     - None: listed as a weakness of the bench.
+     - none
+   * - C6
+     - The enables of the sprayer's pick (``sent``, ``outstanding``,
+       ``last``), the ``retry`` lookup and ``op_old_*`` are 15 to 20 levels
+       deep and now end at a gate's clock pin, which the clock reaches
+       earlier than the flops.
+     - minor
+     - None needed: the layout's repair closes them.
+     - sign-off slack
+   * - S1
+     - A bank's read data is used only in the cycle right after that bank's
+       read, a READ clears the word without using it, and ``bypass_take``
+       always comes with an enabled edge, so a macro that keeps its last
+       word through disabled cycles gives every used value that the free
+       macro gave.
+     - none
+     - None.
+     - old-against-new comparison of one bank
+   * - S2
+     - Frozen and gated banks side by side, with the testbench's macro and
+       gate models and the same random inputs: 8 seeds on banks 0 and 5,
+       2,000,000 functional and 160,000 shift cycles, no mismatch where the
+       frozen bank is known. With the gate's enable tied to 0 the comparison
+       failed (99,624 mismatches), and with it on ``loop_writes`` (2,020).
+     - none
+     - None.
+     - that comparison
+   * - S3
+     - The equivalence check of the frozen RTL against the gated netlist
+       differs at exactly the eight bank macros' clock pins, which is the
+       change.
+     - none
+     - None.
+     - that equivalence run
+   * - S4
+     - A gated macro pin behind an ICGx2 would see about 136 ps of clock
+       transition at SS, and a later macro clock eats into the macro's hold
+       and read paths.
+     - moderate
+     - None needed: the clock tree buffers the gate's output (21 to 26 ps at
+       the macros at global route) and balances the macros with the
+       registers.
+     - sign-off clocks, electrical and slack
+   * - S5
+     - The gate's enable stuck at 1, the test enable stuck, or the macro put
+       back on the free clock change only the idle macro's clock pin and
+       survive the locked testbench; stuck at 0 or on another enable fails
+       8 of its 12 runs.
+     - minor
+     - None: listed as a weakness of the bench.
+     - none
+   * - S6
+     - The proof of ``tb/proofs`` reads a fixed list of RTL files without a
+       clock gate module, so it stops at elaboration on the gated bank
+       (``unknown module 'rrg_clock_gate'``). It backs the record of mutant
+       106 and is not part of CI or sign-off; the locked list cannot be
+       changed here.
+     - minor
+     - None in this release: listed. With the gate's two files added to its
+       list, it elaborates.
+     - none

@@ -11,8 +11,9 @@ set_routing_layers -clock M6-M7
 
 # TREE CELLS
 # Clock buffers are LVT, as the flops are, from BUFx4 up. The root takes the strongest,
-# since it drives the trunk from the pin at the south edge. The SRAM clock pins stay on
-# the clock net, so that the builder balances them with the registers.
+# since it drives the trunk from the pin at the south edge. The tag map's and the QP
+# context's clock pins stay on the clock net and the banks' sit behind their gates, so
+# that the builder balances every macro with the registers.
 set tree_buffers {}
 foreach cell [get_lib_cells *INVBUF_LVT*/BUFx*] {
   set name [get_name $cell]
