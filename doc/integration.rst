@@ -67,7 +67,7 @@ each edge, in um along the edge from the die's lower left corner, are:
    * - Edge
      - Pins
      - Release 1.x
-     - Release 2.0, first pass
+     - Release 2.0
    * - West
      - 676
      - 2.27 to 170.00
@@ -359,14 +359,16 @@ netlist.
 
 ``scan_in[18:0]``, ``scan_out[18:0]`` and ``scan_en`` are on the south edge.
 In scan shift ``scan_en`` is 1 and reaches all three domains. It also opens
-the clock gates (305 in releases 1.0 and 1.1, 561 in release 2.0) through
-their test enable, on a tree of its own. Every
+the clock gates (305 in releases 1.0 and 1.1, 780 in release 2.0: the
+owner gates, the gates that synthesis makes from register enables of four
+bits or more, and one gate in front of each of the eight bank macros)
+through their test enable, on a tree of its own. Every
 clock then runs at 10 ns. The three clocks may shift together or apart,
 because the chains of one clock never feed those of another. The scan
 flops have only an inverted output, so data is inverted along a chain. The
 pattern generator takes the order and the inversions from the routed
 netlist. Shifting was simulated through all 19 chains on the routed
-netlists of release 1.0 and of release 1.1.
+netlists of releases 1.0, 1.1 and 2.0 (record Release 2.0, closure).
 
 The open timer passes no clock through the kit's clock gate model while its
 test enable is held at 1, and so leaves the registers behind every gate

@@ -1327,3 +1327,15 @@ The revision's RTL is frozen at commit f0d601e: release 1.1's RTL with the
 owner words behind their own gates. The outline above is sized from its
 synthesis. A later change to ``rtl/`` needs a reason from a report, a
 review or a failing test, given in its commit and in this section.
+
+One change followed the freeze. The breakdown of the first pass put 24.3 mW
+in the SRAMs' Liberty power, most of it on their clock pins: a fakeram
+clock pin draws 1.345 pJ an edge, 2.29 mW a macro when free running, while
+the bank macros are enabled in 43% of the workload's cycles. Each bank
+macro is now clocked through a clock gate that its port enable opens
+(``rtl/rrg_bitmap_bank.sv``), with ``scan_en`` as its test enable. The tag
+map and context macros stay free running. The function at the ports is
+unchanged: equivalence with the frozen RTL differs only at the eight bank
+macros' clock pins, and review rows S1 to S6 hold the cases worked through.
+Release 2.0 draws 13.85 mW in the SRAMs' Liberty power (record Release 2.0,
+closure).
