@@ -56,7 +56,8 @@ Open
   6,897 um2, and three attempts moved it by no more than a draw's noise.
 - The locked reset proof does not elaborate on the gated bank macros
   (review S6).
-- Mutants 105 and 106 survive; the enable mutants of the synthesis gates and
-  bank gates were not drawn (review C4, C5, S5).
+- Mutants 105 and 106 survive; an enable mutant of a synthesis gate or a bank
+  gate survives the locked testbench, and sign-off's draw took none (review
+  C5, S5). Some synthesis gates open in nearly every cycle (review C4).
 - Every SRAM figure is an estimate: the macros have typical views only and
   no power figures of their own.

@@ -359,7 +359,9 @@ Not run or open
 - Duplicated or gated registers in place of the buffer trees on wide
   enables were not tried.
 - The locked reset proof does not elaborate on the gated banks (review S6).
-- Mutants 105 and 106 survive; the bank gates' and synthesis gates'
-  enable mutants were not drawn (review C4, C5, S5).
+- Mutants 105 and 106 survive; an enable mutant of a bank gate or a
+  synthesis gate survives the locked testbench, and sign-off's draw took
+  none (review C5, S5). Some synthesis gates open in nearly every cycle
+  and save nothing (review C4).
 - Every SRAM power figure is an estimate from Liberty and sign-off's array
   power.
