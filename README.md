@@ -96,7 +96,7 @@ build folder (the whole sign-off run, recorded in `runs/signoff.csv`, and `make 
 - **Release 1.0 and 1.1 stay as released:** their RTL, flow and layouts rebuild byte for byte from commit
   b9cfe87 (see Releases).
 - **Open and listed:** release 2.0 misses the cell area goal, 14,487 um2 against 14,100 (`tb/pending`,
-  `runs/rev2-closure.rst`). The locked reset proof no longer elaborates on the gated bank macros (review S6); the
+  `runs/rev2-closure.rst`). The locked reset proof no longer elaborates on the gated bank macros (review S6);
   an enable mutant of a synthesis or bank gate survives the locked testbench, and sign-off's draw took none (review C5, S5); some synthesis gates open in nearly every cycle and save nothing (review C4). Mutants 105 and 106 survive; 105 can no longer show at the
   ports, because a read ends only on its recorded owner (runs/bench-eco1.rst). A mutant that drops the write
   grant from an owner gate's enable would survive too (design review G1); the draw has not taken it. One PSN
