@@ -86,7 +86,7 @@ build folder (the whole sign-off run, recorded in `runs/signoff.csv`, and `make 
 | Power | testbench workload | 74.6 mW | 78.1 mW | 62.96 mW against the goal of 72.0 |
 | Verification | testbench, mutants, coverage | 12 runs; `test=ecc` fails on T1 (listed); mutants and coverage cannot run (listed; 30 of 30, 18 of 20 and 100% before the pairs joined the run) | 12 of 12 runs, all 2,016 pairs of the tag map word; mutants 30 of 30 and 18 of 20 (105, 106 survive); lines and branches 100%; gate-level 24 of 24 | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 |
 | Equivalence | netlist equal to the RTL | equiv 6 of 6 | equiv 6 of 6 against the patched synthesis; frozen 7 of 7 against the released routed database | equiv 6 of 6, rtl 7 of 7 |
-| CI | under 20 minutes | | 731 s, 7 passed, on a clean checkout of b9cfe87 (988 s at d46c541) | 1,014 s, 6 passed, 0 failed, on a clean checkout of b1c525a |
+| CI | under 20 minutes | | 731 s, 7 passed, on a clean checkout of b9cfe87 (988 s at d46c541) | 984 s, 6 passed, 0 failed, on a clean checkout of 46d9896 |
 
 ## Closed and open
 
