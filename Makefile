@@ -85,6 +85,9 @@ bench:
 	bash scripts/run_bench.sh
 endif
 
+# FORMAL PROOFS
+-include tb/proofs/proofs.mk
+
 # PROTOCOL MODELS
 ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk
