@@ -250,3 +250,6 @@ power-estimate:
 	  $(PNR_EXE) -threads $(CHECK_THREADS) -exit $(FINISH_ROOT)/scripts/power_estimate.tcl \
 	  > $(FINISH_CHECKS)/power_estimate_$(ESTIMATE_STAGE).log 2>&1 || { tail -20 $(FINISH_CHECKS)/power_estimate_$(ESTIMATE_STAGE).log; exit 1; }
 	grep -E "^estimate|^group" $(FINISH_CHECKS)/power_estimate_$(ESTIMATE_STAGE).log | tee $(FINISH_CHECKS)/power_estimate_$(ESTIMATE_STAGE).txt
+
+# AREA BREAKDOWN
+-include $(FINISH_ROOT)/flow/breakdown.mk
