@@ -27,12 +27,29 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # The platform bars every scan flop and clock gate, and its own list is set after this
 # file is read, so ours is forced. DFFHQx4 is barred because it has no scan twin. Flops
 # and clock gates stay LVT, as the stage budget assumes. The floorplan's timing repair
-# does not read this list, so the scan swap takes every flop back to LVT. The x1 and-or and
-# or-and cells of three-by-three inputs are barred as in synthesis: the detailed router left
-# its last M2 shorts over their pins (11 of 13 on the 32-entry layout of this flow).
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN*_R DFFHQN*_SL \
+# does not read this list, so the scan swap takes every flop back to LVT. Of the
+# fractional sizes, the NAND, NOR, AOI and OAI gates of xp33 and xp5 are free to the
+# repairs, since they are smaller than their x1 twins, and the rest are barred: x1p5 is
+# larger, INVxp33 and INVxp67 take INVx1's area, and xp67 and up save nothing. Synthesis
+# keeps all of them barred, so that the netlist still fills the frozen outline at 52%.
+# The and-or and or-and cells of three-by-three inputs, inverting or not, are barred as in
+# synthesis: the detailed router left its last M2 shorts over their pins (11 of 13 on the
+# 32-entry layout of this flow).
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp75_ASAP7* \
+  AOI31xp67_* OAI31xp67_* NAND2xp67_* NOR2xp67_* \
+  INVxp* HAxp* HB*xp* MAJIxp* XNOR2xp* XOR2xp* A2O1A1*xp* O2A1O1*xp* FILLERxp* \
+  DFFHQx4_* DFFHQN*_R DFFHQN*_SL \
   SDFH*_R SDFH*_SL DFFASRHQN*_R DFFASRHQN*_SL ICG*_R ICG*_SL \
-  AO331x1_* AO332x1_* AO333x1_* OA331x1_* OA332x1_* OA333x1_*
+  AO331x1_* AO332x1_* AO333x1_* OA331x1_* OA332x1_* OA333x1_* \
+  AOI331xp33_* AOI332xp33_* AOI333xp33_* OAI331xp33_* OAI332xp33_* OAI333xp33_*
+
+# HOLD DELAY CELLS
+# Barred above, so that design and setup repair never take them for buffers, and freed for
+# the hold repairs after the clock tree and at global route, which later design repairs
+# follow. HB1xp67 gives about a BUFx2 of delay at FF in 0.058 um2 against 0.073, and
+# HB4xp67 about three in 0.102 against 0.219.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_mend.odb 5_4_mend.sdc
+load_design 5_5_size.odb 5_5_size.sdc
 
 # CONSTRAINTS OF THE BUILT TREE
 set ::clock_tree_built 1
@@ -19,6 +19,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::report "Receive first-stage wires open to the routed repair: $freed"
+
+# CELL BARS
+# The routed repair keeps the flow's bars, the delay cells among them, as every other
+# stage does. With none, its design repair took HB1xp67 for a transition buffer, and with
+# the delay cells free for a hold pass of its own, cells of that pass at the end of long
+# wires broke 80 ps, up to 209 ps at SS; either left pins over the limit at sign-off with
+# no stronger size to take. Its hold cells are BUFx2, as before the delay cells were freed.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # FILLERS OUT
 # Repairs need the free sites back. The fillers are placed again at the end.

@@ -32,12 +32,13 @@ FINISH_ORFS = $(MAKE) --no-print-directory -C $(FINISH_WORK) -f $(FLOW_HOME)/Mak
   DESIGN_CONFIG=$(FINISH_ROOT)/flow/config.mk WORK_HOME=$(FINISH_WORK) FLOW_VARIANT=$(FINISH_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(PNR_EXE) $(FINISH_SETTINGS)
 
-CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/post_cts.tcl $(FINISH_ROOT)/flow/scan_enable.tcl \
+CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/post_cts.tcl $(FINISH_ROOT)/flow/scan_enable.tcl $(FINISH_ROOT)/flow/hold_repair.tcl \
   $(wildcard $(FINISH_ROOT)/tools/finish.mk) $(CLOCK_BALANCE_TCL)
 
 FINISH_REPORTS = $(FINISH_WORK)/reports/asap7/rrg/$(FINISH_VARIANT)
 ROUTE_DRC = $(FINISH_REPORTS)/5_route_drc.rpt
 ROUTE_MEND_DRC = $(FINISH_REPORTS)/5_4_mend_drc.rpt
+SIZE_DRC = $(FINISH_REPORTS)/5_5_size_drc.rpt
 ECO_DRC = $(FINISH_REPORTS)/5_5_eco_drc.rpt
 MEND_DRC = $(FINISH_REPORTS)/5_6_mend_drc.rpt
 FINAL_DEF = $(FINISH_RESULTS)/6_final.def
@@ -89,7 +90,7 @@ $(FINISH_CHECKS)/clock_skew_cts.txt: $(FINISH_RESULTS)/4_cts.odb
 # checked with the other figures of the routed design.
 grt: $(FINISH_RESULTS)/5_1_grt.odb
 
-$(eval $(call stamp-rule,$(FINISH_STAMPS)/grt.sha,$(FINISH_RESULTS)/4_cts.odb $(FINISH_ROOT)/flow/route.tcl \
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/grt.sha,$(FINISH_RESULTS)/4_cts.odb $(FINISH_ROOT)/flow/route.tcl $(FINISH_ROOT)/flow/hold_repair.tcl \
   $(FINISH_ROOT)/flow/grt_final.tcl $(FINISH_CONFIG),$(FINISH_SETTINGS)))
 $(FINISH_RESULTS)/5_1_grt.odb: $(FINISH_STAMPS)/grt.sha
 	$(FINISH_ORFS) do-5_1_grt
@@ -113,13 +114,21 @@ $(FINISH_RESULTS)/5_4_mend.odb: $(FINISH_STAMPS)/mend_route.sha
 	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/mend.tcl RUN_LOG_NAME_STEM=5_4_mend \
 	  MEND_INPUT=$(ROUTED_STEM) MEND_OUTPUT=5_4_mend MEND_DRC_REPORT=$(ROUTED_DRC) ROUTE_DRC_REPORT=$(ROUTE_MEND_DRC)
 
+# ROUTED SIZING
+# Repair buffers and the NAND, NOR, AOI and OAI gates take the smallest size that keeps
+# the limits and the setup goal on extracted parasitics, and their nets are routed again.
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/size.sha,$(FINISH_RESULTS)/5_4_mend.odb $(FINISH_ROOT)/flow/size.tcl \
+  $(FINISH_ROOT)/flow/scan_enable.tcl $(ROUTE_FINISH_TCL) $(FINISH_CONFIG),$(FINISH_SETTINGS)))
+$(FINISH_RESULTS)/5_5_size.odb: $(FINISH_STAMPS)/size.sha
+	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/size.tcl RUN_LOG_NAME_STEM=5_5_size ROUTE_DRC_REPORT=$(SIZE_DRC)
+
 # ECO ON THE ROUTED DATABASE
 # The last clock skew, setup, hold and transition violations are repaired on extracted
 # parasitics. The platform has no metal fill rules, so the flow's fill step would only copy
 # the routed database; the last mend's result takes its place.
 eco: $(FINISH_RESULTS)/6_1_fill.odb
 
-$(eval $(call stamp-rule,$(FINISH_STAMPS)/eco.sha,$(FINISH_RESULTS)/5_4_mend.odb $(FINISH_ROOT)/flow/eco.tcl \
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/eco.sha,$(FINISH_RESULTS)/5_5_size.odb $(FINISH_ROOT)/flow/eco.tcl \
   $(FINISH_ROOT)/flow/scan_enable.tcl $(ECO_REPAIR_TCL) $(ROUTE_FINISH_TCL) $(FINISH_CONFIG),$(FINISH_SETTINGS)))
 $(FINISH_RESULTS)/5_5_eco.odb: $(FINISH_STAMPS)/eco.sha
 	$(FINISH_ORFS) run RUN_SCRIPT=$(FINISH_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ROUTE_DRC_REPORT=$(ECO_DRC)

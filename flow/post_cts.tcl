@@ -87,6 +87,7 @@ set rx_wires [lmap net [[ord::get_db_block] getNets] {
 foreach net $rx_wires {
   $net setDoNotTouch 0
 }
+source [file join [file dirname [info script]] hold_repair.tcl]
 repair_timing_helper
 foreach net $rx_wires {
   $net setDoNotTouch 1
