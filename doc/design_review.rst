@@ -560,6 +560,81 @@ simulators, and an old-against-new comparison of one bank.
        106 and is not part of CI or sign-off; the locked list cannot be
        changed here.
      - minor
-     - None in this release: listed. With the gate's two files added to its
-       list, it elaborates.
-     - none
+     - Release 2.1: the proof's script is written from the RTL list that
+       synthesis reads (``make proof-tick-reset``), with the clock gate
+       cell's model. It elaborates and passes, and fails on a dropped RTL
+       file and on a planted fault in the tick count's reset.
+     - run record, tick reset proof
+
+Rows A1 to A6 came from a review of the plan for release 2.1's cell area,
+kept apart from the layout work. The runs that cover them are in the run
+record of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Clocking the input port registers early moves the completion data's
+       hold buffers downstream. The copies from ``u_beat_0`` through the
+       beat stages, the egress stage and its skid are already padded to
+       about 0, so an early ``u_beat_0`` needs 2 to 3 more buffers a bit at
+       the next boundary.
+     - serious
+     - No register is clocked early. The lever was tried on the clock
+       relation of neighbouring gated branches along the whole chain, with
+       the port registers kept, and judged by the hold buffers of each
+       boundary of the chain at global route. Both forms added hold
+       buffers (4,947 and 3,722 cells against 3,524), so it was not taken.
+     - runs ``clock1`` and ``clock2``
+   * - A2
+     - Downsizing alone cannot reach 387 um2: all 27,363 repair buffers at
+       BUFx2 would save 366 um2, and BUFx2 breaks 80 ps above about 11 fF.
+     - serious
+     - The breakdown lists the smallest size of each repair buffer within
+       80 ps and its slack (672.2 um2 one at a time, 670.8 um2 at +30 ps
+       or more). The sizing stage took 552.0 um2 off the repair buffers
+       and inverters with every size checked together, and the delay cells
+       took 172.6 um2 off the hold buffers. Inverters and the larger
+       buffers, which the figure of 366 um2 leaves out, gave most of it.
+     - breakdown of release 2.0, run ``v5``
+   * - A3
+     - Register copies in place of buffer trees roughly break even, and a
+       copy's shared D net needs its own tree.
+     - serious
+     - Not tried. The pool was measured again on release 2.0 (3,414 repair
+       buffers, 320.9 um2, on nets of 32 loads or more, and 207, 20.9 um2,
+       on the reset synchronizers), and the sizing took it to 247.0 um2.
+       The goal was met without copies.
+     - breakdowns of release 2.0 and ``v5``
+   * - A4
+     - The synthesis margin and the idle gates of row C4 are below a
+       placement draw's noise.
+     - moderate
+     - Both measured and not counted as attempts: the margin is 23.4 um2
+       of synthesized area, and the 12 synthesis gates of ``u_reg_port``
+       take 4.6 um2 as the layout sized them.
+     - release 2.1 record, measured and not counted
+   * - A5
+     - Some port registers also drive output ports (``egr_ready`` to the
+       ``egr_*`` flags, ``ack_valid`` to ``ack_ready``), so clocking them
+       early costs output hold at FF.
+     - minor
+     - No register is clocked early. The clock order script kept the gates
+       of every register that takes an input port or drives an output
+       port, and it is not in the flow.
+     - sign-off hold at FF on release 2.1
+   * - A6
+     - Half of the barred small sizes save nothing: x1p5 is larger than x1,
+       and INVxp33 and INVxp67 take INVx1's area.
+     - minor
+     - Only the NAND, NOR, AOI and OAI gates of xp33 and xp5 and the delay
+       cells are freed; the rest stay barred. The gates are free to the
+       layout's repairs and sizing and stay barred in synthesis, where they
+       left the frozen core at 50.52% full against the 52% window.
+     - runs ``cellset`` and ``layout``, router markers 0

@@ -1339,3 +1339,54 @@ unchanged: equivalence with the frozen RTL differs only at the eight bank
 macros' clock pins, and review rows S1 to S6 hold the cases worked through.
 Release 2.0 draws 13.85 mW in the SRAMs' Liberty power (record Release 2.0,
 closure).
+
+Release 2.1: cell area at its causes
+------------------------------------
+
+Release 2.1 recovers area on release 2.0 with the same RTL, netlist,
+outline, pins, limits and goals, so that it drops in for release 2.0 at
+the LEF. The breakdown of release 2.0's routed database put the area above
+the goal in the repair buffers (2,361 um2, 672 um2 of it removable one
+buffer at a time within 80 ps at SS) and the hold buffers (551 um2, 217 um2
+of it on the input ports and 253 um2 on copies between clock gates), while
+the 18,653 scan flops (6,894 um2) are fixed by the function. The run record
+of release 2.1 has the tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Cause
+     - Measured
+     - Decision
+   * - Delay cells for the hold repairs
+     - hold buffers of BUFx2 and BUFx4
+     - hold buffers at global route 413.9 to 236.5 um2
+     - taken, in the hold repairs after the tree and at global route
+   * - NAND, NOR, AOI and OAI gates of xp33 and xp5
+     - x1 gates where a smaller one meets the limits
+     - synthesis -375 um2 but repair +277 um2 and 50.5% at the start
+     - taken in the layout's repairs and sizing, not in synthesis
+   * - Clock order of gated branches
+     - hold buffers on copies between gates
+     - hold buffer area at global route up 7 to 39%
+     - not taken
+   * - Routed sizing
+     - repair buffers sized on estimates
+     - 552 um2 off the repair buffers and inverters
+     - taken, a stage after the routed mend
+   * - Register copies for buffer trees
+     - buffer trees of 32 loads or more
+     - 320.9 um2 in those trees
+     - not tried
+   * - Synthesis margin; idle gates
+     - 5% over the derates; row C4
+     - 23.4 um2; 4.6 um2
+     - measured only
+
+The routed cell area went from 14,487 to 13,704.5 um2 on the layout that
+became the release (run ``v5``), with setup +47.6 ps and hold +8.4 ps in
+sign-off's slack check. The routed repair aims setup at 35 ps, since the
+reroute after the sizing takes some picoseconds off the paths that it
+leaves near 40 ps. The outline stays that of the RTL freeze: synthesis
+keeps its cell set, so the netlist still fills the core at 51.8%.

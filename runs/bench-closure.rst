@@ -67,8 +67,9 @@ it keeps the mutant's count, deadline value and 32 deadlines, loaded by the
 unit's own enables, and asserts that every live entry's deadline compares
 equal in both or in neither. The unit's inputs and SRAM read data are free,
 and the clock-gated registers are taken as registers with a load enable.
-``sby -f -d <work folder> tick_reset.sby`` run in ``tb/proofs`` (k-induction
-to depth 3 with yices) ended after 28 minutes with::
+The proof, run then from a hand-written script in ``tb/proofs`` (k-induction
+to depth 3 with yices; it is now ``make proof-tick-reset``), ended after 28
+minutes with::
 
    summary: successful proof by k-induction.
    DONE (PASS, rc=0)
