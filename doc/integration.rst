@@ -28,8 +28,10 @@ every side. In releases 1.0 and 1.1 the core is 201.53 x 167.94 um
 (1.200:1) and the die 205.85 x 172.26 um. Release 2.0 is sized again from
 its own netlist: its core is 207.36 x 172.80 um (1.200:1) and its die
 211.68 x 177.12 um (37,493 um2), so it is not a drop-in for release 1.1.
-The top takes the die size from ``SIZE`` in the LEF abstract of the
-release.
+Release 2.1 keeps release 2.0's netlist and outline, and its LEF abstract
+and pin order file equal release 2.0's byte for byte, so it drops in for
+release 2.0. The top takes the die size from ``SIZE`` in the LEF abstract
+of the release.
 
 Both slices are placed as they are (R0), side by side or apart as the top's
 floorplan needs. We do not mirror the second one:
@@ -188,8 +190,10 @@ check of the routed layout), and sign-off found every clock pin within the
 Release 1.1 hangs the 2,051 new flops of functional ECO 1 on leaf buffers
 of their own, so the core clock's mean arrival moves by about 5 ps. The
 table gives release 1.1's sign-off figures. Its core clock reaches the last
-sink 330.0 ps after the pin, with 51.7 ps of skew. The top balances to the
-figures of the release it takes.
+sink 330.0 ps after the pin, with 51.7 ps of skew. In release 2.0 it is
+339.2 ps with 56.9 ps of skew, and in release 2.1 309.0 ps with 45.4 ps
+(record Release 2.1). The top balances to the figures of the release it
+takes, which its Liberty views give at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -355,11 +359,13 @@ change at ``scan_out``. Patterns for release 1.1 must be generated from its
 own routed netlist. Release 2.0 holds the same 18,653 scan flops as release
 1.1, with its owner flops behind 256 more clock gates and the chains stitched
 again on its own placement, so its patterns too come from its own routed
-netlist.
+netlist. Release 2.1 has release 2.0's chain lengths, stitched again on its
+own placement, so the order along each chain differs and its patterns come
+from its own routed netlist.
 
 ``scan_in[18:0]``, ``scan_out[18:0]`` and ``scan_en`` are on the south edge.
 In scan shift ``scan_en`` is 1 and reaches all three domains. It also opens
-the clock gates (305 in releases 1.0 and 1.1, 780 in release 2.0: the
+the clock gates (305 in releases 1.0 and 1.1, 780 in releases 2.0 and 2.1: the
 owner gates, the gates that synthesis makes from register enables of four
 bits or more, and one gate in front of each of the eight bank macros)
 through their test enable, on a tree of its own. Every
@@ -368,7 +374,8 @@ because the chains of one clock never feed those of another. The scan
 flops have only an inverted output, so data is inverted along a chain. The
 pattern generator takes the order and the inversions from the routed
 netlist. Shifting was simulated through all 19 chains on the routed
-netlists of releases 1.0, 1.1 and 2.0 (record Release 2.0, closure).
+netlists of releases 1.0, 1.1, 2.0 and 2.1 (records Release 2.0, closure,
+and Release 2.1).
 
 The open timer passes no clock through the kit's clock gate model while its
 test enable is held at 1, and so leaves the registers behind every gate
@@ -388,7 +395,8 @@ straps.
 The block's static IR drop is at most 2% of each rail, measured inside the
 block with ideal supplies at its M9 pins. Sign-off gave 10.9 mV (1.56%) on
 VDD and 7.8 mV (1.11%) on VSS at 0.70 V (estimates), and 10.9 mV (1.56%)
-on its worst rail in release 1.1. The drop of the top's
+on its worst rail in release 1.1, 8.7 mV (1.25%) in release 2.0 and
+6.99 mV (1.00%) in release 2.1. The drop of the top's
 grid from the bumps to those pins adds to the block's, so the chip's budget
 must leave the top its own share on top of the block's 2%.
 
@@ -402,7 +410,8 @@ must leave the top its own share on top of the block's 2%.
    * - SRAM power assumed, one ``fakeram_256x128``
      - 3.5 mW
    * - Power of the testbench's sustained workload, mode func, TT
-     - 74.6 mW (estimate), 78.1 mW in release 1.1
+     - 74.6 mW (estimate), 78.1 mW in release 1.1, 62.96 mW in release 2.0,
+       61.36 mW in release 2.1
 
 The SRAM powers are those of the specification's limits, since the macros
 have no power figure of their own. The workload figure comes from the

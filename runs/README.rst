@@ -4,13 +4,15 @@ Runs
 One row for each run that reached a stage and decided something.
 ``signoff.csv`` is generated: ``signoff run signoff/rrg.toml --record``
 writes the main figures of a whole sign-off run there: for ``rrg`` those of
-the first pass of release 2.0 (``rev2-first-pass``; release 1.0's were those
-of ``route-32-fifth`` until then), and for ``rrg_eco1`` those of release 1.1
+release 2.1 (``rev21-area``; before it those of release 2.0's closure, its
+first pass, and release 1.0's ``route-32-fifth``), and for ``rrg_eco1`` those of release 1.1
 (``eco1``), written at commit b9cfe87. ``releases.sha256`` is generated too: ``sha256sum``
 wrote it in the build folder of a checkout of commit b9cfe87, after ``make synth
 equivalence place cts final eco-final handoff``, over the routed DEFs of releases
 1.0 and 1.1 and their hand-off views, and a rebuild of either release is checked
-with ``sha256sum -c`` there. Times are
+with ``sha256sum -c`` there. The lines of releases 2.0 and 2.1 were written the same way
+in the build folders of their release runs, each under a comment line with the command that
+checks them. Times are
 at SS with the grade derates unless a row says otherwise. A record of each
 run is in the file named in the first column.
 
@@ -211,3 +213,33 @@ run is in the file named in the first column.
      - 0 edges
      - 2 M2 shorts
      - 14,738 cells, 35,832 core
+   * - `rev2-closure <rev2-closure.rst>`_
+     - 46d9896 (new checkout)
+     - release 2.0: whole sign-off run with ``--record`` (SIGNOFF OPEN on
+       the cell area goal) and with ``--release`` (FAIL on it)
+     - +47.1 (sign-off, func SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0 edges
+     - 0
+     - 14,487 cells, 35,832 core
+   * - `proof-tick-reset <proof-tick-reset.rst>`_
+     - 0021d83 with the proof's make rule
+     - formal proof of the tick count's reset, and two runs on bad inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `rev21-area <rev21-area.rst>`_
+     - 0021d83 (release 2.0 rebuilt), trial checkouts, 3bc07e1 and 04a1851
+       (new checkouts)
+     - release 2.1: area breakdown, 13 trial runs to the GDS or global
+       route, whole sign-off runs with ``--record`` and ``--release``
+     - +47.6 (sign-off, func SS)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0 edges
+     - 0
+     - 13,704 cells, 35,832 core

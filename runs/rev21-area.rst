@@ -3,9 +3,9 @@ Release 2.1: cell area at its causes
 
 Release 2.0 met every limit and the power goal and missed the cell area goal,
 14,487 um2 against 14,100. Release 2.1 recovers area with the same RTL,
-outline, pins and limits. Every run below was a full run of the committed
-flow to the GDS on 8 threads, each in its own checkout and build folder,
-about 4 to 5 minutes each. Runs are judged at global route by area per
+outline, pins and limits. Every run below ran the flow from synthesis to the
+GDS, or to global route where the table says so, on 8 threads, each in its
+own checkout and build folder, in about 4 to 5 minutes. Runs are judged at global route by area per
 group and confirmed on the routed design by sign-off's ``slack`` and
 ``electrical`` checks (``signoff run --only slack,electrical``, 6 minutes).
 The release itself is confirmed by the whole sign-off run from a clean
@@ -301,9 +301,10 @@ raised in the round before left slews of 158 ps. On ``v5``:
    Sizing round 9: 0 raised one size
    Sized down: 16872 repair buffers and inverters, 552.0 um2; 370 gates, 6.4 um2
 
-The nets of the resized cells (26,551) are routed again. That took the
-routed repair's worst slack from the sizing's 40 ps to 23.1 ps, and the
-routed repair now aims setup at 35 ps. Register copies in place of buffer
+The nets of the resized cells (26,551) are routed again. On its own
+extraction of the rerouted design the routed repair then read a worst slack
+of 23.1 ps against the sizing's target of 40 ps, so it now aims setup at
+35 ps. Register copies in place of buffer
 trees (review A3) were not tried: with the sizing the repair buffers on
 nets of 32 loads or more went from 320.9 to 247.0 um2, and the goal was
 met without copies.
@@ -372,4 +373,47 @@ M7, SLVT 2.8%, scan shift 19 of 19, four-state reset, floorplan 27 of 27 at
 the start and routed.
 
 Not done: register copies (A3), and a power run on the intermediate
-layouts. The sign-off run of the release follows.
+layouts.
+
+Release runs
+------------
+
+Commit 3bc07e1 (the flow of ``v5``) was cloned into a new folder with an
+empty build folder outside the clone, and ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` ran in 55 minutes. It rebuilt
+``v5``'s routed DEF byte for byte (42e84c93...) and passed every check but
+the goals, where the pending row of the cell area had nothing left under
+it::
+
+   FAIL  goals        8 of 9 items passed, 0 s
+         fail pending/cell_area_um2: nothing fails under the pending row rrg:goals:cell_area_um2: remove the row
+   SIGNOFF FAIL rrg (not signed off): 26 passed; failed: goals
+
+The row was removed at commit 04a1851, and the same run in a new clone of
+that commit (46 minutes) gave the same DEF and::
+
+   figures: ... die_area_um2=37493 core_area_um2=35832 cell_area_um2=13704 wire_length_um=8.5967e+05
+            power_mw=61.355 period_ns=1.176 setup_slack_ns=0.047612 hold_slack_ns=0.008391 ...
+   SIGNOFF PASS rrg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in a clone outside the project's home;
+``signoff run --only lock`` in the project passed (3 of 3). Other figures of
+the run: hold +27.1 ps at SS, output hold +40.0 ps at FF (review A5), power
+61.36 mW of which the SRAMs 35.35 mW (estimates), IR drop 6.99 mV (1.00%)
+on VSS and 5.42 mV on VDD, 0 of 99,351 nets open, 0 shorts, mutants 2 of 2
+with 105 and 106 surviving, bench 17 of 17, gate-level 24 of 24. The own
+checks of ``make signoff`` passed: routing 0 markers and no overflow,
+routed skew 45.4 ps and insertion 309.0 ps, trunk 98.2% of 15,594 um,
+SLVT 2.8%, scan shift 19 of 19 chains, four-state reset (2,297 samples,
+0 unknown), floorplan 27 of 27 at the start and routed (60.3% routed).
+
+``make handoff`` in the clone of 3bc07e1 wrote every view and read each
+back (layout, netlist, Liberty at three corners, timing in three
+mode-corner pairs). Its LEF abstract and pin order file are equal byte for
+byte to release 2.0's, which ``make handoff`` wrote again from release
+2.0's rebuilt database at commit 0021d83, and ``scripts/compare_lef.py``
+passed on them. The manifest marks the tree as changed, because the record
+run had written ``runs/signoff.csv``. The hashes stand in
+``runs/releases.sha256``. Release 2.0's rebuild matched its routed DEF and
+13 of its 14 view hashes; the GDS did not, since it holds the time it was
+written.
