@@ -6,7 +6,8 @@ outline, pins and limits, laid out again by a flow that spends less area on
 repair and hold buffers. It is the level ``rrg`` with its layout at commit
 3bc07e1 and its pending list emptied at commit 04a1851, and its sign-off
 verdict is ``SIGNOFF PASS rrg: 27 passed`` from a clean checkout of
-04a1851 (record Release 2.1). It is a drop-in for release
+04a1851, and ``SIGNOFF PASS rrg: 28 passed`` with ``--release`` (record
+Release 2.1). It is a drop-in for release
 2.0 at the LEF.
 
 What changed against release 2.0

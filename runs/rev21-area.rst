@@ -396,6 +396,12 @@ that commit (46 minutes) gave the same DEF and::
             power_mw=61.355 period_ns=1.176 setup_slack_ns=0.047612 hold_slack_ns=0.008391 ...
    SIGNOFF PASS rrg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+The run with ``--release`` in the same clone (45 minutes) compared the
+recorded figures and gave::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rrg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 The lock check is not applicable in a clone outside the project's home;
 ``signoff run --only lock`` in the project passed (3 of 3). Other figures of
 the run: hold +27.1 ps at SS, output hold +40.0 ps at FF (review A5), power

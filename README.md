@@ -6,20 +6,22 @@ remote offset. The slice keeps sent and acknowledged PSN bitmaps for 256 QPs ove
 the requester's ACK, SACK and NAK records, reads lost packets again from the host, and sprays responses over
 16 paths by credit. It is closed flat in ASAP7 for 850 MHz at SS (0.63 V, 100 C) with ten-year aging
 derates, with ten SRAMs and 32 loss-recovery entries. Releases 1.0 and 1.1 stand on a 1.2:1 core of
-201.53 x 167.94 um, and release 2.0 on one of 207.36 x 172.80 um.
+201.53 x 167.94 um, and releases 2.0 and 2.1 on one of 207.36 x 172.80 um.
 
-Release 1.1 is the signed-off release. Release 2.0, the full-layer revision, is released at commit 46d9896
-and is not signed off: `make signoff` from a clean checkout gives `SIGNOFF OPEN rrg: 26 passed; open: goals`,
-open on the cell area goal alone (14,487 um2 against 14,100, listed in `tb/pending`). It folds the fix of
-functional ECO 1 into the RTL with every owner word behind its own clock gate, is sized again, and draws
-62.96 mW against the goal of 72.0 with the function of release 1.1 unchanged.
+Release 2.1 is the current release, signed off: `make signoff` from a clean checkout gives `SIGNOFF PASS rrg:
+27 passed`, and `SIGNOFF PASS rrg: 28 passed` with `--release`. It is release 2.0's RTL and netlist laid out
+again with less area in repair and hold buffers, 13,704 um2 of cells against the goal of 14,100, and a drop-in for
+release 2.0 at the LEF. Release 2.0, the full-layer revision, folds the fix of functional ECO 1 into the RTL
+with every owner word behind its own clock gate, is sized again, and was open on the cell area goal alone
+(14,487 um2). Release 1.1 is the last release of the first outline, signed off.
 
+![Routed layout of release 2.1](doc/layout_routed_2.1.png)
 ![Routed layout of release 2.0](doc/layout_routed_2.0.png)
 ![Routed layout of release 1.0, SRAM field in the north half](doc/layout_routed.png)
 ![Routed layout of release 1.1, functional ECO 1](doc/layout_routed_eco1.png)
 
-The pictures are drawn by `make routed-picture` from the routed DEF (`doc/layout_routed_2.0.png` on main,
-`doc/layout_routed.png` at commit b9cfe87), by `make eco-picture` at commit b9cfe87
+The pictures are drawn by `make routed-picture` from the routed DEF (`doc/layout_routed_2.1.png` on main,
+`doc/layout_routed_2.0.png` at commit 46d9896, `doc/layout_routed.png` at commit b9cfe87), by `make eco-picture` at commit b9cfe87
 (`doc/layout_routed_eco1.png`), and `doc/layout.png` by `make layout-picture` from release 1.0's placement.
 
 ## Releases
@@ -29,13 +31,15 @@ The pictures are drawn by `make routed-picture` from the routed DEF (`doc/layout
 | 1.0 | `rrg` | SIGNOFF PASS at release; now OPEN on review row T1 | layout e15d801, record 02d61ac, rebuilt at b9cfe87 | ecd5650dc592dbf2... |
 | 1.1 (functional ECO 1) | `rrg_eco1` | **SIGNOFF PASS** (signed off) | flow b9cfe87, record 88a234a | 9cc5708a78089c47... |
 | 2.0 (revision) | `rrg` | SIGNOFF OPEN on the cell area goal (listed); `--release` FAIL on it | RTL freeze f0d601e, bank gates 939e54e, release 46d9896 | 0767261db4e9e0ac... |
+| 2.1 (area recovery) | `rrg` | **SIGNOFF PASS** (signed off); `--release` PASS | layout 3bc07e1, pending list emptied 04a1851, record dd8dcd5 | 42e84c937f47b86a... |
 
 Release 1.1 is release 1.0 with functional ECO 1, made on the routed database of release 1.0: the read issuer
 keeps the entry and generation of every busy tag in flops, so that a read always ends on its own entry
 (review row T1). Both releases are built from commit b9cfe87 (`make synth equivalence place cts final
 eco-final handoff` in a checkout of that commit), and a rebuild is checked against `runs/releases.sha256`, which
 holds the hashes of both routed DEFs and of both sets of hand-off views (`cd build && sha256sum -c
-runs/releases.sha256` from that checkout, with the file copied from main). Their sign-off verdicts stand as
+runs/releases.sha256` from that checkout, with the file copied from main; its GDS line cannot match a rebuild,
+since a GDS holds the time it was written). Their sign-off verdicts stand as
 recorded in `runs/eco1.rst` and `runs/route-32-fifth.rst`. They are not judged again on main: the specification's
 lock has since moved to release 1.1's testbench, which release 1.0's RTL fails (T1) and which the commit of
 release 1.1 holds only as a patch, so the lock check fails at that commit (design review, P3).
@@ -51,42 +55,58 @@ revision (17 of 17 bench items, mutants, 100% of lines and branches); the RTL fr
 (core 207.36 x 172.80 um, die 37,493 um2); and a first full pass to GDS with a whole sign-off run
 (`runs/rev2-first-pass.rst`); the shorts at their cause (no cell under an M3 strap, 0 router markers); the power
 goal (gates from synthesis, leaf clusters, bank macros behind clock gates); the hand-off views, each read back.
-Open: the cell area goal (14,487 um2 against 14,100), in `tb/pending`.
+Open: the cell area goal (14,487 um2 against 14,100), in `tb/pending`. Release 2.0 still rebuilds its routed DEF
+byte for byte from its flow (commit 0021d83, flow as at 46d9896), with 13 of its 14 view hashes; the GDS holds
+the time it was written, so its hash matches only the release run's own views.
+
+**Release 2.1.** Layout of commit 3bc07e1, built with `make signoff` in a clean clone with an empty build
+folder; the pending list was emptied at 04a1851 once that run had met every goal, and the run of 04a1851 gave
+`SIGNOFF PASS rrg: 27 passed` with every own layout check passing, and the run with `--release` in the same
+clone gave `SIGNOFF PASS rrg: 28 passed`, its recorded figures matched. Checked with the release 2.1 lines of
+`runs/releases.sha256`; record `runs/rev21-area.rst`,
+notes `doc/release-2.1.rst`. Closed: the breakdown of release 2.0's cell area by cause (`make area-breakdown`);
+the three attempts at their causes (the hold delay cells and the small NAND, NOR, AOI and OAI gates in the
+layout; the clock order of gated branches, tried in two forms and not taken; a routed sizing stage); the
+design review rows A1 to A6; the tick reset proof on the gated banks (`make proof-tick-reset`, review S6);
+the hand-off views, each read back, with a LEF abstract equal to release 2.0's.
 
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst`, the integration notes
 `doc/integration.rst`, the review table `doc/design_review.rst`, the protocol models' notes `doc/models.rst` and
-the release notes `doc/release-1.0.rst`, `doc/release-1.1.rst` and `doc/release-2.0.rst`. `runs/` holds the record of every run named
+the release notes `doc/release-1.0.rst`, `doc/release-1.1.rst`, `doc/release-2.0.rst` and `doc/release-2.1.rst`. `runs/` holds the record of every run named
 below.
 
 ## Targets and results
 
-Release 1.0 figures come from `runs/route-32-fifth.rst` (layout of commit e15d801, record of commit 02d61ac).
+Release 1.0's figures are in `runs/route-32-fifth.rst` (layout of commit e15d801, record of commit 02d61ac).
 Release 1.1 figures come from `runs/eco1.rst`: the ECO's layout as the flow of commit d46c541 builds it (the
 same DEF, byte for byte, in three new clones), the whole sign-off of `signoff/rrg_eco1.toml` with `--record`
 (record of commit 2c97d2e), and `make eco-finish-checks`. Release 2.0 figures come from
 `runs/rev2-closure.rst`: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 46d9896 into an empty
-build folder (the whole sign-off run, recorded in `runs/signoff.csv`, and `make finish-checks`).
+build folder (the whole sign-off run and `make finish-checks`). Release 2.1 figures come from
+`runs/rev21-area.rst`: `make signoff SIGNOFF_FLAGS=--record` on clean clones of commits 3bc07e1 and 04a1851
+into empty build folders (the same routed DEF, byte for byte; the whole sign-off run, recorded in
+`runs/signoff.csv`, and `make finish-checks`).
 
-| Target | Requirement | Release 1.0 | Release 1.1 (ECO 1) | Release 2.0 |
+| Target | Requirement | Release 1.1 (ECO 1) | Release 2.0 | Release 2.1 |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, aging derates | 850 MHz (1.176 ns) | sign-off slack 42 of 42: setup +102.0 ps (func, SS); hold +7.9 ps (FF), +22.2 ps at SS | sign-off slack 42 of 42: setup +105.7 ps (func, SS); hold +6.8 ps (FF), +11.7 ps at SS | slack 42 of 42: setup +47.1 ps (func, SS); hold +9.6 ps (FF), +26.0 ps at SS; goal at least +30 ps met |
+| Core clock at SS, 0.63 V, 100 C, aging derates | 850 MHz (1.176 ns) | sign-off slack 42 of 42: setup +105.7 ps (func, SS); hold +6.8 ps (FF), +11.7 ps at SS | slack 42 of 42: setup +47.1 ps (func, SS); hold +9.6 ps (FF), +26.0 ps at SS; goal at least +30 ps met | slack 42 of 42: setup +47.6 ps (func, SS); hold +8.4 ps (FF), +27.1 ps at SS; goal at least +30 ps met |
 | Receive and register clocks | 900 MHz, 100 MHz | met at every corner | met at every corner | met at every corner |
 | Transition, load | 80 ps data, 50 ps clock at SS | electrical 13 of 13 | electrical 13 of 13 | electrical 13 of 13 |
-| Throughput | 64 bytes a cycle | 64 (`test=workload`) | 64 | 64 |
-| Completion to header, ack record to resend read | at most 9 and 8 cycles | 9 and 8 (`test=latency`) | 9 and 8 | 9 and 8 |
-| Size | about 50,000 instances, LR_ENTRIES 32 to 96 | LR_ENTRIES 32; 56,893 synthesized cells; 96,736 routed instances, derived by origin (spec, Size) | 64,993 synthesized cells in the patched netlist; 108,260 routed instances; ECO adds 11,772 cells and removes 248 (spec, Functional ECO 1) | 59,515 synthesized cells; 104,151 routed instances |
-| Outline, utilization | 1.2:1, 52%; die at most 35,700 um2 in releases 1.x, at the derived outline in 2.0 | core 201.53 x 167.94 um, 51.9% at the floorplan; die 35,459 um2 | unchanged (frozen); routed utilization 68.1% against 63.2% | core 207.36 x 172.80 um, 51.8% at the floorplan; die 37,493 um2 at its goal; placed 62.5% |
-| Cell area | | 13,519.6 um2 | 15,162.6 um2 (+12.2%) | 14,487 um2 against the goal of 14,100 (listed) |
-| Core clock skew, insertion | 80 ps, 350 ps | 43.3 ps, 318.1 ps routed and extracted | 51.7 ps, 330.0 ps routed and extracted; new flops on leaf buffers of their own | 56.9 ps, 339.2 ps routed and extracted |
-| Clock trunk on M6-M7 | at least 95% | 98.2% of 15,785 um | 98.3% of 16,638 um | 98.1% of 15,608 um |
-| SLVT share | at most 25% | 4.1% | 3.7% | 2.7% |
-| Scan | full scan, 19 chains | 16 x 960 or 961, 2 x 577, 1 x 86; shift 19 of 19 | 16 x 1,088 or 1,089, 2 x 577, 1 x 86; shift 19 of 19; balance within one flop | 11 x 1,088 and 5 x 1,089, 2 x 577, 1 x 86; shift 19 of 19; 780 clock gates |
-| Routing | clean | 0 markers; one global-route edge over the reserve with free tracks | 0 markers; 4 edges over the reserve, all with free tracks; sign-off routing, lvs and drc passed | 0 markers, 0 edges over the reserve; sign-off routing, lvs and drc passed |
-| Static IR drop | 2% a rail | 10.9 mV (1.56%) | 10.9 mV (1.56%) | 8.7 mV (1.25%) |
-| Power | testbench workload | 74.6 mW | 78.1 mW | 62.96 mW against the goal of 72.0 |
-| Verification | testbench, mutants, coverage | 12 runs; `test=ecc` fails on T1 (listed); mutants and coverage cannot run (listed; 30 of 30, 18 of 20 and 100% before the pairs joined the run) | 12 of 12 runs, all 2,016 pairs of the tag map word; mutants 30 of 30 and 18 of 20 (105, 106 survive); lines and branches 100%; gate-level 24 of 24 | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 |
-| Equivalence | netlist equal to the RTL | equiv 6 of 6 | equiv 6 of 6 against the patched synthesis; frozen 7 of 7 against the released routed database | equiv 6 of 6, rtl 7 of 7 |
-| CI | under 20 minutes | | 731 s, 7 passed, on a clean checkout of b9cfe87 (988 s at d46c541) | 984 s, 6 passed, 0 failed, on a clean checkout of 46d9896 |
+| Throughput | 64 bytes a cycle | 64 | 64 | 64 |
+| Completion to header, ack record to resend read | at most 9 and 8 cycles | 9 and 8 | 9 and 8 | 9 and 8 |
+| Size | about 50,000 instances, LR_ENTRIES 32 to 96 | 64,993 synthesized cells in the patched netlist; 108,260 routed instances; ECO adds 11,772 cells and removes 248 (spec, Functional ECO 1) | 59,515 synthesized cells; 104,151 routed instances | 59,515 synthesized cells (release 2.0's netlist); 102,702 routed instances |
+| Outline, utilization | 1.2:1, 52%; die at most 35,700 um2 in releases 1.x, at the derived outline in 2.0 | unchanged (frozen); routed utilization 68.1% against 63.2% | core 207.36 x 172.80 um, 51.8% at the floorplan; die 37,493 um2 at its goal; placed 62.5% | release 2.0's outline, LEF abstract equal byte for byte; 51.8% at the floorplan; routed 60.3% |
+| Cell area | | 15,162.6 um2 (+12.2%) | 14,487 um2 against the goal of 14,100 (listed) | 13,704 um2, goal of 14,100 met |
+| Core clock skew, insertion | 80 ps, 350 ps | 51.7 ps, 330.0 ps routed and extracted; new flops on leaf buffers of their own | 56.9 ps, 339.2 ps routed and extracted | 45.4 ps, 309.0 ps routed and extracted |
+| Clock trunk on M6-M7 | at least 95% | 98.3% of 16,638 um | 98.1% of 15,608 um | 98.2% of 15,594 um |
+| SLVT share | at most 25% | 3.7% | 2.7% | 2.8% |
+| Scan | full scan, 19 chains | 16 x 1,088 or 1,089, 2 x 577, 1 x 86; shift 19 of 19; balance within one flop | 11 x 1,088 and 5 x 1,089, 2 x 577, 1 x 86; shift 19 of 19; 780 clock gates | as release 2.0, chains stitched again; shift 19 of 19; 780 clock gates |
+| Routing | clean | 0 markers; 4 edges over the reserve, all with free tracks; sign-off routing, lvs and drc passed | 0 markers, 0 edges over the reserve; sign-off routing, lvs and drc passed | 0 markers, 0 edges over the reserve; sign-off routing, lvs and drc passed |
+| Static IR drop | 2% a rail | 10.9 mV (1.56%) | 8.7 mV (1.25%) | 6.99 mV (1.00%) |
+| Power | testbench workload | 78.1 mW | 62.96 mW against the goal of 72.0 | 61.36 mW against the goal of 72.0 |
+| Verification | testbench, mutants, coverage | 12 of 12 runs, all 2,016 pairs of the tag map word; mutants 30 of 30 and 18 of 20 (105, 106 survive); lines and branches 100%; gate-level 24 of 24 | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 |
+| Equivalence | netlist equal to the RTL | equiv 6 of 6 against the patched synthesis; frozen 7 of 7 against the released routed database | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 |
+| CI | under 20 minutes | 731 s, 7 passed, on a clean checkout of b9cfe87 (988 s at d46c541) | 984 s, 6 passed, 0 failed, on a clean checkout of 46d9896 | CI_21 |
 
 ## Closed and open
 
@@ -95,9 +115,9 @@ build folder (the whole sign-off run, recorded in `runs/signoff.csv`, and `make 
   word (given in the interface and checked), the full tag map pair sweep.
 - **Release 1.0 and 1.1 stay as released:** their RTL, flow and layouts rebuild byte for byte from commit
   b9cfe87 (see Releases).
-- **Open and listed:** release 2.0 misses the cell area goal, 14,487 um2 against 14,100 (`tb/pending`,
-  `runs/rev2-closure.rst`). The locked reset proof no longer elaborates on the gated bank macros (review S6);
-  an enable mutant of a synthesis or bank gate survives the locked testbench, and sign-off's draw took none (review C5, S5); some synthesis gates open in nearly every cycle and save nothing (review C4). Mutants 105 and 106 survive; 105 can no longer show at the
+- **Closed in release 2.1:** the cell area goal (13,704 um2 against 14,100; `tb/pending` is empty), review
+  rows A1 to A6, and review row S6 (the tick reset proof reads the RTL list of synthesis and passes).
+- **Open and listed:** register copies in place of buffer trees were not tried (review A3). An enable mutant of a synthesis or bank gate survives the locked testbench, and sign-off's draw took none (review C5, S5); some synthesis gates open in nearly every cycle and save nothing (review C4). Mutants 105 and 106 survive; 105 can no longer show at the
   ports, because a read ends only on its recorded owner (runs/bench-eco1.rst). A mutant that drops the write
   grant from an owner gate's enable would survive too (design review G1); the draw has not taken it. One PSN
   may be read three times for one loss (review row M3). The reference model's completion check misreads a
@@ -118,9 +138,11 @@ runs; everything that names them is in `tools/`.
 | `make bench` | all twelve testbench runs in Verilator and the four-state simulator |
 | `make model` | the Murphi models (outside CI, each under five minutes); `make model-variants` shows each unsafe variant rejected |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
-| `make finish` | clock tree, routing, mend, routed repair, mend, GDS, the hand-off views and the own layout checks |
+| `make finish` | clock tree, routing, mend, routed sizing, routed repair, mend, GDS, the hand-off views and the own layout checks |
 | `make signoff` | rebuilds the layout to GDS, then runs `signoff run signoff/rrg.toml` and the own layout checks (`make finish-checks`, the floorplan check on the routed layout among them); `SIGNOFF_FLAGS` takes `--record` or `--release`; fails if any fails |
 | `make handoff` | the hand-off views, each read back, with a manifest, in `build/handoff` |
+| `make area-breakdown` | the cell area of a layout stage by cause (`BREAKDOWN_STAGE=5_1_grt` for global route): groups, repair buffers by limit and net group with the smallest size of each, hold buffers by end, clock relation and chain |
+| `make proof-tick-reset` | the formal proof of the tick count's reset (outside CI, about 30 minutes) |
 | `make power-estimate` | power of a layout stage at the workload's activity (`ESTIMATE_STAGE=5_1_grt` for global route), from sign-off's activity file |
 | `make routed-picture`, `make layout-picture` | the pictures of the routed and the placed layout |
 
