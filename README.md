@@ -106,7 +106,7 @@ into empty build folders (the same routed DEF, byte for byte; the whole sign-off
 | Power | testbench workload | 78.1 mW | 62.96 mW against the goal of 72.0 | 61.36 mW against the goal of 72.0 |
 | Verification | testbench, mutants, coverage | 12 of 12 runs, all 2,016 pairs of the tag map word; mutants 30 of 30 and 18 of 20 (105, 106 survive); lines and branches 100%; gate-level 24 of 24 | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 |
 | Equivalence | netlist equal to the RTL | equiv 6 of 6 against the patched synthesis; frozen 7 of 7 against the released routed database | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 |
-| CI | under 20 minutes | 731 s, 7 passed, on a clean checkout of b9cfe87 (988 s at d46c541) | 984 s, 6 passed, 0 failed, on a clean checkout of 46d9896 | CI_21 |
+| CI | under 20 minutes | 731 s, 7 passed, on a clean checkout of b9cfe87 (988 s at d46c541) | 984 s, 6 passed, 0 failed, on a clean checkout of 46d9896 | 890 s, 6 passed, 0 failed, on a clean checkout of 367a4da |
 
 ## Closed and open
 
