@@ -551,8 +551,8 @@ What the top must provide
 - Every input within its budget, from a driver at least as strong as
   BUFx4_ASAP7_75t_R, and no more than 5 fF on each output.
 - Host DMA on the west edge that returns each read as exactly one
-  completion, beats back to back, with its tag and generation echoed, as the
-  interface note gives.
+  completion, its beats in order, with idle cycles between them allowed, and
+  its tag and generation echoed, as the interface note gives.
 - The transmit pipeline and the requester's record source on the east edge,
   the MAC to the north and the packet buffer to the south.
 - An APB master on ``clk_reg`` that takes ``reg_pslverr`` as a failed

@@ -340,9 +340,14 @@ slice:
   one MTU long, except the last, whose length the record gives;
 - arms the entry's retransmit deadline.
 
-Resends go ahead of first reads at the read issuer. The MTU code is 0 to 4
-for 256 to 4096 bytes, and codes above 4 are taken as 4. The host address of
-a PSN is the remote address plus the remote offset.
+Resends go ahead of first reads at the read issuer. Up to four reads that
+have left the issuer's queues still go out in order, ahead of a later resend
+and after their entry begins aborting. The MTU code is 0 to 4 for 256 to
+4096 bytes, and codes above 4 are taken as 4. The host address of a PSN is
+the remote address plus the remote offset.
+
+A READ must not reuse the PSNs of an earlier READ on its QP while records of
+that READ can still arrive, because records carry no READ identity.
 
 Completions and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,8 +370,10 @@ cancelled before its read is issued, and the timer recovers it too.
 
 A first send sets the sent bit of its PSN's slot and keeps the acked bit.
 A resent PSN's slot is left as it is. The sent update waits in a queue of
-eight for a bank cycle that records leave free. When that queue is full the
-update is dropped and counted in ``SENT_DROPS``, and the PSN is then never a
+eight. A sent update, an expiry or a scan on another QP needs two cycles in
+a row with no record after the last record's bank write, so records every
+third cycle or more often hold them off. When that queue is full the update
+is dropped and counted in ``SENT_DROPS``, and the PSN is then never a
 SACK candidate, only a timer one.
 
 A READ that takes an entry drops, without counting them, the sent updates
@@ -387,35 +394,42 @@ whose PSN lies outside the entry is ignored alone.
 
 - ACK, SACK and NAK set the acked bit of every PSN up to the cumulative PSN
   (NAK: up to the PSN before it), and move the entry's cumulative cursor
-  forward. An older cumulative PSN than the cursor changes nothing.
+  forward. An older cumulative PSN than the cursor moves nothing, and the
+  record's SACK mask still applies.
 - SACK also sets the acked bit of every PSN that its mask gives. It moves
   the entry's highest SACKed PSN forward to the PSN of its highest mask bit
   when that PSN lies inside the entry, and leaves it otherwise.
 - After each ACK, SACK or NAK, a slot is a resend candidate when it reads
   {acked 0, sent 1}, lies above the cumulative cursor, and lies more than the
-  reorder distance (``REORDER``) below the highest SACKed PSN.
+  reorder distance (``REORDER``) below the highest SACKed PSN. A new entry
+  has no highest SACKed PSN, so the SACK rule makes no candidate until a
+  SACK gives one inside the entry.
 - A NAK also makes its own PSN a candidate when its slot reads {0, 1}. When
   the NAK finds no free place in the resend queue, its PSN stays a
-  candidate. The entry is then scanned once a place is free, in a cycle that
-  no record uses, and the scan picks the PSN when its slot still reads
-  {0, 1}. The PSN stops being a candidate at that scan, when a record moves
-  the cursor, and at an expiry of the entry, which reads it anyway.
+  candidate. The entry is then scanned once a place is free and records
+  leave the bank cycles that a scan needs, as given under Completions and
+  responses. The scan picks the PSN when its slot still reads {0, 1}. The
+  PSN stops being a candidate at that scan, when a record moves the cursor,
+  and at an expiry of the entry, which reads it anyway.
 - A record picks at most one candidate in each bank. A pick writes the slot
   {0, 0} and queues the PSN to be read again. A record picks only when the
   resend queue has a free place. Candidates that are not picked stay in
-  their slots, and the entry is scanned again in a later cycle that no
-  record uses, until it has no candidate. A scan finds the candidates of the
-  SACK rule and the PSN of a NAK that found no place.
+  their slots, and the entry is scanned again, in the cycles without records
+  given under Completions and responses, until it has no candidate. A scan
+  finds the candidates of the SACK rule and the PSN of a NAK that found no
+  place.
 - Each pick is counted on its entry as outstanding from the moment it is
   made until its completion returns or its read is cancelled.
 
 The retransmit deadline is re-armed at ``RTO`` ticks whenever a record moves
-the cursor, and at each expiry. A tick is ``TICK + 1`` core cycles. On expiry
-the PSN after the cursor is read again, whether or not it was sent. Its sent
-bit is cleared and its acked bit kept. The count of expiries restarts
-whenever the cursor moves. The first ``RETRY`` expiries in a row read again,
-and the next one aborts the entry instead. An entry whose cursor has reached
-its last PSN does not expire.
+the cursor, and at each expiry. An expiry re-arms the deadline when it is
+served, which can be some cycles after it fell due. A write to ``RTO``
+applies from the next arming of each deadline. A tick is ``TICK + 1`` core
+cycles. On expiry the PSN after the cursor is read again, whether or not it
+was sent. Its sent bit is cleared and its acked bit kept. The count of
+expiries restarts whenever the cursor moves. The first ``RETRY`` expiries in
+a row read again, and the next one aborts the entry instead. An entry whose
+cursor has reached its last PSN does not expire.
 
 With no contention, a NAK or a SACK that picks a PSN leads to
 ``rdreq_valid`` for that PSN at most 8 cycles after the record is accepted.
@@ -429,29 +443,34 @@ cycle with ``ack_ready`` high and has a QP other than that of the record
 accepted before that one. Two records back to back, the first on a new QP,
 thus give one low cycle two cycles after the first. A third record accepted
 right after that low cycle gives another one when the second record was also
-on a new QP. ``ack_ready`` is high in every other cycle from the fourth
-``clk_core`` edge after ``rst_core_n`` rises. A stream of records on one QP
-that follows records on other QPs can thus see at most two such cycles, both
-before its third record is accepted.
+on a new QP. The first record after a core reset counts as on a new QP.
+``ack_ready`` is high in every other cycle from the fourth ``clk_core`` edge
+after ``rst_core_n`` rises. A stream of records on one QP that follows
+records on other QPs can thus see at most two such cycles, both before its
+third record is accepted.
 
 Entry release and abort
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 An entry is freed when its cursor has reached its last PSN and no read of
-it is outstanding or queued. An abort, from the ``ABORT`` register or the
+it is outstanding or queued. A completion ends its read and frees its tag
+when it leaves the path pick, so a completion that waits there for credit
+keeps its entry live. An abort, from the ``ABORT`` register or the
 retry limit, stops the entry's picks and timer, cancels its queued reads,
 waits for its outstanding completions, frees the entry, and reports its QP
-in ``ABORT_STATUS``. Completions and sent updates of an aborting entry are
-dropped. An ``ABORT`` write waits in the core for a cycle without a record,
-and a second write before then replaces it. An ``ABORT`` of a QP without a
-live entry changes nothing.
+in ``ABORT_STATUS``. Reads that have left the issuer's queues are not
+cancelled and still go out, as given under READ records. Completions and
+sent updates of an aborting entry are dropped. An ``ABORT`` write waits in
+the core for a cycle without a record, and a second write before then
+replaces it. An ``ABORT`` of a QP without a live entry changes nothing.
 
 Path credits
 ~~~~~~~~~~~~
 
 Each response goes out on one of the 16 paths of its QP's path set, chosen
-round robin among the paths of the set that have credit. Every path numbers
-its responses with a 16-bit sequence number, which the header carries.
+round robin among the paths of the set that have credit. Each path set
+keeps its own round-robin position. Every path numbers its responses with a
+16-bit sequence number, which the header carries.
 A path has ``outstanding = sent - (echo + 1)`` credits in use, modulo 2^16,
 where ``sent`` counts the responses sent on it and ``echo`` is the newest
 echoed sequence number. A path has credit while its outstanding count is
@@ -459,8 +478,12 @@ below its ``PATH_LIMIT``. An ACK, SACK or NAK record with the echo valid bit
 moves its path's echo forward when the echoed number lies within the path's
 outstanding responses, so the credits of lost responses return with later
 ones. The echo is taken even from a record that is ignored for its QP. A path
-with responses outstanding and no echo for ``RTO`` ticks is refilled. When no
-path of the set has credit, the completion waits and ``cmp_ready`` falls.
+with responses outstanding and no echo for ``RTO`` ticks is refilled. The
+refill count restarts at each accepted echo and while the path has nothing
+outstanding. When no path of the set has credit, the completion waits and
+``cmp_ready`` falls. Every path set in use must hold a path whose
+``PATH_LIMIT`` is above 0. Without one, a completion on that set waits for
+ever, and so does every completion behind it.
 
 Receive pass-through
 ~~~~~~~~~~~~~~~~~~~~
@@ -527,7 +550,9 @@ core domain and are reset by the core reset.
      - ``RTO``
      - RW
      - 0x0100
-     - [15:0] retransmit timeout in ticks
+     - [15:0] retransmit timeout in ticks, which must not be 0. At 0 a
+       deadline falls due at once or only after the tick count wraps,
+       65,536 ticks later, depending on the tick phase.
    * - 0x00C
      - ``TICK``
      - RW
@@ -547,7 +572,8 @@ core domain and are reset by the core reset.
      - ``ABORT``
      - WO
      -
-     - [7:0] QP; writing aborts its live entry, if any
+     - [7:0] QP. A write aborts the QP's live entry, if any. The register
+       reads 0.
    * - 0x01C
      - ``ABORT_STATUS``
      - RO, read clears [8]
@@ -560,8 +586,9 @@ core domain and are reset by the core reset.
      - 0
      - [0] flip context bit 0, [1] flip context bits 0 and 1, [2] flip tag
        map bit 0, [3] flip tag map bits 0 and 1, in the next write of that
-       memory. [1:0] clear when the context write takes them, [3:2] when
-       the tag map write does.
+       memory. With both bits of one memory set, bits 0 and 1 flip. [1:0]
+       clear when the context write takes them, [3:2] when the tag map
+       write does.
    * - 0x024
      - ``ECC_COUNTS``
      - RO, a write of any value clears
@@ -603,7 +630,7 @@ core domain and are reset by the core reset.
      - WO
      -
      - [1:0] 1 reads the word into CTX_DATA0 to CTX_DATA3, 2 writes them
-       into the word, other values do nothing
+       into the word, other values do nothing. The register reads 0.
    * - 0x200
      - ``CMP_DROPS``
      - RO, saturating
@@ -659,7 +686,9 @@ no transfer takes place on those links. Every register of the slice but the
 reset synchronizers has a synchronous reset, so the outputs fall at that
 edge and not before it. ``cmp_ready`` and ``ack_ready`` rise again at the
 third ``clk_core`` edge after ``rst_core_n`` rises, so the first completion
-or record can be accepted at the fourth. Every entry, queue, credit, counter
+or record can be accepted at the fourth. Beats that arrive after a core
+reset with no first beat before them are dropped. Whether they count in
+``CMP_DROPS`` is free. Every entry, queue, credit, counter
 and register of the core is cleared to its reset value. The SRAM contents
 are kept. The tag generation advances by one in the first cycle after the
 reset ends, so completions of reads issued before the reset are dropped.
@@ -765,9 +794,10 @@ Conflicts and their outcomes
    * - A SACK or NAK from an earlier READ on the QP
      - Ignored and counted when its PSN lies outside the live entry.
    * - A record and a timer expiry on one entry
-     - The record goes first. The expiry uses a later cycle with no record.
-       A record that moves the cursor first re-arms the deadline, and the
-       expiry is then dropped.
+     - The record goes first. The expiry waits for the cycles without
+       records given under Completions and responses. A record that moves
+       the cursor first re-arms the deadline, and the expiry is then
+       dropped.
    * - A record and an ``ABORT`` write on one QP
      - The record goes first. The abort takes the next cycle without a
        record.
