@@ -17,6 +17,7 @@
     "rtl/rrg_lr_table.sv",
     "rtl/rrg_sel_repeat.sv",
     "rtl/rrg_free_tag.sv",
+    "rtl/rrg_tag_generation.sv",
     "rtl/rrg_read_issue.sv",
     "rtl/rrg_cmp_ingress.sv",
     "rtl/rrg_hdr_build.sv",

@@ -638,3 +638,42 @@ record of release 2.1.
        layout's repairs and sizing and stay barred in synthesis, where they
        left the frozen core at 50.52% full against the 52% window.
      - runs ``cellset`` and ``layout``, router markers 0
+
+Rows D1 and D2 are two data faults of release 2.1's RTL, each worked through
+as a case with its inputs cycle by cycle and mended in release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - RTO 2 and TICK 3, ``rdreq_ready`` low. A READ on QP 10 and then one
+       on QP 20 are allocated, and QP 20's context holds an address that
+       the register port wrote. The QP 20 entry's deadline, armed at
+       allocation, falls due while its job waits behind QP 10's, and the
+       expiry reads the context before the job has written it. Its resend
+       goes to the register port's address, and that memory leaves as QP
+       20's PSN 2000.
+     - serious
+     - The job's context write arms the deadline (``job_start``), and an
+       entry expires only after it. No read or response of an entry uses
+       the context before its READ has written it.
+     - testbench case D1 (``test=nak_timer``); fails on release 2.1
+   * - D2
+     - Reads of QP 44 are held at the host with generation 1. A
+       register-port reset clears the generation to 0 and a core reset then
+       advances it to 1, so a new READ's reads on tags 0 to 15 carry
+       generation 1 again. The old completions end the new reads, and the
+       old data leave as the new READ's responses. Both resets asserted
+       together do the same.
+     - serious
+     - The generation has no reset and advances once after each core
+       reset. The register-port reset does not reach the core. The
+       generation repeats after eight core resets, which the interface note
+       gives as the bound for reads held at the host.
+     - testbench cases D2 and D3 (``test=side_reset``); fail on release 2.1

@@ -297,8 +297,7 @@ Resets
        of ``clk_reg``
    * - ``rst_reg_n``
      - asynchronous, low, released inside through two stages
-     - a clean level, held low for at least two edges of ``clk_reg`` and
-       of ``clk_core``
+     - a clean level, held low for at least two edges of ``clk_reg``
    * - ``rst_rx_n``
      - synchronous to ``clk_rx``, low
      - a level from a ``clk_rx`` register, within the bus's 500 ps budget
@@ -311,8 +310,10 @@ power-on. In short:
   which it is low. Completions and records are accepted again from the
   fourth edge after it rises. Register accesses that meet it end with
   ``reg_pslverr``, which the top's APB master takes as a failed access.
+  The tag generation advances by one, so completions of reads issued
+  before the reset are dropped, up to eight core resets back.
 - A register-port reset resets the APB side only, and the core's traffic
-  goes on.
+  goes on unchanged.
 - A receive reset clears the two valid stages only.
 
 Most flops reset synchronously, so each reset must last for clock edges in
@@ -321,11 +322,17 @@ bitmap banks and the tag map need no initialization. The context's MTU
 code and path-set index must be written through the register port for each
 QP before its first READ.
 
+The tag generation (three flops in ``rrg_tag_generation``) has no reset, so
+that no reset can bring back the generation of reads still at the host, and
+any value after power-on is legal. In a four-state simulation of the top it
+starts unknown, and the first completion then makes ``cmp_ready`` unknown.
+Start that module from a two-state value, or deposit one at time zero.
+
 Scan
 ----
 
 The block is full scan, with 19 chains stitched by location. Every flop is
-on a chain except the eight of the reset synchronizers. Each chain shifts on
+on a chain except the six of the reset synchronizers. Each chain shifts on
 one clock, so no chain crosses a clock domain and no lockup latch is
 needed.
 

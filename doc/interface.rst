@@ -36,8 +36,7 @@ Clocks and resets
        port, to ``clk_reg``
    * - ``rst_reg_n``
      - asynchronous, low
-     - register-port reset, synchronized to ``clk_reg``, and to
-       ``clk_core`` for the tag generation
+     - register-port reset, synchronized to ``clk_reg``
    * - ``rst_rx_n``
      - synchronous to ``clk_rx``, low
      - timed like the receive bus
@@ -330,15 +329,21 @@ A READ allocates a loss-recovery entry for its QP when all of these hold:
 an entry is free, no live entry has the same QP, and the read issuer has a
 free place for the READ (it holds four). Otherwise the READ is dropped and
 counted in ``READ_DROPS``, and nothing else changes. On allocation the
-slice:
+slice clears the QP's word in all eight bitmap banks, so every slot of the
+QP reads {acked 0, sent 0}, and queues the READ at the read issuer. The
+issuer takes its READs in order. When a READ reaches the head of its queue,
+the slice:
 
-- clears the QP's word in all eight bitmap banks, so every slot of the QP
-  reads {acked 0, sent 0};
 - writes the base PSN, remote address and key into the QP's context, and
   keeps the MTU code and path-set index that the register port set;
+- arms the entry's retransmit deadline;
 - issues one host read for each PSN of the READ, in PSN order. Each read is
-  one MTU long, except the last, whose length the record gives;
-- arms the entry's retransmit deadline.
+  one MTU long, except the last, whose length the record gives.
+
+A READ can wait at the issuer for any time, behind the reads of earlier
+READs and behind resends. Its entry does not expire before the deadline is
+armed, so no read and no response of the entry uses the QP's context before
+the READ has written it.
 
 Resends go ahead of first reads at the read issuer. Up to four reads that
 have left the issuer's queues still go out in order, ahead of a later resend
@@ -683,15 +688,22 @@ Core reset
 From the first ``clk_core`` edge at which ``rst_core_n`` is low,
 ``cmp_ready``, ``ack_ready``, ``rdreq_valid`` and ``egr_valid`` are low, and
 no transfer takes place on those links. Every register of the slice but the
-reset synchronizers has a synchronous reset, so the outputs fall at that
-edge and not before it. ``cmp_ready`` and ``ack_ready`` rise again at the
+reset synchronizers and the three flops of the tag generation has a
+synchronous reset, so the outputs fall at that edge and not before it. ``cmp_ready`` and ``ack_ready`` rise again at the
 third ``clk_core`` edge after ``rst_core_n`` rises, so the first completion
 or record can be accepted at the fourth. Beats that arrive after a core
 reset with no first beat before them are dropped. Whether they count in
 ``CMP_DROPS`` is free. Every entry, queue, credit, counter
 and register of the core is cleared to its reset value. The SRAM contents
-are kept. The tag generation advances by one in the first cycle after the
-reset ends, so completions of reads issued before the reset are dropped.
+are kept.
+
+The tag generation advances by one in the first cycle after the reset ends.
+No reset clears it, so completions of reads issued before the reset carry
+another generation and are dropped, whatever register-port resets came
+before and also when both resets are asserted together. The generation has
+three bits and repeats after eight core resets, so a read held at the host
+across eight or more core resets can be taken for a new read on its tag.
+The generation's value after power-on is free.
 
 The register side sees the core in reset from the first ``clk_reg`` edge
 after ``rst_core_n`` falls, and sees it leave reset at the third ``clk_reg``
@@ -713,7 +725,7 @@ A write that ends with ``reg_pslverr`` has taken its whole effect or none.
 Register-port reset
 ~~~~~~~~~~~~~~~~~~~
 
-``rst_reg_n`` resets the APB side and clears the tag generation to 0.
+``rst_reg_n`` resets the APB side. It leaves the tag generation as it is.
 ``reg_pready`` and ``reg_pslverr`` are low and ``reg_prdata`` is 0 while the
 APB side is in reset. The APB side leaves reset at the second ``clk_reg``
 edge after ``rst_reg_n`` rises and starts no access in the two cycles after
@@ -721,8 +733,7 @@ that. An access that begins in this time is held with ``reg_pready`` low and
 then carried out, so one that begins right after the rise ends at about the
 ninth ``clk_reg`` edge. An access in progress when ``rst_reg_n`` falls is
 abandoned, and a write that had reached the core takes effect. The core's
-traffic goes on, except that completions of reads issued before the
-generation was cleared are dropped.
+traffic goes on unchanged.
 
 Receive reset
 ~~~~~~~~~~~~~
@@ -789,8 +800,9 @@ Conflicts and their outcomes
        then, because an entry ends only when none of its reads is. It is
        dropped and counted and changes nothing else.
    * - A completion whose tag a new read took after a core reset
-     - Dropped and counted, because the generations differ. The new read is
-       not ended.
+     - Dropped and counted, because the generations differ when fewer than
+       eight core resets lie between the two reads, whatever register-port
+       resets came between them. The new read is not ended.
    * - A SACK or NAK from an earlier READ on the QP
      - Ignored and counted when its PSN lies outside the live entry.
    * - A record and a timer expiry on one entry

@@ -65,6 +65,11 @@ Design rules for the RTL
 - Only ``rrg_reset_sync`` has flops with an asynchronous reset. Every other
   flop resets synchronously from a synchronized reset, because no scan flop
   of the library has an asynchronous reset.
+- A flop without a reset holds data that nothing uses before it is
+  written, or that a flag with a reset masks until then (a deadline, by its
+  entry's ``started`` flag). The tag generation (``rrg_tag_generation``) is
+  the exception: no reset may clear it, and its value after power-on is
+  free.
 - Wide registers that load on an enable are clocked through
   ``rrg_clock_gate``, whose test enable is ``scan_en``.
 - Every port is registered next to its pins, in and out.
@@ -142,6 +147,8 @@ loss-recovery table, the tick prescaler and ``rrg_psn_bitmap``.
    output logic [47:0]                  job_address,
    output logic [31:0]                  job_key,
    input  logic                         job_release,       // pulse, the issuer freed a job place
+   input  logic                         job_start_valid,   // pulse, a job wrote its QP's context
+   input  logic [ENTRY_BITS-1:0]        job_start_entry,
    // RESEND PICKS
    output logic                         pick_valid,        // pulse, a pick place was reserved
    output logic [ENTRY_BITS-1:0]        pick_entry,
@@ -183,6 +190,14 @@ with each release pulse. A READ allocates only with a job place in hand, and
 a record picks only with a pick place in hand. An entry counts as
 outstanding every read of its READ from allocation (count + 1 reads), and
 every pick from the cycle it is made, and counts one down at each done pulse.
+
+A job reads and writes its QP's context when it reaches the head of the job
+queue, and the ``job_start`` pulse follows the write. The entry's deadline is
+armed at that pulse and not at allocation, and a flag set by the pulse
+enables the entry's expiry. A job can wait in the queue for any time
+(``rdreq_ready`` low, no free tag, resends ahead of it), and an expiry reads
+the remote address from the context, which holds another READ's or the
+register port's value until the write.
 
 The read issuer walks a job's PSNs in order and issues one first read for
 each. It serializes a pick group into one read per set bank bit. The PSN of
@@ -427,8 +442,6 @@ The three clocks are asynchronous to each other. The crossings are:
   ``rrg_sync``, with held data beside them
 - the core's reset state into ``clk_reg`` through ``rrg_reset_sync``
   (``core_up``)
-- ``rst_reg_n`` into ``clk_core`` through ``rrg_reset_sync``, which resets
-  only the tag generation
 
 ``rst_core_n`` and ``rst_reg_n`` assert at once and are released in their
 own domains through ``rrg_reset_sync``. ``rst_rx_n`` is synchronous to
@@ -808,9 +821,10 @@ at ``s1_move``, where the entry used to come from the tag map word.
 - A stale completion after a core reset carries an older generation than
   the reused tag's read, so it ends nothing whatever error its word holds
   (review rows E2 and F1).
-- A read issued before a register-port reset keeps its own generation in
-  the owner flops, so its completion still ends it after the current
-  generation was cleared (review row F2).
+- The generation has no reset and advances once after each core reset, so
+  a read issued before a register-port reset carries the current
+  generation and its completion is sent as usual. The owner flops still
+  keep each read's own generation (review rows F2 and D2).
 - The tag map keeps its entry field, which is still written, checked and
   counted in ``ECC_COUNTS``. Nothing reads the corrected field any more, so
   synthesis drops the seven flops of the entry field in the kept word of
@@ -1339,6 +1353,24 @@ unchanged: equivalence with the frozen RTL differs only at the eight bank
 macros' clock pins, and review rows S1 to S6 hold the cases worked through.
 Release 2.0 draws 13.85 mW in the SRAMs' Liberty power (record Release 2.0,
 closure).
+
+Two changes of release 2.2 mend faults that let a response leave with the
+data of another host memory, each shown by a failing testbench case (review
+rows D1 and D2):
+
+- A READ's entry armed its deadline at allocation, while its job wrote the
+  QP's context only at the head of the read issuer's queue. An expiry of a
+  READ still waiting there read the context that the register port or an
+  earlier READ had left, and its resend went to that address. The deadline
+  is now armed by the job's context write (``job_start``), and an entry
+  expires only after it (``rrg_read_issue.sv``, ``rrg_sel_repeat.sv``,
+  ``rrg_lr_table.sv``).
+- The register-port reset cleared the tag generation to 0 and each core
+  reset advanced it, so a register-port reset and then a core reset, or
+  both together, brought back the generation of reads still at the host,
+  and their completions ended the new reads on those tags. The generation
+  has no reset and lives in ``rrg_tag_generation``, and the register-port
+  reset no longer reaches the core (``rrg.sv``).
 
 Release 2.1: cell area at its causes
 ------------------------------------

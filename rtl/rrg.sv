@@ -53,7 +53,6 @@ module rrg
 
   // RESETS
   logic core_rst_n;                           // core reset in clk_core
-  logic generation_rst_n;                     // register-port reset in clk_core, tag generation only
   logic reg_rst_n;                            // register-port reset in clk_reg
   logic core_up;                              // core out of reset, seen in clk_reg
 
@@ -107,6 +106,8 @@ module rrg
   logic [47:0]           job_address;
   logic [31:0]           job_key;
   logic                  job_release;
+  logic                  job_start_valid;
+  logic [ENTRY_BITS-1:0] job_start_entry;
   logic                  pick_valid;
   logic [ENTRY_BITS-1:0] pick_entry;
   logic [7:0]            pick_qp;
@@ -209,12 +210,6 @@ module rrg
     .rst_n       (core_rst_n)
   );
 
-  rrg_reset_sync u_generation_reset (
-    .clk         (clk_core),
-    .async_rst_n (rst_reg_n),
-    .rst_n       (generation_rst_n)
-  );
-
   rrg_reset_sync u_reg_reset (
     .clk         (clk_reg),
     .async_rst_n (rst_reg_n),
@@ -304,6 +299,8 @@ module rrg
     .job_address       (job_address),
     .job_key           (job_key),
     .job_release       (job_release),
+    .job_start_valid   (job_start_valid),
+    .job_start_entry   (job_start_entry),
     .pick_valid        (pick_valid),
     .pick_entry        (pick_entry),
     .pick_qp           (pick_qp),
@@ -495,7 +492,6 @@ module rrg
   ) u_read_issue (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
-    .generation_rst_n   (generation_rst_n),
     .scan_en            (scan_en),
     .job_valid          (job_valid),
     .job_entry          (job_entry),
@@ -506,6 +502,8 @@ module rrg
     .job_address        (job_address),
     .job_key            (job_key),
     .job_release        (job_release),
+    .job_start_valid    (job_start_valid),
+    .job_start_entry    (job_start_entry),
     .pick_valid         (pick_valid),
     .pick_entry         (pick_entry),
     .pick_qp            (pick_qp),

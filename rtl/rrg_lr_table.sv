@@ -36,6 +36,8 @@ module rrg_lr_table
   input  logic [5:0]                  allocate_beats,
   input  logic [9:0]                  allocate_reads,
   input  logic [15:0]                 deadline_value,
+  input  logic                        start_valid,       // the entry's READ has written its context
+  input  logic [ENTRY_BITS-1:0]       start_entry,
 
   // LOOP STAGE
   input  logic                        loop_valid,        // an operation with an entry holds the loop stage
@@ -89,6 +91,7 @@ module rrg_lr_table
   logic [LR_ENTRIES-1:0] merge_here;
   logic [LR_ENTRIES-1:0] cmp_here;
   logic [LR_ENTRIES-1:0] cancel_here;
+  logic [LR_ENTRIES-1:0] start_here;
 
   always_comb begin
     for (int entry = 0; entry < LR_ENTRIES; entry++) begin
@@ -96,6 +99,7 @@ module rrg_lr_table
       merge_here[entry]  = merge_valid & (merge_entry == ENTRY_BITS'(entry));
       cmp_here[entry]    = done_cmp_valid & (done_cmp_entry == ENTRY_BITS'(entry));
       cancel_here[entry] = done_cancel_valid & (done_cancel_entry == ENTRY_BITS'(entry));
+      start_here[entry]  = start_valid & (start_entry == ENTRY_BITS'(entry));
     end
   end
 
@@ -155,6 +159,7 @@ module rrg_lr_table
   logic        expired    [LR_ENTRIES];
   logic        scan       [LR_ENTRIES];
   logic        waiting    [LR_ENTRIES];     // a NAK's PSN waits for a pick place
+  logic        started    [LR_ENTRIES];     // the READ has written the context and armed the deadline
   logic [LR_ENTRIES-1:0] idle;
 
   for (genvar entry = 0; entry < LR_ENTRIES; entry++) begin : g_entry
@@ -197,13 +202,14 @@ module rrg_lr_table
     );
 
     // DEADLINE
+    // It is first armed when the READ has written the QP's context, not at allocation.
     rrg_gated_register #(
       .WIDTH (16),
       .SLICE (16)
     ) u_deadline (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (allocate_here | (write_here & write_deadline)),
+      .enable  (start_here[entry] | (write_here & write_deadline)),
       .d       (deadline_value),
       .q       (deadline[entry])
     );
@@ -241,6 +247,7 @@ module rrg_lr_table
         expired[entry]        <= 1'b0;
         scan[entry]           <= 1'b0;
         waiting[entry]        <= 1'b0;
+        started[entry]        <= 1'b0;
       end else begin
         if (allocate_here)
           entry_live[entry] <= 1'b1;
@@ -255,8 +262,13 @@ module rrg_lr_table
         // A re-armed deadline or a served expiry clears the flag, even when the old deadline is due in the same cycle.
         if (allocate_here || (write_here && clear_expired))
           expired[entry] <= 1'b0;
-        else if (due && entry_live[entry] && !entry_aborting[entry] && !done[entry])
+        else if (due && entry_live[entry] && !entry_aborting[entry] && !done[entry] && started[entry])
           expired[entry] <= 1'b1;
+
+        if (allocate_here)
+          started[entry] <= 1'b0;
+        else if (start_here[entry])
+          started[entry] <= 1'b1;
 
         if (allocate_here)
           scan[entry] <= 1'b0;

@@ -6,7 +6,6 @@ module rrg_read_issue
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     generation_rst_n,
   input  logic                     scan_en,
   // READ JOBS
   input  logic                     job_valid,
@@ -18,6 +17,8 @@ module rrg_read_issue
   input  logic [47:0]              job_address,
   input  logic [31:0]              job_key,
   output logic                     job_release,
+  output logic                     job_start_valid,    // the job's context word is written
+  output logic [ENTRY_BITS-1:0]    job_start_entry,
   // RESEND PICKS
   input  logic                     pick_valid,
   input  logic [ENTRY_BITS-1:0]    pick_entry,
@@ -344,6 +345,22 @@ module rrg_read_issue
     end
   end
 
+  // The entry's deadline is armed only when its READ has written the context, because an expiry reads the remote
+  // address from there and a READ may wait in the queue for any time.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_start_valid <= 1'b0;
+    end else begin
+      job_start_valid <= issue_ctx_write && issue_ctx_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_phase == JOB_WRITE) begin
+      job_start_entry <= head_job_entry;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (job_phase == JOB_WAIT) begin
       job_keep <= ctx_read_upper;
@@ -530,9 +547,9 @@ module rrg_read_issue
   // TAG OWNERS
   // The entry and generation of each tag's read are kept in flops beside the busy flags, written with the tag
   // map word. A completion ends its read by this copy alone, so that an error in the tag map word can neither
-  // end another entry's read nor keep a read from ending. The generation is kept as well because a
-  // register-port reset clears the current generation while reads are outstanding. The words have no reset:
-  // a tag is busy only after its word was written.
+  // end another entry's read nor keep a read from ending. The generation is kept as well, so that a completion
+  // from before a core reset ends nothing on a reused tag. The words have no reset: a tag is busy only after
+  // its word was written.
   // Each word loads through a clock gate of its own, opened by the write grant and the decode of its tag, so
   // that no word takes the clock or a recirculating select while its tag is not written. In scan shift the
   // test enable opens every gate, as for every other gated register.
@@ -563,25 +580,11 @@ module rrg_read_issue
   assign tag_issuing       = r6_tag;
 
   // GENERATION
-  // The generation advances in the first cycle after each core reset and is cleared only by the register-port
-  // reset.
-  logic core_running;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_running <= 1'b0;
-    end else begin
-      core_running <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!generation_rst_n) begin
-      generation <= '0;
-    end else if (rst_n && !core_running) begin
-      generation <= generation + 3'd1;
-    end
-  end
+  rrg_tag_generation u_generation (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .generation (generation)
+  );
 
   // READ REQUEST LINK
   // rdreq_ready reaches only the output and skid control flops.

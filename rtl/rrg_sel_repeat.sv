@@ -30,6 +30,8 @@ module rrg_sel_repeat
   output logic [47:0]                  job_address,
   output logic [31:0]                  job_key,
   input  logic                         job_release,
+  input  logic                         job_start_valid,
+  input  logic [ENTRY_BITS-1:0]        job_start_entry,
   // RESEND PICKS
   output logic                         pick_valid,
   output logic [ENTRY_BITS-1:0]        pick_entry,
@@ -518,6 +520,8 @@ module rrg_sel_repeat
   logic [ENTRY_BITS-1:0] ended_cmp_entry;
   logic                  ended_cancel_valid;
   logic [ENTRY_BITS-1:0] ended_cancel_entry;
+  logic                  started_valid;
+  logic [ENTRY_BITS-1:0] started_entry;
 
   // LOOP STAGE CHECKS
   logic        record_ok;
@@ -583,6 +587,8 @@ module rrg_sel_repeat
     .allocate_beats    (record_last_beats),
     .allocate_reads    ({2'd0, record_count} + 10'd1),
     .deadline_value    (deadline_value),
+    .start_valid       (started_valid),
+    .start_entry       (started_entry),
     .loop_valid        (op_valid & op_hit),
     .loop_entry        (op_entry),
     .write_cursor      (write_cursor),
@@ -636,15 +642,18 @@ module rrg_sel_repeat
     if (!rst_n) begin
       ended_cmp_valid    <= 1'b0;
       ended_cancel_valid <= 1'b0;
+      started_valid      <= 1'b0;
     end else begin
       ended_cmp_valid    <= done_cmp_valid;
       ended_cancel_valid <= done_cancel_valid;
+      started_valid      <= job_start_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     ended_cmp_entry    <= done_cmp_entry;
     ended_cancel_entry <= done_cancel_entry;
+    started_entry      <= job_start_entry;
   end
 
   // READ ALLOCATION

@@ -10,7 +10,7 @@ ENABLE_LOADS = 32
 # The slot vectors of the loop stage fan out to all eight bitmap banks (rtl/rrg_sel_repeat.sv).
 WINDOW = re.compile(r"^u_sel_repeat\.op_(first|start|old|sack|single)_(above|at)\[")
 # The rrg_reset_sync instances of rtl/rrg.sv.
-RESET_UNITS = ("u_core_reset", "u_generation_reset", "u_reg_reset", "u_core_up")
+RESET_UNITS = ("u_core_reset", "u_reg_reset", "u_core_up")
 
 
 def fail(message):
