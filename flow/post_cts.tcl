@@ -67,6 +67,36 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/4_1_tree.sdc
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 source [file join [file dirname [info script]] scan_enable.tcl]
+
+# INPUTS LEFT UNBUFFERED
+# The port buffering passes over an input whose loads lie next to its pin, such as rst_reg_n
+# beside its synchronizer, and sign-off wants a buffer at every switching port. An input that
+# still reaches a cell other than a buffer or an inverter gets one here, kept from the
+# repairs, which took it out again on the reset path. The detailed placement after the timing
+# repair legalizes it.
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports || [$net isDoNotTouch]} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_R -buffer_name port_buffer]
+    set_dont_touch $buffer
+    incr added
+  }
+}
+utl::report "Inputs buffered at their pins after the port buffering: $added"
 estimate_parasitics -placement
 
 # DESIGN REPAIR

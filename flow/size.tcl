@@ -15,8 +15,11 @@ source [file join [file dirname [info script]] scan_enable.tcl]
 # extracted parasitics. The gates go down to their xp33 and xp5 sizes, which are smaller
 # than x1. Sizes are stepped back up, a round at a time, where a limit breaks. Hold is
 # left to the routed repair that follows. Setup is held at 40 ps here, since rerouting the
-# resized cells' nets took about 9 ps off the worst path on the first trials.
-set slew_limit [expr {0.9 * 80.0}]
+# resized cells' nets took about 9 ps off the worst path on the first trials. Transitions
+# are held 15% inside the limit: sign-off's extraction reads up to 27% more capacitance than
+# the flow's on a few nets, and at 10% an inverter that this stage left at 70.7 ps on a
+# 30 um wire read 81 ps in sign-off.
+set slew_limit [expr {0.85 * 80.0}]
 set setup_target 40.0
 set hold_target 0.0
 set repair_prefixes {rebuffer load_slew split wire max_length max_cap gain}
