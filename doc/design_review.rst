@@ -676,4 +676,5 @@ as a case with its inputs cycle by cycle and mended in release 2.2.
        reset. The register-port reset does not reach the core. The
        generation repeats after eight core resets, which the interface note
        gives as the bound for reads held at the host.
-     - testbench cases D2 and D3 (``test=side_reset``); fail on release 2.1
+     - testbench cases D2 (``test=side_reset``) and D3
+       (``test=core_reset``); fail on release 2.1

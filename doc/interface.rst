@@ -689,13 +689,13 @@ From the first ``clk_core`` edge at which ``rst_core_n`` is low,
 ``cmp_ready``, ``ack_ready``, ``rdreq_valid`` and ``egr_valid`` are low, and
 no transfer takes place on those links. Every register of the slice but the
 reset synchronizers and the three flops of the tag generation has a
-synchronous reset, so the outputs fall at that edge and not before it. ``cmp_ready`` and ``ack_ready`` rise again at the
-third ``clk_core`` edge after ``rst_core_n`` rises, so the first completion
-or record can be accepted at the fourth. Beats that arrive after a core
-reset with no first beat before them are dropped. Whether they count in
-``CMP_DROPS`` is free. Every entry, queue, credit, counter
-and register of the core is cleared to its reset value. The SRAM contents
-are kept.
+synchronous reset, so the outputs fall at that edge and not before it.
+``cmp_ready`` and ``ack_ready`` rise again at the third ``clk_core`` edge
+after ``rst_core_n`` rises, so the first completion or record can be
+accepted at the fourth. Beats that arrive after a core reset with no first
+beat before them are dropped. Whether they count in ``CMP_DROPS`` is free.
+Every entry, queue, credit, counter and register of the core is cleared to
+its reset value. The SRAM contents are kept.
 
 The tag generation advances by one in the first cycle after the reset ends.
 No reset clears it, so completions of reads issued before the reset carry

@@ -317,8 +317,6 @@ package rrg_model_pkg;
     // generation
     bit          generation_known;
     bit [2:0]    generation;
-    bit [2:0]    generation_old;
-    longint      generation_changed;
 
     // entries and reads
     rrg_entry    entry_of[int];
@@ -366,7 +364,6 @@ package rrg_model_pkg;
     longint      worst_latency;
     bit          measure_latency;
     bit          trace;
-    int          old_generation_allowance;
 
     function new();
       errors = 0;
@@ -374,14 +371,11 @@ package rrg_model_pkg;
       serial_next = 1;
       generation_known = 0;
       generation = 0;
-      generation_old = 0;
-      generation_changed = -1000;
       sent_unsure = 0;
       low_cycles = 0;
       worst_latency = 0;
       measure_latency = 0;
       trace = 0;
-      old_generation_allowance = 0;
       for (int qp = 0; qp < 256; qp++) begin
         context_word[qp] = '0;
         context_known[qp] = 0;
@@ -439,19 +433,8 @@ package rrg_model_pkg;
       inject_context = 0;
       inject_tag = 0;
       for (int tag = 0; tag < 256; tag++) tag_error[tag] = 0;
+      // the generation has no reset and advances once after each core reset
       if (generation_known) generation = generation + 1;
-      generation_old = generation;
-      generation_changed = now;
-    endfunction
-
-    // the core may see the cleared generation a few cycles late
-    function void register_reset(longint now);
-      generation_old = generation;
-      generation_changed = now;
-      generation = 0;
-      generation_known = 1;
-      // reads already queued in the issuer may still carry the old generation
-      old_generation_allowance = 8;
     endfunction
 
     // REGISTER WRITES SEEN BY THE CORE
@@ -716,9 +699,6 @@ package rrg_model_pkg;
       if (!generation_known) begin
         generation = request_generation;
         generation_known = 1;
-      end else if (request_generation == generation_old && request_generation != generation &&
-                   old_generation_allowance > 0) begin
-        old_generation_allowance--;
       end else if (request_generation != generation) begin
         error($sformatf("rdreq at %0d tag %0d generation %0d, expected %0d", now, tag, request_generation, generation));
       end

@@ -262,6 +262,7 @@ module rrg_tb;
       ready_switched[age] = 0;
     end
     egress_open = 0;
+    watch_open = 0;
     egr_waiting = 0;
     rdreq_waiting = 0;
     cmp_first_after_reset = -1;
@@ -368,6 +369,7 @@ module rrg_tb;
         if (rdreq_ready_next === 1'b1) begin
           model.read_request(cycle, rdreq_data, rdreq_valid_since);
           host.request(cycle, rdreq_data);
+          if (watch_on) watch_read();
           reads_seen++;
           if (rdreq_data[74]) begin
             last_resend_cycle = cycle;
@@ -452,6 +454,7 @@ module rrg_tb;
 
   // EGRESS CHECKER
   function automatic void egress_transfer();
+    if (watch_on) watch_egress();
     egress_beats++;
     if (egress_first < 0) egress_first = cycle;
     egress_last = cycle;
@@ -486,6 +489,88 @@ module rrg_tb;
                            int'(egress_header[110:95]), egress_response.resend);
       end
     end
+  endfunction
+
+  // WATCHED QP
+  // Every host read of the watched QP must lie on a PSN of its READ, and every response must carry the header and
+  // data of its own PSN. MTU code 0 is taken, so PSN index i lies at the READ's address plus 256 i.
+  bit            watch_on;
+  string         watch_name;
+  bit [7:0]      watch_qp;
+  bit [23:0]     watch_first;
+  int            watch_count;
+  bit [47:0]     watch_address;
+  bit [31:0]     watch_key;
+  int            watch_reads;
+  int            watch_responses;
+  bit            watch_open;                  // a response of the QP with a valid header is under way
+  int            watch_index;
+  int            watch_beat;
+
+  initial begin
+    watch_on = 0;
+    watch_open = 0;
+  end
+
+  function automatic void start_watch(string name, bit [7:0] qp, bit [23:0] first, int count, bit [47:0] address,
+                                      bit [31:0] key);
+    watch_name = name;
+    watch_qp = qp;
+    watch_first = first;
+    watch_count = count;
+    watch_address = address;
+    watch_key = key;
+    watch_reads = 0;
+    watch_responses = 0;
+    watch_open = 0;
+    watch_on = 1;
+  endfunction
+
+  function automatic void stop_watch();
+    watch_on = 0;
+  endfunction
+
+  function automatic void watch_read();
+    bit [47:0] offset;
+    string kind;
+    if (rdreq_data[73:66] != watch_qp) return;
+    watch_reads++;
+    offset = rdreq_data[47:0] - watch_address;
+    kind = "first read";
+    if (rdreq_data[74]) kind = "resend";
+    if (offset[7:0] != 0 || offset >= 48'(256 * watch_count)) begin
+      fail($sformatf("%s: %s of QP %0d at %0d reads host address %h, which is no PSN of its READ at %h", watch_name,
+                     kind, watch_qp, cycle, rdreq_data[47:0], watch_address));
+    end
+  endfunction
+
+  function automatic void watch_egress();
+    bit [47:0] address;
+    if (egr_sop === 1'b1) begin
+      watch_open = egr_hdr[7:0] == watch_qp;
+      watch_beat = 0;
+      if (watch_open) begin
+        watch_responses++;
+        watch_index = psn_sdiff(egr_hdr[31:8], watch_first);
+        if (watch_index < 0 || watch_index >= watch_count || egr_hdr[63:32] != watch_key ||
+            egr_hdr[83:64] != 20'(256 * watch_index)) begin
+          fail($sformatf("%s: response of QP %0d at %0d has PSN %0d, key %h and offset %0d, none of its READ's", watch_name,
+                         watch_qp, cycle, egr_hdr[31:8], egr_hdr[63:32], egr_hdr[83:64]));
+          watch_open = 0;
+        end
+      end
+    end
+    if (watch_open) begin
+      address = watch_address + 48'(256 * watch_index + 64 * watch_beat);
+      // the first wrong beat ends the checks of its response
+      if (egr_data !== host_beat(address)) begin
+        fail($sformatf("%s: response of QP %0d PSN %0d at %0d, beat %0d, does not carry the data of host address %h",
+                       watch_name, watch_qp, egr_hdr[31:8], cycle, watch_beat, address));
+        watch_open = 0;
+      end
+      watch_beat++;
+    end
+    if (egr_eop === 1'b1) watch_open = 0;
   endfunction
 
   // RECEIVE PASS-THROUGH

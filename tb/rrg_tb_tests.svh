@@ -995,6 +995,7 @@ task automatic test_nak_timer();
   end
   timer_meets_ack();
   timer_before_first();
+  expiry_while_queued();
   finish_run("nak_timer", 1);
 endtask
 
@@ -1176,6 +1177,76 @@ task automatic timer_before_first();
   requester.use_nak[29] = 0;
   configure(model.rto, model.tick, 8);
   case_checked("M-TIMER_BEFORE_FIRST", case_start);
+endtask
+
+// EXPIRY OF A READ THAT WAITS IN THE READ ISSUER
+// rdreq_ready stays low, so QP 10's READ holds the head of the issuer's job queue and QP 20's READ waits behind it
+// for about 500 cycles, far past the deadline of 8 cycles. QP 20's context word still holds a remote address that
+// the register port wrote. QP 20 must not expire before its own READ has written the word, so every read of QP 20
+// lies on a PSN of its READ and every response carries the data of its own PSN.
+task automatic expiry_while_queued();
+  bit [119:0] word;
+  bit [47:0] register_address;
+  bit [31:0] drops_before;
+  bit [31:0] drops_after;
+  bit [31:0] status_before;
+  bit [31:0] status_after;
+  longint allocated;
+  rrg_entry entry;
+  int case_start;
+  case_start = errors_now();
+  configure(2, 3, model.reorder);
+  set_context(10, 0, 0);
+  register_address = 48'heb5a_3c6d_2120;
+  word = {9'h0, 4'd0, 3'd0, 32'h0, register_address, 24'h0};
+  reg_write(REG_CTX_DATA + 0, word[31:0]);
+  reg_write(REG_CTX_DATA + 4, word[63:32]);
+  reg_write(REG_CTX_DATA + 8, word[95:64]);
+  reg_write(REG_CTX_DATA + 12, {8'h0, word[119:96]});
+  reg_write(REG_CTX_QP, 20);
+  reg_write(REG_CTX_CMD, 2);
+  reg_read(REG_READ_DROPS, drops_before);
+  reg_read(REG_ABORT_STATUS, status_before);
+
+  // both READs wait for the read request link
+  rdreq_low_until = cycle + 1000000;
+  start_watch("D1", 20, 24'd2000, 16, 48'h200_0000, 2);
+  read_when_free(10, 24'd1000, 16, 4, 48'h100_0000, 1);
+  allocated = last_record_cycle;
+  cycles(20);
+  start_read(20, 24'd2000, 16, 4, 48'h200_0000, 2);
+  cycles(60);
+  read_context(20, word);
+  $display("D1: context of QP 20 holds address %h key %h while its READ waits", word[71:24], word[103:72]);
+  if (!(word[71:24] == register_address && word[103:72] == 0) && !(word[71:24] == 48'h200_0000 && word[103:72] == 2)) begin
+    fail($sformatf("D1: context of QP 20 holds address %h key %h, neither the register's nor its READ's", word[71:24],
+                   word[103:72]));
+  end
+
+  // With 8 cycles the entries would expire faster than the host and the requester answer, and reach the retry
+  // limit. The deadlines armed from here on are 64 cycles.
+  reg_write(REG_RTO, 16);
+  while (cycle - allocated < 500) cycles(1);
+  rdreq_low_until = 0;
+  drain(6000, "D1");
+
+  reg_read(REG_READ_DROPS, drops_after);
+  reg_read(REG_ABORT_STATUS, status_after);
+  if (drops_after != drops_before) fail($sformatf("D1: READ_DROPS rose by %0d, both READs must be taken", drops_after - drops_before));
+  if (status_after[23:16] != status_before[23:16]) fail($sformatf("D1: ABORT_STATUS %h, an entry was aborted", status_after));
+  entry = model.entry_of[20];
+  if (entry.first != 24'd2000) begin
+    fail("D1: the READ of QP 20 took no entry");
+  end else begin
+    for (int index = 0; index < 16; index++) begin
+      if (entry.responses[index] == 0) fail($sformatf("D1: QP 20 PSN %0d never left as a response", entry.psn_of(index)));
+    end
+  end
+  $display("D1: QP 20 read %0d times, %0d responses, %0d PSNs resent", watch_reads, watch_responses, resends_total(entry));
+  if (watch_reads < 16 || watch_responses < 16) fail($sformatf("D1: %0d reads and %0d responses of QP 20 seen, 16 each expected", watch_reads, watch_responses));
+  stop_watch();
+  configure(model.rto, model.tick, 8);
+  case_checked("D1", case_start);
 endtask
 
 // PATH CREDITS
@@ -2307,6 +2378,118 @@ task automatic first_arbitrations();
   case_checked("FIRST_ARBITRATIONS", case_start);
 endtask
 
+// COMPLETIONS FROM BEFORE A CORE RESET ON THE TAGS OF NEW READS
+// Right after power-on, QP 44's sixteen reads stay at the host on tags 0 to 15 across a register-port reset and a core
+// reset, one after the other or both at once. The READ after them takes the same tags. Only the core reset moves the
+// generation, so the new reads carry another one. The old completions are then let go ahead of the new ones and must
+// be dropped and counted without ending the new reads.
+task automatic stale_generation_case(string name, bit together);
+  bit [2:0] old_generation;
+  bit [31:0] drops;
+  int old_tags [$];
+  int same_generation;
+  int shared_tags;
+  int waiting;
+  int outstanding;
+  int delay_min;
+  int delay_max;
+  int case_start;
+  longint start;
+  rrg_entry entry;
+  case_start = errors_now();
+  // completions in the order of their reads, so that no PSN is read again
+  delay_min = host.delay_min;
+  delay_max = host.delay_max;
+  host.delay_min = 20;
+  host.delay_max = 20;
+  set_context(44, 0, 0);
+  host.hold(44, 0, 2);
+  read_when_free(44, 24'h51_c88f, 16, 4, 48'h10_0000, 32'h44c8_8f00);
+  start = cycle;
+  while (host.count_qp(44) < 16 && cycle - start < 2000) cycles(1);
+  foreach (host.pending[position]) begin
+    if (host.pending[position].qp == 44) begin
+      old_tags.push_back(host.pending[position].tag);
+      old_generation = host.pending[position].generation;
+    end
+  end
+  if (old_tags.size() != 16) begin
+    fail($sformatf("%s: %0d of the 16 reads of the first READ reached the host", name, old_tags.size()));
+    return;
+  end
+
+  // the resets
+  @(negedge clk_reg);
+  rst_reg_n = 0;
+  if (together) rst_core_n = 0;
+  repeat (3) @(negedge clk_reg);
+  rst_reg_n = 1;
+  if (together) begin
+    rst_core_n = 1;
+  end else begin
+    repeat (4) @(negedge clk_reg);
+    rst_core_n = 0;
+    repeat (2) @(negedge clk_reg);
+    rst_core_n = 1;
+  end
+  while (!core_active) cycles(1);
+  repeat (3) @(negedge clk_reg);
+
+  // new reads on the same tags
+  start_watch(name, 44, 24'h51_cc77, 16, 48'h90_0000, 32'h44cc_7700);
+  read_when_free(44, 24'h51_cc77, 16, 4, 48'h90_0000, 32'h44cc_7700);
+  start = cycle;
+  while (host.count_qp(44) < 16 && cycle - start < 2000) cycles(1);
+  same_generation = 0;
+  shared_tags = 0;
+  foreach (host.pending[position]) begin
+    if (host.pending[position].qp == 44 && !host.pending[position].stale) begin
+      if (host.pending[position].generation == old_generation) same_generation++;
+      foreach (old_tags[old]) if (old_tags[old] == host.pending[position].tag) shared_tags++;
+    end
+  end
+  $display("%s: old reads on generation %0d, new reads on generation %0d, %0d tags shared", name, old_generation,
+           model.generation, shared_tags);
+  if (host.count_qp(44) != 16) fail($sformatf("%s: %0d of the 16 reads of the second READ reached the host", name, host.count_qp(44)));
+  if (same_generation != 0) begin
+    fail($sformatf("%s: %0d new reads of QP 44 carry generation %0d, that of the old reads still at the host", name,
+                   same_generation, old_generation));
+  end
+  if (shared_tags == 0) fail($sformatf("%s: the new reads took none of the old reads' tags", name));
+
+  // the old completions first
+  foreach (host.pending[position]) if (host.pending[position].qp == 44 && host.pending[position].stale) host.pending[position].allowed = 1;
+  start = cycle;
+  waiting = 16;
+  while ((waiting > 0 || cmp_presenting) && cycle - start < 2000) begin
+    cycles(1);
+    waiting = 0;
+    foreach (host.pending[position]) if (host.pending[position].stale) waiting++;
+  end
+  cycles(20);
+  reg_read(REG_CMP_DROPS, drops);
+  entry = model.entry_of[44];
+  outstanding = 0;
+  foreach (model.read_of[tag]) if (model.read_of[tag].serial == entry.serial) outstanding++;
+  if (drops != 16) fail($sformatf("%s: CMP_DROPS %0d after the 16 old completions, all of them must be dropped", name, drops));
+  if (outstanding != 16) fail($sformatf("%s: %0d of the 16 new reads outstanding after the old completions", name, outstanding));
+  if (watch_responses != 0) fail($sformatf("%s: %0d responses of QP 44 left before the new completions", name, watch_responses));
+
+  // then the new ones
+  host.release_qp(44);
+  drain(4000, name);
+  reg_read(REG_CMP_DROPS, drops);
+  if (drops != 16) fail($sformatf("%s: CMP_DROPS %0d after the new completions, expected 16", name, drops));
+  for (int index = 0; index < 16; index++) begin
+    if (entry.responses[index] != 1) fail($sformatf("%s: QP 44 PSN %0d left %0d times, expected once", name, entry.psn_of(index), entry.responses[index]));
+  end
+  if (watch_responses != 16) fail($sformatf("%s: %0d responses of QP 44 seen, expected 16", name, watch_responses));
+  stop_watch();
+  host.delay_min = delay_min;
+  host.delay_max = delay_max;
+  case_checked(name, case_start);
+endtask
+
 // CORE RESET ALONE
 bit [31:0] reset_read_data;
 bit        reset_read_error;
@@ -2325,6 +2508,7 @@ task automatic test_core_reset();
   longint released;
   int case_start;
   int stale_drops;
+  stale_generation_case("D3", 1);
   for (int qp = 50; qp <= 57; qp++) set_context(8'(qp), 0, 0);
   reg_write(REG_RTO, 200);
   host.delay_min = 40;
@@ -2408,6 +2592,9 @@ task automatic test_side_reset();
   bit abandoned;
   int beats_before;
   int case_start;
+  read_t reads_across [$];
+  int drops_before;
+  stale_generation_case("D2", 0);
   for (int qp = 70; qp <= 73; qp++) set_context(8'(qp), 0, 0);
   rx_per_mille = 800;
   cycles(200);
@@ -2426,7 +2613,7 @@ task automatic test_side_reset();
   if (rx_first_after_reset < 0) fail("receive reset: no beat followed the reset");
   case_checked("R9", case_start);
 
-  // register-port reset: the tag generation clears and traffic goes on
+  // register-port reset: the tag generation and the traffic go on
   read_when_free(73, 24'h00_0100, 1, 4, random_address(0), random.next());
   drain(2000, "generation");
   if (model.generation == 0) begin
@@ -2449,7 +2636,8 @@ task automatic test_side_reset();
   @(negedge clk_reg);
   @(negedge clk_reg);
   rst_reg_n = 0;
-  model.register_reset(cycle);
+  drops_before = model.cmp_drops;
+  foreach (model.read_of[tag]) reads_across.push_back(model.read_of[tag]);
   repeat (4) @(negedge clk_reg);
   wait (!apb_busy);
   rst_reg_n = 1;
@@ -2465,15 +2653,24 @@ task automatic test_side_reset();
   rdreq_low_until = 0;
   host.hold_all = 0;
   drain(10000, "register reset");
-  if (model.cmp_drops < 20) fail($sformatf("register reset: only %0d completions of the old generation were dropped", model.cmp_drops));
+  if (reads_across.size() < 20) fail($sformatf("register reset: only %0d reads were at the host across the reset", reads_across.size()));
+  if (model.cmp_drops != drops_before) fail($sformatf("register reset: %0d completions were dropped, none expected", model.cmp_drops - drops_before));
+  foreach (reads_across[position]) begin
+    rrg_entry entry;
+    entry = model.by_serial[reads_across[position].serial];
+    if (entry.responses[reads_across[position].index] == 0) begin
+      fail($sformatf("register reset: QP %0d PSN %0d, read before the reset, never left as a response", entry.qp,
+                     entry.psn_of(reads_across[position].index)));
+    end
+  end
   register_reset_double_error();
   finish_run("side_reset", 0);
 endtask
 
-// OLD GENERATION ON AN UNCORRECTABLE WORD
-// A register-port reset clears the generation while reads of QP 74 are outstanding, and their tags stay busy. One of
-// their tag map words gets a double error in the generation field [41:39]. Its completion is dropped and must still
-// end its read, so an abort of the entry ends.
+// GENERATION FIELD ON AN UNCORRECTABLE WORD AFTER A REGISTER-PORT RESET
+// A register-port reset meets reads of QP 74 that are outstanding, and their tags stay busy. One of their tag map
+// words gets a double error in the generation field [41:39]. Its completion is dropped and must still end its read,
+// so an abort of the entry ends.
 task automatic register_reset_double_error();
   bit [31:0] status;
   bit [31:0] counts;
@@ -2503,17 +2700,18 @@ task automatic register_reset_double_error();
   // the reset, then the double error
   @(negedge clk_reg);
   rst_reg_n = 0;
-  model.register_reset(cycle);
   repeat (4) @(negedge clk_reg);
   rst_reg_n = 1;
   repeat (4) @(negedge clk_reg);
   reg_write(REG_ECC_COUNTS, 0);
   flip_stored("u_tag_map", tag, (128'(1) << 39) | (128'(1) << 40));
+  model.tag_error[tag] = 2;
   host.release_qp(74);
   start = cycle;
   while (host.count_qp(74) > 0 && cycle - start < 2000) cycles(1);
   cycles(40);
   flip_stored("u_tag_map", tag, (128'(1) << 39) | (128'(1) << 40));
+  model.tag_error[tag] = 0;
   reg_read(REG_ECC_COUNTS, counts);
   if (counts != 32'h0100_0000) fail($sformatf("register reset double error: ECC_COUNTS %h, expected 01000000", counts));
 
@@ -2708,14 +2906,6 @@ task automatic abandoned_context_read();
   int case_start;
   case_start = errors_now();
 
-  // a register-port reset first, so that the one under test leaves the tag generation as it is
-  @(negedge clk_reg);
-  rst_reg_n = 0;
-  model.register_reset(cycle);
-  repeat (2) @(negedge clk_reg);
-  rst_reg_n = 1;
-  repeat (4) @(negedge clk_reg);
-
   // the PSNs fall in every bank in turn, so that the sent updates of the stream never queue behind each other
   for (int qp = 200; qp < 224; qp++) begin
     set_context(8'(qp), 0, 0);
@@ -2739,7 +2929,6 @@ task automatic abandoned_context_read();
   join_none
   repeat (4) @(negedge clk_reg);
   rst_reg_n = 0;
-  model.register_reset(cycle);
   model.register_write(REG_CTX_CMD, 1);
   repeat (2) @(negedge clk_reg);
   rst_reg_n = 1;
