@@ -6,7 +6,7 @@ foreach lef $::env(CHECK_LEFS) {
 
 set origins {
   taps_and_endcaps    {^(TAP_TAPCELL_ROW_|PHY_EDGE_ROW_)}
-  port_buffers        {^(input|output|rx_in_buffer)[0-9]}
+  port_buffers        {^(input|output|rx_in_buffer|port_buffer)[0-9]}
   scan_enable_tree    {^scan_en_(chain|gates_)}
   clock_tree          {^clkbuf_}
   hold_buffers        {^hold[0-9]}
