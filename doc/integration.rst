@@ -30,7 +30,9 @@ its own netlist: its core is 207.36 x 172.80 um (1.200:1) and its die
 211.68 x 177.12 um (37,493 um2), so it is not a drop-in for release 1.1.
 Release 2.1 keeps release 2.0's netlist and outline, and its LEF abstract
 and pin order file equal release 2.0's byte for byte, so it drops in for
-release 2.0. The top takes the die size from ``SIZE`` in the LEF abstract
+release 2.0. Release 2.2 has a new netlist on the same outline, and its
+LEF abstract and pin order file equal release 2.1's byte for byte, so it
+drops in for release 2.1. The top takes the die size from ``SIZE`` in the LEF abstract
 of the release.
 
 Both slices are placed as they are (R0), side by side or apart as the top's
@@ -85,9 +87,10 @@ each edge, in um along the edge from the die's lower left corner, are:
    * - South
      - 701
      - 2.99 to 202.83
-     - 2.99 to 208.66 Order runs from south to north on
-the west and east edges and from west to east on the north and south
-edges. Buses are in ascending bit order.
+     - 2.99 to 208.66
+
+Order runs from south to north on the west and east edges and from west to
+east on the north and south edges. Buses are in ascending bit order.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +194,9 @@ Release 1.1 hangs the 2,051 new flops of functional ECO 1 on leaf buffers
 of their own, so the core clock's mean arrival moves by about 5 ps. The
 table gives release 1.1's sign-off figures. Its core clock reaches the last
 sink 330.0 ps after the pin, with 51.7 ps of skew. In release 2.0 it is
-339.2 ps with 56.9 ps of skew, and in release 2.1 309.0 ps with 45.4 ps
-(record Release 2.1). The top balances to the figures of the release it
+339.2 ps with 56.9 ps of skew, in release 2.1 309.0 ps with 45.4 ps
+(record Release 2.1), and in release 2.2 330.8 ps with 60.8 ps (record
+Release 2.2). The top balances to the figures of the release it
 takes, which its Liberty views give at every corner.
 
 .. list-table::
@@ -213,8 +217,10 @@ takes, which its Liberty views give at every corner.
    * - ``clk_reg``
      - 204.6
      - 150.3
-     - 122.4 The Liberty views give the shortest and longest clock tree path of
-every clock at their corner, for balancing the top's tree.
+     - 122.4
+
+The Liberty views give the shortest and longest clock tree path of every
+clock at their corner, for balancing the top's tree.
 
 Port budgets
 ------------
@@ -343,19 +349,23 @@ needed.
      - Clock
      - Flops in each chain, release 1.0
      - Flops in each chain, release 1.1 (ECO 1)
-     - Flops in each chain, release 2.0
+     - Flops in each chain, releases 2.0 and 2.1
+     - Flops in each chain, release 2.2
    * - 0 to 15
      - ``clk_core``
      - 960 or 961
      - 1,088 or 1,089
      - 1,088 (11 chains) or 1,089 (5)
+     - 1,091 (11 chains) or 1,092 (5)
    * - 16, 17
      - ``clk_rx``
      - 577
      - 577
      - 577
+     - 577
    * - 18
      - ``clk_reg``
+     - 86
      - 86
      - 86
      - 86
@@ -368,21 +378,25 @@ own routed netlist. Release 2.0 holds the same 18,653 scan flops as release
 again on its own placement, so its patterns too come from its own routed
 netlist. Release 2.1 has release 2.0's chain lengths, stitched again on its
 own placement, so the order along each chain differs and its patterns come
+from its own routed netlist. Release 2.2 adds 48 core flops (among them the entries'
+``started`` flags and the start pulse with its entry) and has 18,701 scan
+flops, so its chains too change length and order, and its patterns come
 from its own routed netlist.
 
 ``scan_in[18:0]``, ``scan_out[18:0]`` and ``scan_en`` are on the south edge.
 In scan shift ``scan_en`` is 1 and reaches all three domains. It also opens
-the clock gates (305 in releases 1.0 and 1.1, 780 in releases 2.0 and 2.1: the
-owner gates, the gates that synthesis makes from register enables of four
-bits or more, and one gate in front of each of the eight bank macros)
+the clock gates (305 in releases 1.0 and 1.1, 780 in releases 2.0 and 2.1
+and 782 in release 2.2: the owner gates, the gates that synthesis makes
+from register enables of four bits or more, and one gate in front of each
+of the eight bank macros)
 through their test enable, on a tree of its own. Every
 clock then runs at 10 ns. The three clocks may shift together or apart,
 because the chains of one clock never feed those of another. The scan
 flops have only an inverted output, so data is inverted along a chain. The
 pattern generator takes the order and the inversions from the routed
 netlist. Shifting was simulated through all 19 chains on the routed
-netlists of releases 1.0, 1.1, 2.0 and 2.1 (records Release 2.0, closure,
-and Release 2.1).
+netlists of releases 1.0, 1.1, 2.0, 2.1 and 2.2 (records Release 2.0,
+closure, Release 2.1 and Release 2.2).
 
 The open timer passes no clock through the kit's clock gate model while its
 test enable is held at 1, and so leaves the registers behind every gate
@@ -402,8 +416,8 @@ straps.
 The block's static IR drop is at most 2% of each rail, measured inside the
 block with ideal supplies at its M9 pins. Sign-off gave 10.9 mV (1.56%) on
 VDD and 7.8 mV (1.11%) on VSS at 0.70 V (estimates), and 10.9 mV (1.56%)
-on its worst rail in release 1.1, 8.7 mV (1.25%) in release 2.0 and
-6.99 mV (1.00%) in release 2.1. The drop of the top's
+on its worst rail in release 1.1, 8.7 mV (1.25%) in release 2.0,
+6.99 mV (1.00%) in release 2.1 and 8.08 mV (1.15%) in release 2.2. The drop of the top's
 grid from the bumps to those pins adds to the block's, so the chip's budget
 must leave the top its own share on top of the block's 2%.
 
@@ -418,7 +432,7 @@ must leave the top its own share on top of the block's 2%.
      - 3.5 mW
    * - Power of the testbench's sustained workload, mode func, TT
      - 74.6 mW (estimate), 78.1 mW in release 1.1, 62.96 mW in release 2.0,
-       61.36 mW in release 2.1
+       61.36 mW in release 2.1, 61.42 mW in release 2.2
 
 The SRAM powers are those of the specification's limits, since the macros
 have no power figure of their own. The workload figure comes from the

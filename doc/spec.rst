@@ -1422,3 +1422,24 @@ sign-off's slack check. The routed repair aims setup at 35 ps, since the
 reroute after the sizing takes some picoseconds off the paths that it
 leaves near 40 ps. The outline stays that of the RTL freeze: synthesis
 keeps its cell set, so the netlist still fills the core at 51.8%.
+
+Release 2.2: data faults mended
+-------------------------------
+
+Release 2.2 carries the two RTL changes given under RTL freeze and is laid
+out again with release 2.1's outline, pins, limits and flow, with two
+changes to the flow:
+
+- The generation's synchronizer in the core is gone, so ``rst_reg_n``
+  reaches only its synchronizer beside its pin, and the port buffering
+  passes over it. After the clock tree, every input that still reaches a
+  cell other than a buffer or an inverter, the clocks aside, gets a buffer
+  at its pin that the repairs keep.
+- The routed sizing holds transitions at 68 ps, 15% inside the limit.
+  Sign-off's extraction reads a median 5 to 13% less wire capacitance than
+  the flow's, but up to 27% more on a few nets, and one inverter that the
+  sizing had left at 70.7 ps read 81 ps there.
+
+The netlist has 59,920 cells as sign-off counts them (release 2.1: 59,515),
+of which 18,707 are registers, and starts at 51.9% of the frozen core. The
+run record of release 2.2 has the runs and the figures.

@@ -2,19 +2,19 @@ name,figure,value
 rrg,bench_ack_to_rdreq_cycles,8
 rrg,bench_cmp_to_hdr_cycles,9
 rrg,bench_egress_bytes_per_cycle,64
-rrg,cell_area_um2,13704.5
+rrg,cell_area_um2,13707.9
 rrg,core_area_um2,35831.8
 rrg,die_area_um2,37492.8
-rrg,excepted_endpoints,2692
+rrg,excepted_endpoints,2684
 rrg,exceptions,14
-rrg,hold_slack_ns,0.008391
+rrg,hold_slack_ns,0.008679
 rrg,max_delays_ns,11.176
 rrg,period_ns,1.176
-rrg,power_mw,61.355
-rrg,setup_slack_ns,0.047612
-rrg,synth_cells,59515
-rrg,timed_endpoints,80420
-rrg,wire_length_um,859669
+rrg,power_mw,61.4157
+rrg,setup_slack_ns,0.045958
+rrg,synth_cells,59920
+rrg,timed_endpoints,80610
+rrg,wire_length_um,849593
 rrg_eco1,bench_ack_to_rdreq_cycles,8
 rrg_eco1,bench_cmp_to_hdr_cycles,9
 rrg_eco1,bench_egress_bytes_per_cycle,64

@@ -6,21 +6,27 @@ remote offset. The slice keeps sent and acknowledged PSN bitmaps for 256 QPs ove
 the requester's ACK, SACK and NAK records, reads lost packets again from the host, and sprays responses over
 16 paths by credit. It is closed flat in ASAP7 for 850 MHz at SS (0.63 V, 100 C) with ten-year aging
 derates, with ten SRAMs and 32 loss-recovery entries. Releases 1.0 and 1.1 stand on a 1.2:1 core of
-201.53 x 167.94 um, and releases 2.0 and 2.1 on one of 207.36 x 172.80 um.
+201.53 x 167.94 um, and releases 2.0 to 2.2 on one of 207.36 x 172.80 um.
 
-Release 2.1 is the current release, signed off: `make signoff` from a clean checkout gives `SIGNOFF PASS rrg:
-27 passed`, and `SIGNOFF PASS rrg: 28 passed` with `--release`. It is release 2.0's RTL and netlist laid out
-again with less area in repair and hold buffers, 13,704 um2 of cells against the goal of 14,100, and a drop-in for
-release 2.0 at the LEF. Release 2.0, the full-layer revision, folds the fix of functional ECO 1 into the RTL
+Release 2.2 is the current release, signed off: `make signoff` from a clean checkout gives `SIGNOFF PASS rrg:
+27 passed`. It mends two data faults of release 2.1's RTL, each of which let a response leave with the data of
+another host memory: an expiry of a READ still waiting in the read issuer read the QP's old context (review
+D1), and a register-port reset followed by a core reset, or both together, brought back the tag generation of
+reads still at the host (review D2). It is laid out again by a full run of the flow, with release 2.1's outline
+and pins, 13,708 um2 of cells against the goal of 14,100. Release 2.1, release 2.0's RTL laid out again with
+less area in repair and hold buffers, was signed off with those two faults in its RTL. Release 2.0, the
+full-layer revision, folds the fix of functional ECO 1 into the RTL
 with every owner word behind its own clock gate, is sized again, and was open on the cell area goal alone
 (14,487 um2). Release 1.1 is the last release of the first outline, signed off.
 
+![Routed layout of release 2.2](doc/layout_routed_2.2.png)
 ![Routed layout of release 2.1](doc/layout_routed_2.1.png)
 ![Routed layout of release 2.0](doc/layout_routed_2.0.png)
 ![Routed layout of release 1.0, SRAM field in the north half](doc/layout_routed.png)
 ![Routed layout of release 1.1, functional ECO 1](doc/layout_routed_eco1.png)
 
-The pictures are drawn by `make routed-picture` from the routed DEF (`doc/layout_routed_2.1.png` on main,
+The pictures are drawn by `make routed-picture` from the routed DEF (`doc/layout_routed_2.2.png` on main,
+`doc/layout_routed_2.1.png` at commit 3bc07e1,
 `doc/layout_routed_2.0.png` at commit 46d9896, `doc/layout_routed.png` at commit b9cfe87), by `make eco-picture` at commit b9cfe87
 (`doc/layout_routed_eco1.png`), and `doc/layout.png` by `make layout-picture` from release 1.0's placement.
 
@@ -31,7 +37,8 @@ The pictures are drawn by `make routed-picture` from the routed DEF (`doc/layout
 | 1.0 | `rrg` | SIGNOFF PASS at release; now OPEN on review row T1 | layout e15d801, record 02d61ac, rebuilt at b9cfe87 | ecd5650dc592dbf2... |
 | 1.1 (functional ECO 1) | `rrg_eco1` | **SIGNOFF PASS** (signed off) | flow b9cfe87, record 88a234a | 9cc5708a78089c47... |
 | 2.0 (revision) | `rrg` | SIGNOFF OPEN on the cell area goal (listed); `--release` FAIL on it | RTL freeze f0d601e, bank gates 939e54e, release 46d9896 | 0767261db4e9e0ac... |
-| 2.1 (area recovery) | `rrg` | **SIGNOFF PASS** (signed off); `--release` PASS | layout 3bc07e1, pending list emptied 04a1851, record dd8dcd5 | 42e84c937f47b86a... |
+| 2.1 (area recovery) | `rrg` | SIGNOFF PASS at release, `--release` PASS; its RTL fails cases D1 to D3 (review D1, D2) | layout 3bc07e1, pending list emptied 04a1851, record dd8dcd5 | 42e84c937f47b86a... |
+| 2.2 (data faults mended) | `rrg` | **SIGNOFF PASS** (signed off) | RTL 5d946b2, layout 3514e9f, testbench c45ccb8 (release run), record `runs/rev22-mends.rst` | 47ee95eff91164ee... |
 
 Release 1.1 is release 1.0 with functional ECO 1, made on the routed database of release 1.0: the read issuer
 keeps the entry and generation of every busy tag in flops, so that a read always ends on its own entry
@@ -68,11 +75,23 @@ notes `doc/release-2.1.rst`. Closed: the breakdown of release 2.0's cell area by
 the three attempts at their causes (the hold delay cells and the small NAND, NOR, AOI and OAI gates in the
 layout; the clock order of gated branches, tried in two forms and not taken; a routed sizing stage); the
 design review rows A1 to A6; the tick reset proof on the gated banks (`make proof-tick-reset`, review S6);
-the hand-off views, each read back, with a LEF abstract equal to release 2.0's.
+the hand-off views, each read back, with a LEF abstract equal to release 2.0's. Its RTL has the faults of review
+rows D1 and D2, so its commits fail the testbench of release 2.2, which the lock now holds.
+
+**Release 2.2.** Built with `make signoff` in a clean clone of commit c45ccb8 with an empty build folder, which
+gave `SIGNOFF PASS rrg: 27 passed` and passed every own layout check, then `make handoff`. Checked with the
+release 2.2 lines of `runs/releases.sha256`; record `runs/rev22-mends.rst`, notes `doc/release-2.2.rst`. Closed:
+the two data faults at their cause in the RTL (review rows D1 and D2, specification section RTL freeze), with
+testbench cases D1 to D3 that fail on release 2.1's RTL and pass on release 2.2's; the interface note on when a
+READ writes the context and arms its deadline, on what each reset does to the tag generation, and on the
+points of registers, records, credits and resets that a reader had to guess; two flow changes that the new
+netlist needed (a kept buffer on every input left unbuffered, and the routed sizing at 68 ps). The mends were
+made in the RTL and laid out by a full run, so no ECO script or patch belongs to this release.
 
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst`, the integration notes
 `doc/integration.rst`, the review table `doc/design_review.rst`, the protocol models' notes `doc/models.rst` and
-the release notes `doc/release-1.0.rst`, `doc/release-1.1.rst`, `doc/release-2.0.rst` and `doc/release-2.1.rst`. `runs/` holds the record of every run named
+the release notes `doc/release-1.0.rst`, `doc/release-1.1.rst`, `doc/release-2.0.rst`, `doc/release-2.1.rst` and
+`doc/release-2.2.rst`. `runs/` holds the record of every run named
 below.
 
 ## Targets and results
@@ -84,29 +103,31 @@ same DEF, byte for byte, in three new clones), the whole sign-off of `signoff/rr
 `runs/rev2-closure.rst`: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 46d9896 into an empty
 build folder (the whole sign-off run and `make finish-checks`). Release 2.1 figures come from
 `runs/rev21-area.rst`: `make signoff SIGNOFF_FLAGS=--record` on clean clones of commits 3bc07e1 and 04a1851
-into empty build folders (the same routed DEF, byte for byte; the whole sign-off run, recorded in
-`runs/signoff.csv`, and `make finish-checks`).
+into empty build folders (the same routed DEF, byte for byte; the whole sign-off run and `make finish-checks`).
+Release 2.2 figures come from `runs/rev22-mends.rst`: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+commit c45ccb8 into an empty build folder (the whole sign-off run, recorded in `runs/signoff.csv`, and `make
+finish-checks`). Release 1.1's column of earlier versions of this table is in `runs/eco1.rst`.
 
-| Target | Requirement | Release 1.1 (ECO 1) | Release 2.0 | Release 2.1 |
+| Target | Requirement | Release 2.0 | Release 2.1 | Release 2.2 |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, aging derates | 850 MHz (1.176 ns) | sign-off slack 42 of 42: setup +105.7 ps (func, SS); hold +6.8 ps (FF), +11.7 ps at SS | slack 42 of 42: setup +47.1 ps (func, SS); hold +9.6 ps (FF), +26.0 ps at SS; goal at least +30 ps met | slack 42 of 42: setup +47.6 ps (func, SS); hold +8.4 ps (FF), +27.1 ps at SS; goal at least +30 ps met |
+| Core clock at SS, 0.63 V, 100 C, aging derates | 850 MHz (1.176 ns) | slack 42 of 42: setup +47.1 ps (func, SS); hold +9.6 ps (FF), +26.0 ps at SS; goal at least +30 ps met | slack 42 of 42: setup +47.6 ps (func, SS); hold +8.4 ps (FF), +27.1 ps at SS; goal at least +30 ps met | slack 42 of 42: setup +46.0 ps (func, SS); hold +8.7 ps (FF), +27.2 ps at SS; goal at least +30 ps met |
 | Receive and register clocks | 900 MHz, 100 MHz | met at every corner | met at every corner | met at every corner |
-| Transition, load | 80 ps data, 50 ps clock at SS | electrical 13 of 13 | electrical 13 of 13 | electrical 13 of 13 |
+| Transition, load | 80 ps data, 50 ps clock at SS | electrical 13 of 13 | electrical 13 of 13 | electrical 13 of 13; worst data transition 77.7 ps |
 | Throughput | 64 bytes a cycle | 64 | 64 | 64 |
 | Completion to header, ack record to resend read | at most 9 and 8 cycles | 9 and 8 | 9 and 8 | 9 and 8 |
-| Size | about 50,000 instances, LR_ENTRIES 32 to 96 | 64,993 synthesized cells in the patched netlist; 108,260 routed instances; ECO adds 11,772 cells and removes 248 (spec, Functional ECO 1) | 59,515 synthesized cells; 104,151 routed instances | 59,515 synthesized cells (release 2.0's netlist); 102,702 routed instances |
-| Outline, utilization | 1.2:1, 52%; die at most 35,700 um2 in releases 1.x, at the derived outline in 2.0 | unchanged (frozen); routed utilization 68.1% against 63.2% | core 207.36 x 172.80 um, 51.8% at the floorplan; die 37,493 um2 at its goal; placed 62.5% | release 2.0's outline, LEF abstract equal byte for byte; 51.8% at the floorplan; routed 60.3% |
-| Cell area | | 15,162.6 um2 (+12.2%) | 14,487 um2 against the goal of 14,100 (listed) | 13,704 um2, goal of 14,100 met |
-| Core clock skew, insertion | 80 ps, 350 ps | 51.7 ps, 330.0 ps routed and extracted; new flops on leaf buffers of their own | 56.9 ps, 339.2 ps routed and extracted | 45.4 ps, 309.0 ps routed and extracted |
-| Clock trunk on M6-M7 | at least 95% | 98.3% of 16,638 um | 98.1% of 15,608 um | 98.2% of 15,594 um |
-| SLVT share | at most 25% | 3.7% | 2.7% | 2.8% |
-| Scan | full scan, 19 chains | 16 x 1,088 or 1,089, 2 x 577, 1 x 86; shift 19 of 19; balance within one flop | 11 x 1,088 and 5 x 1,089, 2 x 577, 1 x 86; shift 19 of 19; 780 clock gates | as release 2.0, chains stitched again; shift 19 of 19; 780 clock gates |
-| Routing | clean | 0 markers; 4 edges over the reserve, all with free tracks; sign-off routing, lvs and drc passed | 0 markers, 0 edges over the reserve; sign-off routing, lvs and drc passed | 0 markers, 0 edges over the reserve; sign-off routing, lvs and drc passed |
-| Static IR drop | 2% a rail | 10.9 mV (1.56%) | 8.7 mV (1.25%) | 6.99 mV (1.00%) |
-| Power | testbench workload | 78.1 mW | 62.96 mW against the goal of 72.0 | 61.36 mW against the goal of 72.0 |
-| Verification | testbench, mutants, coverage | 12 of 12 runs, all 2,016 pairs of the tag map word; mutants 30 of 30 and 18 of 20 (105, 106 survive); lines and branches 100%; gate-level 24 of 24 | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 |
-| Equivalence | netlist equal to the RTL | equiv 6 of 6 against the patched synthesis; frozen 7 of 7 against the released routed database | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 |
-| CI | under 20 minutes | 731 s, 7 passed, on a clean checkout of b9cfe87 (988 s at d46c541) | 984 s, 6 passed, 0 failed, on a clean checkout of 46d9896 | 890 s, 6 passed, 0 failed, on a clean checkout of 367a4da |
+| Size | about 50,000 instances, LR_ENTRIES 32 to 96 | 59,515 synthesized cells; 104,151 routed instances | 59,515 synthesized cells (release 2.0's netlist); 102,702 routed instances | 59,920 synthesized cells; 103,140 routed instances |
+| Outline, utilization | 1.2:1, 52%; die at most 35,700 um2 in releases 1.x, at the derived outline in 2.0 | core 207.36 x 172.80 um, 51.8% at the floorplan; die 37,493 um2 at its goal; placed 62.5% | release 2.0's outline, LEF abstract equal byte for byte; 51.8% at the floorplan; routed 60.3% | release 2.1's outline and pins; 51.9% at the floorplan; routed 60.3% |
+| Cell area |  | 14,487 um2 against the goal of 14,100 (listed) | 13,704 um2, goal of 14,100 met | 13,708 um2, goal of 14,100 met |
+| Core clock skew, insertion | 80 ps, 350 ps | 56.9 ps, 339.2 ps routed and extracted | 45.4 ps, 309.0 ps routed and extracted | 60.8 ps, 330.8 ps routed and extracted |
+| Clock trunk on M6-M7 | at least 95% | 98.1% of 15,608 um | 98.2% of 15,594 um | 98.3% of 15,014 um |
+| SLVT share | at most 25% | 2.7% | 2.8% | 3.0% |
+| Scan | full scan, 19 chains | 11 x 1,088 and 5 x 1,089, 2 x 577, 1 x 86; shift 19 of 19; 780 clock gates | as release 2.0, chains stitched again; shift 19 of 19; 780 clock gates | 11 x 1,091 and 5 x 1,092, 2 x 577, 1 x 86; shift 19 of 19; 782 clock gates |
+| Routing | clean | 0 markers, 0 edges over the reserve; sign-off routing, lvs and drc passed | 0 markers, 0 edges over the reserve; sign-off routing, lvs and drc passed | 0 markers, 0 edges over the reserve; sign-off routing, lvs and drc passed |
+| Static IR drop | 2% a rail | 8.7 mV (1.25%) | 6.99 mV (1.00%) | 8.08 mV (1.15%) |
+| Power | testbench workload | 62.96 mW against the goal of 72.0 | 61.36 mW against the goal of 72.0 | 61.42 mW against the goal of 72.0 |
+| Verification | testbench, mutants, coverage | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 | bench 17 of 17 with cases D1 to D3, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 |
+| Equivalence | netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 |
+| CI | under 20 minutes | 984 s, 6 passed, 0 failed, on a clean checkout of 46d9896 | 890 s, 6 passed, 0 failed, on a clean checkout of 367a4da | 1,086 s, 6 passed, 0 failed, on a clean checkout of c45ccb8 |
 
 ## Closed and open
 
@@ -117,7 +138,13 @@ into empty build folders (the same routed DEF, byte for byte; the whole sign-off
   b9cfe87 (see Releases).
 - **Closed in release 2.1:** the cell area goal (13,704 um2 against 14,100; `tb/pending` is empty), review
   rows A1 to A6, and review row S6 (the tick reset proof reads the RTL list of synthesis and passes).
-- **Open and listed:** register copies in place of buffer trees were not tried (review A3). An enable mutant of a synthesis or bank gate survives the locked testbench, and sign-off's draw took none (review C5, S5); some synthesis gates open in nearly every cycle and save nothing (review C4). Mutants 105 and 106 survive; 105 can no longer show at the
+- **Closed in release 2.2:** review rows D1 and D2, the two data faults of release 2.1's RTL, with testbench
+  cases D1 to D3; the interface note's open points on registers, records, credits and resets.
+- **Open and listed:** two checks of the testbench depend on the random stimulus and were seen to fail when
+  other tests of their runs changed (R6 in `test=core_reset`, the timer count in `test=side_reset`; record
+  Release 2.2), and the model's rule that drops a completion of another generation can no longer be met by a
+  correct design. In a four-state simulation the tag generation, which has no reset, must start from a
+  two-state value (integration notes, Resets). Register copies in place of buffer trees were not tried (review A3). An enable mutant of a synthesis or bank gate survives the locked testbench, and sign-off's draw took none (review C5, S5); some synthesis gates open in nearly every cycle and save nothing (review C4). Mutants 105 and 106 survive; 105 can no longer show at the
   ports, because a read ends only on its recorded owner (runs/bench-eco1.rst). A mutant that drops the write
   grant from an owner gate's enable would survive too (design review G1); the draw has not taken it. One PSN
   may be read three times for one loss (review row M3). The reference model's completion check misreads a
