@@ -463,11 +463,14 @@ when it leaves the path pick, so a completion that waits there for credit
 keeps its entry live. An abort, from the ``ABORT`` register or the
 retry limit, stops the entry's picks and timer, cancels its queued reads,
 waits for its outstanding completions, frees the entry, and reports its QP
-in ``ABORT_STATUS``. Reads that have left the issuer's queues are not
-cancelled and still go out, as given under READ records. Completions and
-sent updates of an aborting entry are dropped. An ``ABORT`` write waits in
-the core for a cycle without a record, and a second write before then
-replaces it. An ``ABORT`` of a QP without a live entry changes nothing.
+in ``ABORT_STATUS``. The reads of a READ that still waits at the read issuer
+are cancelled when the issuer reaches that READ, so its entry stays live,
+and ``ABORT_STATUS`` does not report it, until then. Reads that have left
+the issuer's queues are not cancelled and still go out, as given under READ
+records. Completions and sent updates of an aborting entry are dropped. An
+``ABORT`` write waits in the core for a cycle without a record, and a second
+write before then replaces it. An ``ABORT`` of a QP without a live entry
+changes nothing.
 
 Path credits
 ~~~~~~~~~~~~
