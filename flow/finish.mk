@@ -171,7 +171,7 @@ FINISH_FAST_LIBS = $(filter-out %_250407.lib.gz,$(wildcard $(foreach vt,LVT RVT 
   $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # OWN CHECKS ON THE ROUTED DESIGN
-finish-checks: $(foreach check,routing clock_skew_routed trunk_layers slvt_share scan_shift four_state_reset \
+finish-checks: $(foreach check,routing clock_skew_routed clock_slew trunk_layers slvt_share scan_shift four_state_reset \
   instance_origins floorplan_routed, $(FINISH_CHECKS)/$(check).txt)
 
 # The floorplan check with the routed layout in place of the placement: outline, macros, pins and chains as
@@ -200,6 +200,40 @@ $(FINISH_CHECKS)/clock_skew_routed.txt: $(FINAL_DEF)
 	mkdir -p $(@D)
 	$(call run-clock-skew,$<,extraction) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -E "^(sinks|insertion|skew|spread|derated|slew)" $@.log | tee $@
+
+# CLOCK-PATH SLEWS
+# Every pin of the clock network against the SDC's clock-path limit, in both modes at the
+# three corners, on one extraction that gives the vias the kit's cut resistance. The
+# extraction runs in OpenROAD, since the layout tool's own keeps the vias at zero ohms
+# whatever resistance their layers are given: on release 2.2's layout it read 58.3 ps at
+# the worst clock pin with and without them, and OpenROAD's 60.1 ps with them.
+CLOCK_SLEW_SPEF = $(FINISH_CHECKS)/clock_slew/cuts.spef
+CLOCK_SLEW_LIBS_SS = $(FINISH_SLOW_LIBS)
+CLOCK_SLEW_LIBS_TT = $(FINISH_TT_LIBS)
+CLOCK_SLEW_LIBS_FF = $(FINISH_FAST_LIBS)
+CLOCK_SLEW_ROLE_SS = slow
+CLOCK_SLEW_ROLE_TT = typical
+CLOCK_SLEW_ROLE_FF = fast
+
+$(CLOCK_SLEW_SPEF): $(FINAL_DEF) $(FINISH_ROOT)/scripts/extract_spef.tcl
+	mkdir -p $(@D)
+	CHECK_LAYOUT=$< CHECK_LEFS="$(FINISH_LEFS)" CHECK_RC=$(ASAP7_DIR)/setRC.tcl CHECK_RCX=$(ASAP7_DIR)/rcx_patterns.rules \
+	  CHECK_SPEF=$@.new openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit $(FINISH_ROOT)/scripts/extract_spef.tcl \
+	  > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	mv $@.new $@
+
+$(FINISH_CHECKS)/clock_slew.txt: $(CLOCK_SLEW_SPEF) $(FINISH_ROOT)/scripts/clock_slew.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRADE)
+	@status=0; rm -f $@.log; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(CLOCK_SLEW_LIBS_SS)"; role=$(CLOCK_SLEW_ROLE_SS);; \
+	    TT) libs="$(CLOCK_SLEW_LIBS_TT)"; role=$(CLOCK_SLEW_ROLE_TT);; FF) libs="$(CLOCK_SLEW_LIBS_FF)"; role=$(CLOCK_SLEW_ROLE_FF);; esac; \
+	  log=$(FINISH_CHECKS)/clock_slew/$$mode.$$corner.log; \
+	  CHECK_LAYOUT=$(FINAL_DEF) CHECK_LEFS="$(FINISH_LEFS)" CHECK_LIBS="$$libs" CHECK_ROLE=$$role \
+	    CHECK_SDC=$(FINISH_ROOT)/constraints/rrg_$$mode.sdc CHECK_SPEF=$(CLOCK_SLEW_SPEF) CHECK_LABEL=$$mode/$$corner \
+	    $(PNR_EXE) -threads $(CHECK_THREADS) -exit $(FINISH_ROOT)/scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^clock_slew|^  over" $$log >> $@.log || { echo "clock_slew $$mode/$$corner: FAIL: no result in $$log"; status=1; }; \
+	done; done; \
+	cat $@.log; test $$status -eq 0 && cp $@.log $@
 
 $(FINISH_CHECKS)/trunk_layers.txt: $(FINAL_DEF)
 	mkdir -p $(@D)
