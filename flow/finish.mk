@@ -32,7 +32,7 @@ FINISH_ORFS = $(MAKE) --no-print-directory -C $(FINISH_WORK) -f $(FLOW_HOME)/Mak
   DESIGN_CONFIG=$(FINISH_ROOT)/flow/config.mk WORK_HOME=$(FINISH_WORK) FLOW_VARIANT=$(FINISH_VARIANT) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) OPENROAD_EXE=$(PNR_EXE) $(FINISH_SETTINGS)
 
-CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/post_cts.tcl $(FINISH_ROOT)/flow/scan_enable.tcl $(FINISH_ROOT)/flow/hold_repair.tcl \
+CTS_INPUTS := $(FINISH_ROOT)/flow/cts.tcl $(FINISH_ROOT)/flow/post_cts.tcl $(FINISH_ROOT)/flow/clock_drivers.tcl $(FINISH_ROOT)/flow/scan_enable.tcl $(FINISH_ROOT)/flow/hold_repair.tcl \
   $(wildcard $(FINISH_ROOT)/tools/finish.mk) $(CLOCK_BALANCE_TCL)
 
 FINISH_REPORTS = $(FINISH_WORK)/reports/asap7/rrg/$(FINISH_VARIANT)
@@ -90,7 +90,7 @@ $(FINISH_CHECKS)/clock_skew_cts.txt: $(FINISH_RESULTS)/4_cts.odb
 # checked with the other figures of the routed design.
 grt: $(FINISH_RESULTS)/5_1_grt.odb
 
-$(eval $(call stamp-rule,$(FINISH_STAMPS)/grt.sha,$(FINISH_RESULTS)/4_cts.odb $(FINISH_ROOT)/flow/route.tcl $(FINISH_ROOT)/flow/hold_repair.tcl \
+$(eval $(call stamp-rule,$(FINISH_STAMPS)/grt.sha,$(FINISH_RESULTS)/4_cts.odb $(FINISH_ROOT)/flow/route.tcl $(FINISH_ROOT)/flow/clock_drivers.tcl $(FINISH_ROOT)/flow/hold_repair.tcl \
   $(FINISH_ROOT)/flow/grt_final.tcl $(FINISH_CONFIG),$(FINISH_SETTINGS)))
 $(FINISH_RESULTS)/5_1_grt.odb: $(FINISH_STAMPS)/grt.sha
 	$(FINISH_ORFS) do-5_1_grt

@@ -1,3 +1,20 @@
+# DRIVERS INSIDE THE CLOCK TREE, ON GLOBAL ROUTES
+# The tree's buffers are sized again on the global routes of the repaired design, which
+# foretell the routed slews on the long trunk nets far better than the placement estimate.
+# A resized buffer is legalized alone, its neighbours moving aside, and fixed again.
+source [file join [file dirname [info script]] clock_drivers.tcl]
+set resized [size_clock_drivers "on global routes" global_routing 44.0]
+if {[llength $resized] > 0} {
+  foreach inst $resized {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $resized {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement -verbose
+}
+
 # LAST GLOBAL ROUTE
 # The incremental routes after the repairs can leave an edge one track over its adjusted
 # capacity, where their last rounds trade single tracks between neighbouring edges (one

@@ -52,11 +52,20 @@ foreach net [$block getNets] {
 detailed_placement
 utl::report "Leaf buffers moved into their registers' placement band: $banded"
 
+# DRIVERS INSIDE THE TREE
+# Sized before the leaves are balanced, so that the balance counts their delays, and again
+# after it, since its rounds resize and reconnect tree cells.
+source [file join [file dirname [info script]] clock_drivers.tcl]
+size_clock_drivers "before the balance" placement 42.0
+detailed_placement
+
 # LEAF BALANCE
 # The leaves are evened out on the legalized tree, before any timing repair. The tree is
 # saved here for the skew and insertion figures right after it is built.
 estimate_parasitics -placement
 source $::env(CLOCK_BALANCE_TCL)
+detailed_placement
+size_clock_drivers "after the balance" placement 42.0
 detailed_placement
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/4_1_tree.sdc
@@ -98,6 +107,19 @@ foreach bterm [$block getBTerms] {
 }
 utl::report "Inputs buffered at their pins after the port buffering: $added"
 estimate_parasitics -placement
+
+# THE TREE STAYS WHERE IT WAS BUILT
+# From here on the tree buffers and clock gates are fixed, so that no repair or legalization
+# moves them. The repairs legalize their own buffers, and the tree cells among them are
+# otherwise pushed aside: up to 21 um for the root buffer of a gated branch of the egress
+# output slices, which lengthens its net and raises the slew at its five leaf buffers by
+# 12 to 15 ps on the placement estimate.
+set tree_cells [lmap inst [clock_tree_cells] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus FIRM
+  set inst
+}]
+utl::report "Clock tree cells fixed in place: [llength $tree_cells]"
 
 # DESIGN REPAIR
 # The scan enable tree is repaired here for the first time.
