@@ -678,3 +678,31 @@ as a case with its inputs cycle by cycle and mended in release 2.2.
        gives as the bound for reads held at the host.
      - testbench cases D2 (``test=side_reset``) and D3
        (``test=core_reset``); fail on release 2.1
+
+Row K1 is a fault of release 2.2's layout, worked through on its routed
+database and mended in release 2.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The gated branch of the egress output slice 9 hangs
+       five leaf buffers along 100 um of the east edge on one BUFx10. The
+       timing repair after the tree legalizes its buffers by pushing that
+       root buffer 16 um west, and its net grows. At SS the leaf buffers'
+       inputs reach 60.1 ps against the SDC's 50 ps clock-path limit, and
+       23 other inputs of tree buffers on long trunk nets of gated branches
+       pass it too (one pin at TT, 50.4 ps). Sign-off's electrical check
+       does not judge clock paths against that limit.
+     - serious
+     - Tree buffers and clock gates are fixed from the built tree on. Tree
+       buffers whose nets have a load above 42 ps on the placement
+       estimate, and above 44 ps on the global routes, are upsized.
+     - own check ``clock_slew``, both modes at SS, TT and FF; fails on
+       release 2.2

@@ -187,17 +187,24 @@ between early and late arrival with the grade derates of each corner.
 
 At SS and without derates, the core clock reaches its last sink, registers
 and SRAMs counted, 318.1 ps after the pin, with 43.3 ps of skew (the own
-check of the routed layout), and sign-off found every clock pin within the
-50 ps transition limit.
+check of the routed layout).
 
 Release 1.1 hangs the 2,051 new flops of functional ECO 1 on leaf buffers
 of their own, so the core clock's mean arrival moves by about 5 ps. The
 table gives release 1.1's sign-off figures. Its core clock reaches the last
 sink 330.0 ps after the pin, with 51.7 ps of skew. In release 2.0 it is
 339.2 ps with 56.9 ps of skew, in release 2.1 309.0 ps with 45.4 ps
-(record Release 2.1), and in release 2.2 330.8 ps with 60.8 ps (record
-Release 2.2). The top balances to the figures of the release it
+(record Release 2.1), in release 2.2 330.8 ps with 60.8 ps (record
+Release 2.2), and in release 2.3 323.9 ps with 54.5 ps
+(record Release 2.3). The top balances to the figures of the release it
 takes, which its Liberty views give at every corner.
+
+Every pin of release 2.3's clock network, from the clock pins through the
+tree buffers and clock gates to the registers and SRAMs, is within the
+50 ps clock-path transition limit in both modes at SS, TT and FF, worst
+43.6 ps at SS (own check ``clock_slew``). Release 2.2 has 24
+inputs of tree buffers over it at SS, worst 60.1 ps, and one at TT
+(50.4 ps). Releases before 2.2 were not checked against it.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +424,8 @@ The block's static IR drop is at most 2% of each rail, measured inside the
 block with ideal supplies at its M9 pins. Sign-off gave 10.9 mV (1.56%) on
 VDD and 7.8 mV (1.11%) on VSS at 0.70 V (estimates), and 10.9 mV (1.56%)
 on its worst rail in release 1.1, 8.7 mV (1.25%) in release 2.0,
-6.99 mV (1.00%) in release 2.1 and 8.08 mV (1.15%) in release 2.2. The drop of the top's
+6.99 mV (1.00%) in release 2.1, 8.08 mV (1.15%) in release 2.2 and
+7.77 mV (1.11%) in release 2.3. The drop of the top's
 grid from the bumps to those pins adds to the block's, so the chip's budget
 must leave the top its own share on top of the block's 2%.
 
@@ -432,7 +440,8 @@ must leave the top its own share on top of the block's 2%.
      - 3.5 mW
    * - Power of the testbench's sustained workload, mode func, TT
      - 74.6 mW (estimate), 78.1 mW in release 1.1, 62.96 mW in release 2.0,
-       61.36 mW in release 2.1, 61.42 mW in release 2.2
+       61.36 mW in release 2.1, 61.42 mW in release 2.2, 61.44 mW in
+       release 2.3
 
 The SRAM powers are those of the specification's limits, since the macros
 have no power figure of their own. The workload figure comes from the

@@ -1443,3 +1443,31 @@ changes to the flow:
 The netlist has 59,920 cells as sign-off counts them (release 2.1: 59,515),
 of which 18,707 are registers, and starts at 51.9% of the frozen core. The
 run record of release 2.2 has the runs and the figures.
+
+Release 2.3: clock-path transitions
+-----------------------------------
+
+The SDC holds every clock path to 50 ps of transition at every corner
+(``set_max_transition -clock_path``), below the 80 ps of data paths.
+Release 2.3 is release 2.2's RTL and netlist laid out again so that every
+pin of the clock network meets it, with three changes to the flow:
+
+- The tree buffers and clock gates are fixed in place from the built tree
+  on. The repairs after the tree legalize their own buffers, and tree
+  cells left free are pushed aside, which lengthens the trunk nets that
+  they drive.
+- A tree buffer whose net has a load above the aim takes the next larger
+  tree buffer, round by round: on the placement estimate before and after
+  the leaf balance, with an aim of 42 ps, and on the global routes of the
+  repaired design, with an aim of 44 ps. The tree builder aims only at the
+  register pins, and the placement estimate prices the long trunk nets up
+  to 30% low, against at most 8% for the global routes.
+- An own check of the routed layout, ``clock_slew``, walks each clock from
+  its source through buffers, inverters and clock gates to every register
+  and SRAM clock pin and holds every pin to the SDC's clock-path limit, in
+  both modes at SS, TT and FF, on an extraction that gives the vias the
+  kit's cut resistance. Sign-off's electrical check does not judge clock
+  paths against that limit.
+
+The outline, pins, netlist and limits are release 2.2's. The run record of
+release 2.3 has the runs and the figures.

@@ -4,13 +4,13 @@ Runs
 One row for each run that reached a stage and decided something.
 ``signoff.csv`` is generated: ``signoff run signoff/rrg.toml --record``
 writes the main figures of a whole sign-off run there: for ``rrg`` those of
-release 2.2 (``rev22-mends``; before it those of release 2.1's ``rev21-area``,
+release 2.3 (``rev23-clock-slew``; before it those of release 2.2's ``rev22-mends``, release 2.1's ``rev21-area``,
 release 2.0's closure, its first pass, and release 1.0's ``route-32-fifth``), and for ``rrg_eco1`` those of release 1.1
 (``eco1``), written at commit b9cfe87. ``releases.sha256`` is generated too: ``sha256sum``
 wrote it in the build folder of a checkout of commit b9cfe87, after ``make synth
 equivalence place cts final eco-final handoff``, over the routed DEFs of releases
 1.0 and 1.1 and their hand-off views, and a rebuild of either release is checked
-with ``sha256sum -c`` there. The lines of releases 2.0, 2.1 and 2.2 were written the same way
+with ``sha256sum -c`` there. The lines of releases 2.0, 2.1, 2.2 and 2.3 were written the same way
 in the build folders of their release runs, each under a comment line with the command that
 checks them. Times are
 at SS with the grade derates unless a row says otherwise. A record of each
@@ -254,3 +254,13 @@ run is in the file named in the first column.
      - 0 edges
      - 0
      - 13,708 cells, 35,832 core
+   * - `rev23-clock-slew <rev23-clock-slew.rst>`_
+     - 1067061 (release 2.2 rebuilt), trial builds, 8daeb7e (new checkout)
+     - release 2.3: own check on release 2.2's layout, three layouts of
+       its netlist, whole sign-off run with ``--record``
+     - +43.9 (sign-off, func SS)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0 edges
+     - 0
+     - 13,725 cells, 35,832 core

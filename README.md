@@ -6,10 +6,13 @@ remote offset. The slice keeps sent and acknowledged PSN bitmaps for 256 QPs ove
 the requester's ACK, SACK and NAK records, reads lost packets again from the host, and sprays responses over
 16 paths by credit. It is closed flat in ASAP7 for 850 MHz at SS (0.63 V, 100 C) with ten-year aging
 derates, with ten SRAMs and 32 loss-recovery entries. Releases 1.0 and 1.1 stand on a 1.2:1 core of
-201.53 x 167.94 um, and releases 2.0 to 2.2 on one of 207.36 x 172.80 um.
+201.53 x 167.94 um, and releases 2.0 to 2.3 on one of 207.36 x 172.80 um.
 
-Release 2.2 is the current release, signed off: `make signoff` from a clean checkout gives `SIGNOFF PASS rrg:
-27 passed`. It mends two data faults of release 2.1's RTL, each of which let a response leave with the data of
+Release 2.3 is the current release, signed off: `make signoff` from a clean checkout gives `SIGNOFF PASS rrg:
+27 passed`, and every own layout check passes. It is release 2.2's RTL and netlist laid out again so that every
+pin of the clock network meets the SDC's 50 ps clock-path transition limit in both modes at SS, TT and FF
+(worst 43.6 ps at SS), which release 2.2's layout missed at 24 pins (worst 60.1 ps at SS, review K1) without
+sign-off's electrical check showing it. The own check `clock_slew` now judges it. Release 2.2 mends two data faults of release 2.1's RTL, each of which let a response leave with the data of
 another host memory: an expiry of a READ still waiting in the read issuer read the QP's old context (review
 D1), and a register-port reset followed by a core reset, or both together, brought back the tag generation of
 reads still at the host (review D2). It is laid out again by a full run of the flow, with release 2.1's outline
@@ -19,13 +22,15 @@ full-layer revision, folds the fix of functional ECO 1 into the RTL
 with every owner word behind its own clock gate, is sized again, and was open on the cell area goal alone
 (14,487 um2). Release 1.1 is the last release of the first outline, signed off.
 
+![Routed layout of release 2.3](doc/layout_routed_2.3.png)
 ![Routed layout of release 2.2](doc/layout_routed_2.2.png)
 ![Routed layout of release 2.1](doc/layout_routed_2.1.png)
 ![Routed layout of release 2.0](doc/layout_routed_2.0.png)
 ![Routed layout of release 1.0, SRAM field in the north half](doc/layout_routed.png)
 ![Routed layout of release 1.1, functional ECO 1](doc/layout_routed_eco1.png)
 
-The pictures are drawn by `make routed-picture` from the routed DEF (`doc/layout_routed_2.2.png` on main,
+The pictures are drawn by `make routed-picture` from the routed DEF (`doc/layout_routed_2.3.png` on main,
+`doc/layout_routed_2.2.png` at commit c45ccb8,
 `doc/layout_routed_2.1.png` at commit 3bc07e1,
 `doc/layout_routed_2.0.png` at commit 46d9896, `doc/layout_routed.png` at commit b9cfe87), by `make eco-picture` at commit b9cfe87
 (`doc/layout_routed_eco1.png`), and `doc/layout.png` by `make layout-picture` from release 1.0's placement.
@@ -38,7 +43,8 @@ The pictures are drawn by `make routed-picture` from the routed DEF (`doc/layout
 | 1.1 (functional ECO 1) | `rrg_eco1` | **SIGNOFF PASS** (signed off) | flow b9cfe87, record 88a234a | 9cc5708a78089c47... |
 | 2.0 (revision) | `rrg` | SIGNOFF OPEN on the cell area goal (listed); `--release` FAIL on it | RTL freeze f0d601e, bank gates 939e54e, release 46d9896 | 0767261db4e9e0ac... |
 | 2.1 (area recovery) | `rrg` | SIGNOFF PASS at release, `--release` PASS; its RTL fails cases D1 to D3 (review D1, D2) | layout 3bc07e1, pending list emptied 04a1851, record dd8dcd5 | 42e84c937f47b86a... |
-| 2.2 (data faults mended) | `rrg` | **SIGNOFF PASS** (signed off) | RTL 5d946b2, layout 3514e9f, testbench c45ccb8 (release run), record `runs/rev22-mends.rst` | 47ee95eff91164ee... |
+| 2.2 (data faults mended) | `rrg` | SIGNOFF PASS at release; clock-path transition missed at 24 pins (review K1) | RTL 5d946b2, layout 3514e9f, testbench c45ccb8 (release run), record `runs/rev22-mends.rst` | 47ee95eff91164ee... |
+| 2.3 (clock-path transitions) | `rrg` | **SIGNOFF PASS** (signed off), own check `clock_slew` passed | check 8002868, layout 8daeb7e (release run), record `runs/rev23-clock-slew.rst` | 5266757e4259dd91... |
 
 Release 1.1 is release 1.0 with functional ECO 1, made on the routed database of release 1.0: the read issuer
 keeps the entry and generation of every busy tag in flops, so that a read always ends on its own entry
@@ -88,10 +94,19 @@ points of registers, records, credits and resets that a reader had to guess; two
 netlist needed (a kept buffer on every input left unbuffered, and the routed sizing at 68 ps). The mends were
 made in the RTL and laid out by a full run, so no ECO script or patch belongs to this release.
 
+**Release 2.3.** Built with `make signoff` in a clean clone of commit 8daeb7e with an empty build folder, which
+gave `SIGNOFF PASS rrg: 27 passed` and passed every own layout check, `clock_slew` among them, then `make
+handoff`. Checked with the release 2.3 lines of `runs/releases.sha256`; record `runs/rev23-clock-slew.rst`, notes
+`doc/release-2.3.rst`. Closed: review row K1 at its causes (the repairs after the tree pushed tree buffers
+aside, the tree builder aims only at the register pins, and the placement estimate prices long trunk nets low):
+the tree is fixed in place from the built tree on, and tree buffers are upsized on the placement estimate and
+again on the global routes; the own check of every clock-path pin against the SDC's limit, seen to fail on
+release 2.2's layout. The netlist, outline, pins and limits are release 2.2's.
+
 The specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst`, the integration notes
 `doc/integration.rst`, the review table `doc/design_review.rst`, the protocol models' notes `doc/models.rst` and
-the release notes `doc/release-1.0.rst`, `doc/release-1.1.rst`, `doc/release-2.0.rst`, `doc/release-2.1.rst` and
-`doc/release-2.2.rst`. `runs/` holds the record of every run named
+the release notes `doc/release-1.0.rst`, `doc/release-1.1.rst`, `doc/release-2.0.rst`, `doc/release-2.1.rst`,
+`doc/release-2.2.rst` and `doc/release-2.3.rst`. `runs/` holds the record of every run named
 below.
 
 ## Targets and results
@@ -105,29 +120,31 @@ build folder (the whole sign-off run and `make finish-checks`). Release 2.1 figu
 `runs/rev21-area.rst`: `make signoff SIGNOFF_FLAGS=--record` on clean clones of commits 3bc07e1 and 04a1851
 into empty build folders (the same routed DEF, byte for byte; the whole sign-off run and `make finish-checks`).
 Release 2.2 figures come from `runs/rev22-mends.rst`: `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-commit c45ccb8 into an empty build folder (the whole sign-off run, recorded in `runs/signoff.csv`, and `make
-finish-checks`). Release 1.1's column of earlier versions of this table is in `runs/eco1.rst`.
+commit c45ccb8 into an empty build folder (the whole sign-off run and `make finish-checks`). Release 2.3 figures come from `runs/rev23-clock-slew.rst`: `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of commit 8daeb7e into an empty build folder (the whole sign-off run, recorded in
+`runs/signoff.csv`, and `make finish-checks`). Release 1.1's column of earlier versions of this table is in
+`runs/eco1.rst`, and release 2.0's in `runs/rev2-closure.rst`.
 
-| Target | Requirement | Release 2.0 | Release 2.1 | Release 2.2 |
+| Target | Requirement | Release 2.1 | Release 2.2 | Release 2.3 |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, aging derates | 850 MHz (1.176 ns) | slack 42 of 42: setup +47.1 ps (func, SS); hold +9.6 ps (FF), +26.0 ps at SS; goal at least +30 ps met | slack 42 of 42: setup +47.6 ps (func, SS); hold +8.4 ps (FF), +27.1 ps at SS; goal at least +30 ps met | slack 42 of 42: setup +46.0 ps (func, SS); hold +8.7 ps (FF), +27.2 ps at SS; goal at least +30 ps met |
+| Core clock at SS, 0.63 V, 100 C, aging derates | 850 MHz (1.176 ns) | slack 42 of 42: setup +47.6 ps (func, SS); hold +8.4 ps (FF), +27.1 ps at SS; goal at least +30 ps met | slack 42 of 42: setup +46.0 ps (func, SS); hold +8.7 ps (FF), +27.2 ps at SS; goal at least +30 ps met | slack 42 of 42: setup +43.9 ps (func, SS); hold +9.0 ps (FF), +21.4 ps at SS; goal at least +30 ps met |
 | Receive and register clocks | 900 MHz, 100 MHz | met at every corner | met at every corner | met at every corner |
-| Transition, load | 80 ps data, 50 ps clock at SS | electrical 13 of 13 | electrical 13 of 13 | electrical 13 of 13; worst data transition 77.7 ps |
+| Transition, load | 80 ps data, 50 ps clock at SS | electrical 13 of 13; clock paths not checked against 50 ps | electrical 13 of 13; worst data transition 77.7 ps; 24 clock-path pins over 50 ps at SS, worst 60.1 ps, and 1 at TT (review K1) | electrical 13 of 13; every clock-path pin within 50 ps in both modes at SS, TT and FF, worst 43.6 ps at SS (own check `clock_slew`) |
 | Throughput | 64 bytes a cycle | 64 | 64 | 64 |
 | Completion to header, ack record to resend read | at most 9 and 8 cycles | 9 and 8 | 9 and 8 | 9 and 8 |
-| Size | about 50,000 instances, LR_ENTRIES 32 to 96 | 59,515 synthesized cells; 104,151 routed instances | 59,515 synthesized cells (release 2.0's netlist); 102,702 routed instances | 59,920 synthesized cells; 103,140 routed instances |
-| Outline, utilization | 1.2:1, 52%; die at most 35,700 um2 in releases 1.x, at the derived outline in 2.0 | core 207.36 x 172.80 um, 51.8% at the floorplan; die 37,493 um2 at its goal; placed 62.5% | release 2.0's outline, LEF abstract equal byte for byte; 51.8% at the floorplan; routed 60.3% | release 2.1's outline and pins; 51.9% at the floorplan; routed 60.3% |
-| Cell area |  | 14,487 um2 against the goal of 14,100 (listed) | 13,704 um2, goal of 14,100 met | 13,708 um2, goal of 14,100 met |
-| Core clock skew, insertion | 80 ps, 350 ps | 56.9 ps, 339.2 ps routed and extracted | 45.4 ps, 309.0 ps routed and extracted | 60.8 ps, 330.8 ps routed and extracted |
-| Clock trunk on M6-M7 | at least 95% | 98.1% of 15,608 um | 98.2% of 15,594 um | 98.3% of 15,014 um |
-| SLVT share | at most 25% | 2.7% | 2.8% | 3.0% |
-| Scan | full scan, 19 chains | 11 x 1,088 and 5 x 1,089, 2 x 577, 1 x 86; shift 19 of 19; 780 clock gates | as release 2.0, chains stitched again; shift 19 of 19; 780 clock gates | 11 x 1,091 and 5 x 1,092, 2 x 577, 1 x 86; shift 19 of 19; 782 clock gates |
+| Size | about 50,000 instances, LR_ENTRIES 32 to 96 | 59,515 synthesized cells (release 2.0's netlist); 102,702 routed instances | 59,920 synthesized cells; 103,140 routed instances | 59,920 synthesized cells (release 2.2's netlist); 102,572 routed instances |
+| Outline, utilization | 1.2:1, 52%; die at most 35,700 um2 in releases 1.x, at the derived outline in 2.0 | release 2.0's outline, LEF abstract equal byte for byte; 51.8% at the floorplan; routed 60.3% | release 2.1's outline and pins; 51.9% at the floorplan; routed 60.3% | release 2.2's outline and pins; 51.9% at the floorplan; routed 60.3% |
+| Cell area |  | 13,704 um2, goal of 14,100 met | 13,708 um2, goal of 14,100 met | 13,725 um2, goal of 14,100 met |
+| Core clock skew, insertion | 80 ps, 350 ps | 45.4 ps, 309.0 ps routed and extracted | 60.8 ps, 330.8 ps routed and extracted | 54.5 ps, 323.9 ps routed and extracted |
+| Clock trunk on M6-M7 | at least 95% | 98.2% of 15,594 um | 98.3% of 15,014 um | 98.2% of 14,739 um |
+| SLVT share | at most 25% | 2.8% | 3.0% | 2.7% |
+| Scan | full scan, 19 chains | as release 2.0, chains stitched again; shift 19 of 19; 780 clock gates | 11 x 1,091 and 5 x 1,092, 2 x 577, 1 x 86; shift 19 of 19; 782 clock gates | as release 2.2; shift 19 of 19; 782 clock gates |
 | Routing | clean | 0 markers, 0 edges over the reserve; sign-off routing, lvs and drc passed | 0 markers, 0 edges over the reserve; sign-off routing, lvs and drc passed | 0 markers, 0 edges over the reserve; sign-off routing, lvs and drc passed |
-| Static IR drop | 2% a rail | 8.7 mV (1.25%) | 6.99 mV (1.00%) | 8.08 mV (1.15%) |
-| Power | testbench workload | 62.96 mW against the goal of 72.0 | 61.36 mW against the goal of 72.0 | 61.42 mW against the goal of 72.0 |
-| Verification | testbench, mutants, coverage | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 | bench 17 of 17 with cases D1 to D3, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 |
+| Static IR drop | 2% a rail | 6.99 mV (1.00%) | 8.08 mV (1.15%) | 7.77 mV (1.11%) |
+| Power | testbench workload | 61.36 mW against the goal of 72.0 | 61.42 mW against the goal of 72.0 | 61.44 mW against the goal of 72.0 |
+| Verification | testbench, mutants, coverage | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 | bench 17 of 17 with cases D1 to D3, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 | bench 17 of 17 with cases D1 to D3, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 |
 | Equivalence | netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 |
-| CI | under 20 minutes | 984 s, 6 passed, 0 failed, on a clean checkout of 46d9896 | 890 s, 6 passed, 0 failed, on a clean checkout of 367a4da | 1,086 s, 6 passed, 0 failed, on a clean checkout of c45ccb8 |
+| CI | under 20 minutes | 890 s, 6 passed, 0 failed, on a clean checkout of 367a4da | 1,086 s, 6 passed, 0 failed, on a clean checkout of c45ccb8 | 1,634 s, 6 passed, 0 failed, on a clean checkout of 8daeb7e |
 
 ## Closed and open
 
@@ -140,6 +157,9 @@ finish-checks`). Release 1.1's column of earlier versions of this table is in `r
   rows A1 to A6, and review row S6 (the tick reset proof reads the RTL list of synthesis and passes).
 - **Closed in release 2.2:** review rows D1 and D2, the two data faults of release 2.1's RTL, with testbench
   cases D1 to D3; the interface note's open points on registers, records, credits and resets.
+- **Closed in release 2.3:** review row K1, the clock-path transition limit that release 2.2's layout missed at
+  24 pins at SS without sign-off's electrical check showing it; the own check `clock_slew` now holds every
+  clock-path pin to the SDC's limit in both modes at SS, TT and FF, and failed on release 2.2's layout.
 - **Open and listed:** two checks of the testbench depend on the random stimulus and were seen to fail when
   other tests of their runs changed (R6 in `test=core_reset`, the timer count in `test=side_reset`; record
   Release 2.2), and the model's rule that drops a completion of another generation can no longer be met by a
@@ -166,7 +186,7 @@ runs; everything that names them is in `tools/`.
 | `make model` | the Murphi models (outside CI, each under five minutes); `make model-variants` shows each unsafe variant rejected |
 | `make synth`, `make place` | synthesis, and the flow through detailed placement |
 | `make finish` | clock tree, routing, mend, routed sizing, routed repair, mend, GDS, the hand-off views and the own layout checks |
-| `make signoff` | rebuilds the layout to GDS, then runs `signoff run signoff/rrg.toml` and the own layout checks (`make finish-checks`, the floorplan check on the routed layout among them); `SIGNOFF_FLAGS` takes `--record` or `--release`; fails if any fails |
+| `make signoff` | rebuilds the layout to GDS, then runs `signoff run signoff/rrg.toml` and the own layout checks (`make finish-checks`, the floorplan check on the routed layout and the clock-path slew check `clock_slew` among them); `SIGNOFF_FLAGS` takes `--record` or `--release`; fails if any fails |
 | `make handoff` | the hand-off views, each read back, with a manifest, in `build/handoff` |
 | `make area-breakdown` | the cell area of a layout stage by cause (`BREAKDOWN_STAGE=5_1_grt` for global route): groups, repair buffers by limit and net group with the smallest size of each, hold buffers by end, clock relation and chain |
 | `make proof-tick-reset` | the formal proof of the tick count's reset (outside CI, about 30 minutes) |
