@@ -155,7 +155,11 @@ every view.
      - 98.2%; 2.7%
 
 CI (``.ci/run`` on a clean checkout of 8daeb7e with an empty HOME) passed
-in 1,634 s with 6 passed and 0 failed, beside the end of the sign-off run.
+in 1,634 s with 6 passed and 0 failed, beside the end of the sign-off run,
+and in 1,742 s alone on another clean checkout of the same commit. Both are
+over the 20-minute aim: in the second, the testbench of the function checks
+took 1,387 s, most of it the simulator's build, with the RTL and testbench
+of release 2.2, whose CI run took 1,086 s in all.
 The run with ``--release`` was not made for this release.
 
 Not checked

@@ -144,7 +144,7 @@ on a clean clone of commit 8daeb7e into an empty build folder (the whole sign-of
 | Power | testbench workload | 61.36 mW against the goal of 72.0 | 61.42 mW against the goal of 72.0 | 61.44 mW against the goal of 72.0 |
 | Verification | testbench, mutants, coverage | bench 17 of 17, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 | bench 17 of 17 with cases D1 to D3, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 | bench 17 of 17 with cases D1 to D3, mutants 2 of 2 (105, 106 survive), lines and branches 100%, gate-level 24 of 24 |
 | Equivalence | netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 |
-| CI | under 20 minutes | 890 s, 6 passed, 0 failed, on a clean checkout of 367a4da | 1,086 s, 6 passed, 0 failed, on a clean checkout of c45ccb8 | 1,634 s, 6 passed, 0 failed, on a clean checkout of 8daeb7e |
+| CI | under 20 minutes | 890 s, 6 passed, 0 failed, on a clean checkout of 367a4da | 1,086 s, 6 passed, 0 failed, on a clean checkout of c45ccb8 | 6 passed, 0 failed, on clean checkouts of 8daeb7e: 1,634 s beside the sign-off run, 1,742 s alone, over the 20-minute aim (the function checks' bench took 1,387 s of it; RTL and testbench are release 2.2's) |
 
 ## Closed and open
 
